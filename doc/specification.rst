@@ -1,0 +1,377 @@
+==========================================
+Autoharp-SVCT Specification
+==========================================
+
+.. sectnum::
+
+Design
+======
+
+Autoharp-SVCT (block ``svct``) validates the source of every ingress TLP
+header of a 144-lane PCIe 6.0 switch with 48 ports, and tracks every
+outstanding non-posted request until its completions return. Four header
+lanes deliver up to four headers a cycle. Every header receives exactly one
+verdict, forward or drop, on the verdict link of its own lane. Requests are
+checked against the bus range of their ingress port. Completions are routed
+to their egress port by their requester bus and are matched against a tag
+store of 8,192 entries held in 16 single-port SRAM banks. Unexpected
+completions are dropped and their headers logged in two further SRAMs.
+Registers and counters are reached over AXI4-Lite.
+
+The block is one flat level in ASAP7. The core clock ``clk`` runs at
+1.125 GHz (888.889 ps) and the register clock ``axi_clk`` at half that rate.
+
+The ports and registers, and the outcome of every pair of requests that can
+meet on one resource, are given in the Autoharp-SVCT Interface document.
+
+Header processing
+=================
+
+Header layout
+-------------
+
+The ingress pipelines present each header in the switch's internal layout,
+which is the PCIe 4DW header layout byte for byte with one exception: byte 1
+carries the upper six bits of the 14-bit tag, in place of the traffic class
+and the T8 and T9 bits, which travel elsewhere in the switch. Byte *k* of the
+header is ``hdrN_tlp[8k+7:8k]``. The fields that the block reads are listed
+in the following table. All other bits are ignored.
+
+==================  ===================  ==================================
+Field               Bits of hdrN_tlp     Used by
+==================  ===================  ==================================
+Fmt[2:0]            [7:5]                every header
+Type[4:0]           [4:0]                every header
+Tag[13:8]           [13:8]               requests and completions
+Length[9:8]         [17:16]              requests and completions
+Length[7:0]         [31:24]              requests and completions
+Requester bus       [39:32]              requests
+Requester dev/fn    [47:40]              requests
+Tag[7:0]            [55:48]              requests
+First DW BE         [59:56]              memory reads
+Last DW BE          [63:60]              memory reads
+Status[2:0]         [55:53]              completions
+Byte Count[11:8]    [51:48]              completions
+Byte Count[7:0]     [63:56]              completions
+Requester bus       [71:64]              completions
+Requester dev/fn    [79:72]              completions
+Tag[7:0]            [87:80]              completions
+Lower Address[6:0]  [94:88]              completions
+==================  ===================  ==================================
+
+A Length of 0 stands for 1,024 DW and a Byte Count of 0 for 4,096 bytes.
+
+Header classes
+--------------
+
+The decoder sorts each header by Fmt and Type into one of four classes, as
+the following table gives. A non-posted request is inserted into the tag
+store with the byte count that its completions will carry.
+
+===========================  ==========  =======  ==============  ===========================
+Header                       Fmt         Type     Class           Inserted byte count
+===========================  ==========  =======  ==============  ===========================
+Memory read (MRd)            000, 001    00000    non-posted      read length in bytes
+I/O read or write            000, 010    00010    non-posted      4
+Configuration read or write  000, 010    0010x    non-posted      4
+FetchAdd, Swap               010, 011    0110x    non-posted      4 x Length
+CAS                          010, 011    01110    non-posted      2 x Length
+Memory write (MWr)           010, 011    00000    posted          none
+Message                      001         10xxx    posted          none
+Message with data            011         10xxx    posted          none
+Completion (Cpl)             000         01010    completion      none
+Completion with data (CplD)  010         01010    completion      none
+any other                                         unsupported     none
+===========================  ==========  =======  ==============  ===========================
+
+The read length of a memory read counts the bytes from the first enabled
+byte to the last. With Length 1 it runs from the lowest to the highest set
+bit of First DW BE, and a First DW BE of 0 (a zero-length read) counts as 1.
+With a longer Length it is 4 x Length, less the clear low-order bits of
+First DW BE below its lowest set bit, less the clear high-order bits of Last
+DW BE above its highest set bit. A read of 4,096 bytes is stored as 0.
+
+An unsupported header is dropped with cause unsupported type. Locked reads
+and locked completions are unsupported, because the switch does not forward
+locked transactions through this block.
+
+Source check
+------------
+
+One port is the upstream port, named by the ``UPSTREAM`` register. Every
+port *p* has a secondary bus ``sec[p]`` and a subordinate bus ``sub[p]``, and
+its range holds every bus *b* with ``sec[p] <= b <= sub[p]``. A range with
+``sec > sub`` is empty. Both requests and posted headers are checked as
+follows, and a header that fails is dropped with cause source violation.
+
+* From a downstream port *p*, the requester bus must lie in the range of *p*.
+* From the upstream port, the requester bus must lie outside the range of the
+  upstream port, which covers the whole switch.
+* A header from port 48 to 63 fails.
+
+A non-posted request that fails the source check never reaches the tag store.
+Completions are not source-checked.
+
+Completion routing
+------------------
+
+A completion goes to the lowest-numbered downstream port whose range holds
+its requester bus. When two or more downstream ranges hold it, the
+``overlap`` bit of ``IRQ_STATUS`` is set. A completion whose bus lies in no
+downstream range goes to the upstream port if the bus lies outside the
+upstream port's range, and is otherwise dropped with cause no route.
+Completions are looked up in the tag store whatever their route, so a
+completion with no route still retires its entry. The store's outcome takes
+precedence: an unexpected completion is reported as unexpected even when it
+has no route.
+
+Each lane compares its completion's requester bus with all 48 ranges in the
+cycle after the header is accepted and encodes the egress port in the next,
+so the four lanes hold 192 comparator pairs.
+
+Tag store
+=========
+
+Key, index, bank and set
+------------------------
+
+The key of a request or completion is its 16-bit requester ID and its 14-bit
+tag, 30 bits in all. The low 12 key bits are ``Tag[11:0]``. The upper 18 bits
+form the residual key ``r = {bus[7:0], devfn[7:0], Tag[13:12]}``. The index
+is the low 12 bits exclusive-ORed with a mix of the residual key.
+
+::
+
+   f[11:4] = reverse(bus) ^ {devfn[3:0], devfn[7:4]} ^ {6'b0, Tag[13:12]}
+   f[3:0]  = bus[3:0] ^ bus[7:4] ^ devfn[3:0] ^ devfn[7:4]
+   index   = Tag[11:0] ^ f
+   bank    = index[3:0]
+   set     = index[11:4]
+
+``reverse(bus)`` puts bus bit 0 at index bit 11 and bus bit 7 at index bit 4.
+Because the residual key is stored and ``f`` depends only on it, the bank,
+the set and the residual key together give back the whole key, so a match is
+exact. Consecutive tags of one requester land in consecutive banks.
+Neighbouring buses and functions land in different sets, so requesters that
+all count their tags up from 0 spread over the store. With 47 endpoints on
+buses 1 to 47, each with tags 0 to 31, every one of the 1,504 requests finds
+a set of its own.
+
+Entry and word
+--------------
+
+Each bank is one 256 x 64 SRAM. Word *s* holds the two ways of set *s*, way 0
+in bits [31:0] and way 1 in bits [63:32]. An entry has the following fields.
+
+==========  ======  ===================================================
+Bits        Field   Meaning
+==========  ======  ===================================================
+[31]        valid   the entry tracks a request
+[30:13]     key     residual key
+[12:1]      bytes   remaining byte count, 0 standing for 4,096
+[0]         parity  even parity over bits [31:0]
+==========  ======  ===================================================
+
+A word of all zeros holds two free ways with correct parity, which is what
+the sweep after a core reset writes.
+
+Operations
+----------
+
+A bank serves one operation every two cycles. The lanes give it four kinds.
+
+* Insert, for a non-posted request. A key that is present in a way or among
+  the bank's waiters is dropped with cause duplicate tag, and nothing is
+  written. Otherwise the request takes the lower free way and is forwarded.
+  If both ways are taken it joins the bank's wait buffer and has no verdict
+  yet.
+* Retire, for a completion without data or with a status other than
+  successful. A matching entry is freed and the completion is forwarded.
+* Consume, for a successful completion with data. It carries
+  ``4 x Length - LowerAddress[1:0]`` bytes. A matching entry whose remaining
+  count equals the completion's Byte Count is freed when the completion
+  carries at least that many bytes, and otherwise keeps the difference. The
+  completion is forwarded. A matching entry with another count is left as it
+  is and the completion is unexpected.
+* Purge, from the ``PURGE`` register. A matching entry is freed. No verdict
+  is given.
+
+A retire or consume that matches no entry is unexpected: the completion is
+dropped with cause unexpected completion and its header is written to the
+log.
+
+Every valid way that an operation reads is checked for parity. A way with a
+parity error is freed by the write-back, counted in ``CNT_PARITY`` and sets
+the ``parity`` bit of ``IRQ_STATUS``. The operation then proceeds as if that
+way were free. A completion that finds no match while a way of its set had
+a parity error is dropped with cause parity error and is not logged.
+
+Waiting, release and timeout
+----------------------------
+
+Each bank holds up to 8 waiting requests, each with its key, byte count,
+lane, handle and age. When an operation frees a way of a set, the oldest
+waiter for that set is written into the freed way by the same write-back and
+is forwarded. Such an operation gives two results. A waiter whose age
+reaches ``WAIT_LIMIT`` cycles is dropped with cause set-full timeout. Both
+decisions are taken in the bank's own operation slot: a waiter that an
+operation has claimed for release cannot time out afterwards, and a waiter
+that has timed out cannot be claimed.
+
+When the wait buffer is full, the bank takes no further inserts until a
+waiter leaves. Its request queue then fills. Retires, consumes and purges
+use a separate completion queue and are never held behind a request.
+
+With two ways to a set and random keys, a request finds its set full with
+the probability in the following table. The throughput target holds at
+1,024 outstanding requests, where a bank expects fewer than two waiters.
+The store fills to about 6,000 entries before inserts block.
+
+=============  =========
+Outstanding    Set full
+=============  =========
+1,024          2.6%
+2,048          9%
+4,096          26%
+8,192          59%
+=============  =========
+
+Bank pipeline
+-------------
+
+The bank reads the set at edge *t*, registers the two-way compare at *t+1*,
+and writes the merged word at *t+2*. The next operation of the same bank
+reads at *t+1*. When it addresses the same set, its compare takes the merged
+word of the previous operation instead of the SRAM's output. This same-set
+forward is fixed at one cycle, and the read cycle holds only the SRAM, its
+wire and the two-way compare.
+
+Results and verdicts
+====================
+
+Each bank puts its results into a result FIFO of its own. The response
+crossbar moves at most one result a cycle into each lane's verdict queue. A
+bank whose result FIFO cannot take the results of another operation stops
+starting reads, and never holds back a write-back. A waiter reserves no
+verdict-queue slot until it is released.
+
+The verdict causes and their codes are listed in the following table.
+
+====  =====================  ==========================================
+Code  Cause                  Given to
+====  =====================  ==========================================
+0     none (forward)         every forwarded header
+1     source violation       requests and posted headers
+2     no route               completions
+3     unexpected completion  completions, which are logged
+4     duplicate tag          non-posted requests
+5     set-full timeout       non-posted requests
+6     parity error           completions
+7     unsupported type       any header
+====  =====================  ==========================================
+
+A forwarded completion carries its egress port in ``vrdN_egress``. Every
+other verdict carries egress 0, because requests are routed by address
+elsewhere in the switch.
+
+Latency
+=======
+
+Latency counts the cycles from the clock edge at which a header is accepted
+to the edge after which its verdict is first presented. It is specified
+without contention, which means that no other header of the same lane is in
+flight, the bank is idle and the verdict link is ready. The bounds and the
+planned figures are given in the following table.
+
+=======================================  =====  =======
+Header                                   Bound  Planned
+=======================================  =====  =======
+posted, or dropped before the store      5      3
+non-posted request (store)               9      7
+completion                               9      7
+=======================================  =====  =======
+
+Under load, verdicts of one lane compete for its link, and their order is
+free.
+
+Lane flow control
+=================
+
+A header transfers on a lane when ``hdrN_valid`` and ``hdrN_ready`` are both
+high, and a non-posted request only when ``hdrN_np_ready`` is high as well.
+The ingress pipeline that finds ``hdrN_np_ready`` low may offer a posted
+header or a completion from behind the request, which PCIe ordering allows.
+A lane sets aside one request that finds its bank's request queue full, and
+lowers ``hdrN_np_ready`` while that request is set aside or while requests
+already accepted could need the space. Requests therefore never lower
+``hdrN_ready``. It falls only when the lane's verdict queue could not take
+the verdicts of the headers in flight, or when all 8 completion slots of the
+lane are taken.
+
+Each lane keeps the header of each completion in flight in one of its 8
+completion slots until the store's result returns, so that a miss can be
+logged.
+
+Error log
+=========
+
+The log holds up to 128 headers of unexpected completions in two 128 x 64
+SRAMs, as a FIFO. Software reads the oldest entry through ``LOG_DATA0`` to
+``LOG_DATA3`` and removes it by writing ``LOG_POP``. A header that finds the
+log full is lost and counted in ``CNT_LOG_OVERFLOW``, which also sets the
+``log_overflow`` bit of ``IRQ_STATUS``.
+
+Clocks and resets
+=================
+
+Clocks
+------
+
+``clk`` is the only clock input. ``axi_clk`` is ``clk`` gated by one
+integrated clock gate, whose enable is ``axi_clk_en`` registered on ``clk``.
+The gate passes the edge after the one at which the register samples the
+enable high. The clock controller must therefore drive ``axi_clk_en`` high
+one core cycle before each rising edge of the chip's AXI clock, which rises
+on every second core edge. The block's ``axi_clk`` then rises together with
+the chip's AXI clock, so the register port sees that clock's phase at its
+boundary. The enable register has no reset, so the AXI clock keeps its rate
+through either reset. In the ``shift`` mode ``scan_en`` opens the gate
+through its test enable, so every scan flop shifts on the same edge.
+
+The two clocks share one tree root and every path between them is timed as
+a synchronous path. A signal from the AXI domain stays stable for two core
+cycles, so the core acts on it once, in the core cycle that follows an AXI
+edge. A one-cycle core event is held in a sticky core flop until the AXI
+side has read or cleared it.
+
+Resets
+------
+
+Each domain has its own active-low reset input, ``core_rst_n`` for ``clk``
+and ``axi_rst_n`` for ``axi_clk``. Each passes through a two-flop
+synchronizer in its own domain, for assertion as well as release, so the
+domain enters and leaves reset two of its clock edges after the pin changes.
+All other flops reset synchronously.
+
+A core reset alone clears the pipelines, queues, wait buffers, counters, log
+pointers, interrupt status and the configuration (ranges, upstream port,
+wait limit, interrupt enables), and then sweeps every tag-store word to zero
+in 256 cycles. ``hdrN_ready`` and ``hdrN_np_ready`` stay low and
+``vrdN_valid`` stays low from the first cycle of the reset until the sweep
+ends. The first header offered when ``hdrN_ready`` rises is accepted. The
+register port accepts no transfer while the core is in reset, and accepts
+again from the first AXI edge after the core reset ends, during the sweep.
+
+An AXI reset alone returns the AXI4-Lite slave to idle and abandons the
+transfer in progress, whose response is never given. Traffic, configuration,
+counters and the log are untouched. The slave raises ``s_axi_awready``,
+``s_axi_wready`` and ``s_axi_arready`` again at the first AXI edge after the
+reset ends, and a transfer offered then is accepted.
+
+Modes
+=====
+
+The ``func`` mode runs ``clk`` at 888.889 ps and ``axi_clk`` at
+1,777.778 ps. The ``shift`` mode runs ``clk`` at 10 ns with ``scan_en``
+high. Scan uses 32 chains of at most 1,000 flops each, between
+``scan_in[31:0]`` and ``scan_out[31:0]``.
