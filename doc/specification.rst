@@ -305,8 +305,9 @@ A lane sets aside one request that finds its bank's request queue full, and
 lowers ``hdrN_np_ready`` while that request is set aside or while requests
 already accepted could need the space. Requests therefore never lower
 ``hdrN_ready``. It falls only when the lane's verdict queue could not take
-the verdicts of the headers in flight, or when all 8 completion slots of the
-lane are taken.
+the verdicts of the headers in flight, when all 8 completion slots of the
+lane are taken, or while a completion waits for room in its bank's
+completion queue.
 
 Each lane keeps the header of each completion in flight in one of its 8
 completion slots until the store's result returns, so that a miss can be
