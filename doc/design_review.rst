@@ -1,0 +1,179 @@
+==========================================
+Autoharp-SVCT Design Review
+==========================================
+
+.. sectnum::
+
+Findings
+========
+
+The plan was reviewed against the statement of work before design work
+started, by working concrete cases through it. Each row of the following
+table gives the failing case, its severity, the fix that the specification
+now holds, and the test or run that covers it. Test names are runs of the
+testbench (``test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 14
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A host on bus 0 behind upstream port U (range 1 to 10) fails the
+       source check, and a completion to bus 3 matches both U and a
+       downstream port with range 3 to 3.
+     - high
+     - ``UPSTREAM`` names the upstream port, whose requests must come from
+       outside its range. Completions take the lowest matching downstream
+       port, else the upstream port for a bus outside the switch, else no
+       route. Overlaps set a status bit.
+     - ``routing``
+   * - R2
+     - A configuration write inserts 4 bytes, its completion carries no
+       data, and the entry never retires. UR and CA completions, I/O writes,
+       AtomicOps and zero-length reads leak the same way.
+     - high
+     - Each request inserts the byte count that its completions carry. A
+       completion without data or with a non-successful status retires on a
+       key match. CplD retires once it carries all remaining bytes.
+     - ``types``
+   * - R3
+     - Two banks and a posted verdict reach one lane's verdict queue in one
+       cycle, and a release gives two results, with no way to stall the
+       write-back.
+     - high
+     - Each bank has a result FIFO and stops starting reads, never its
+       write-back, when the FIFO could not take another operation's
+       results. The response crossbar moves one result a cycle into each
+       lane.
+     - ``fanin``, ``workload``
+   * - R4
+     - Waiting requests hold verdict-queue slots, about 180 waiters fill a
+       16-slot queue, and posted headers stop.
+     - high
+     - A waiter reserves no verdict slot until it is released.
+     - ``setfull``
+   * - R5
+     - A log pop written over AXI4-Lite lasts two core cycles and pops two
+       headers, and one-cycle core events are missed half the time.
+     - medium
+     - The core acts on an AXI-domain signal once, in the cycle after an AXI
+       edge, and core events stay sticky until read.
+     - ``axi``
+   * - R6
+     - With the bank taken from the top index bits, one requester with
+       sequential tags reaches two banks and every lane stalls.
+     - high
+     - The bank is the low four index bits, so consecutive tags stripe over
+       all banks.
+     - ``workload`` (figure ``headers_per_cycle``)
+   * - R7
+     - At 4,096 outstanding, 26% of requests find their set full, and a full
+       wait buffer stalls the bank, every lane and the completions that
+       would free the sets.
+     - high
+     - Each bank has separate request and completion queues, a full wait
+       buffer stops only inserts, and the capacity is stated. A second
+       candidate set in another bank was rejected, because it doubles the
+       reads of every operation and adds a cross-bank join to the latency
+       path.
+     - bank protocol model, ``workload``, ``stress``
+   * - R8
+     - A waiter reaches its limit while a completion that read its set one
+       cycle earlier releases it, and it gets two verdicts.
+     - high
+     - Release and timeout are decided in the bank's operation slot, and a
+       claimed waiter cannot time out.
+     - bank protocol model, ``setfull``
+   * - R9
+     - An AXI reset alone cleared the range table, and a core reset of the
+       AXI clock-enable register stopped or doubled the AXI clock.
+     - high
+     - Core-used configuration lives in the core domain and only a core
+       reset clears it. The enable register has no reset. The slave accepts
+       nothing while either domain is in reset.
+     - ``resets``
+   * - R10
+     - Three requests and then a posted header every cycle on one lane give
+       seven verdicts due in six link slots, so one misses its bound under
+       any arbitration.
+     - high
+     - Latency is specified without contention, and verdict order within a
+       lane is free.
+     - ``latency`` (figures ``latency_*``)
+   * - R11
+     - The output budgets seemed to leave out the clock insertion delay.
+     - medium
+     - Not a fault. Budgets count from the mean clock arrival at the
+       registers, so insertion delay cancels. The clock pin sits at the
+       middle of the north edge, and port registers must lie within 30 ps
+       of the mean arrival.
+     - sign-off clocks check
+
+Second review
+=============
+
+A second reading of the plan against the statement of work gave the cases in
+the following table. Their fixes are in the specification and the interface
+document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 14
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Every lane sets aside one request for a full bank, a second request
+       then reaches the head of each lane, and all four lanes stall with the
+       completions that would free the bank behind them.
+     - high
+     - Each lane has ``hdrN_np_ready``. While it is low the ingress pipeline
+       offers posted headers and completions from behind its requests, and
+       requests never lower ``hdrN_ready``.
+     - ``npready``
+   * - S2
+     - With a fold of the upper key bits, 47 endpoints on buses 1 to 47, each
+       with tags 0 to 31, fall into 171 sets, so over 1,100 requests wait
+       while most ways are empty.
+     - high
+     - The index mixes the bus in bit-reversed order and the function over
+       the set bits, so these requests each find a set of their own.
+     - ``npready``
+   * - S3
+     - The enable register delays the gated edge by one core cycle, so the
+       block's AXI clock ran one core cycle behind the chip's, which timing
+       against an aligned generated clock cannot see.
+     - high
+     - ``axi_clk_en`` must be high one core cycle before each rising edge of
+       the chip's AXI clock. The testbench makes that clock independently
+       and checks that the block's AXI outputs change only after its edges.
+     - ``axi``
+   * - S4
+     - An entry whose completion never comes blocks its tag, and two such
+       entries fill a set, until a core reset.
+     - medium
+     - A purge command removes one key as a bank operation, and releases a
+       waiter as a retire does.
+     - ``duplicate``
+   * - S5
+     - An AXI reset asserted asynchronously reaches the synchronous-reset
+       logic of a half-written range write inside its setup window.
+     - high
+     - Reset assertion passes through the two-flop synchronizer too, so
+       reset is an ordinary synchronous path that timing checks.
+     - sign-off timing, ``resets``
+   * - S6
+     - A request re-sent while its first copy waits finds the set full
+       again, and both copies are released into the two ways.
+     - high
+     - An insert is compared with the bank's waiters as well as both ways,
+       and a match is a duplicate tag.
+     - ``duplicate``, bank protocol model

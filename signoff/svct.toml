@@ -1,0 +1,35 @@
+# ----------------------------------------------------------------------
+# svct.toml : sign-off configuration of the block
+# ----------------------------------------------------------------------
+
+include = "signoff/svct.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/svct/synth/svct.v"
+def   = "build/svct/final/svct.def"
+gds   = "build/svct/final/svct.gds"
+
+# ----------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/svct_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/svct_shift.sdc"]
+
+# ----------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.v"]
