@@ -192,9 +192,10 @@ A bank serves one operation every two cycles. The lanes give it four kinds.
   count equals the completion's Byte Count is freed when the completion
   carries at least that many bytes, and otherwise keeps the difference. The
   completion is forwarded. A matching entry with another count is left as it
-  is and the completion is unexpected.
+  is and the completion is unexpected. A completion that carries more bytes
+  than remain frees the entry.
 * Purge, from the ``PURGE`` register. A matching entry is freed. No verdict
-  is given.
+  is given. A purge goes ahead of the operations queued in its bank.
 
 A retire or consume that matches no entry is unexpected: the completion is
 dropped with cause unexpected completion and its header is written to the
@@ -209,14 +210,20 @@ a parity error is dropped with cause parity error and is not logged.
 Waiting, release and timeout
 ----------------------------
 
-Each bank holds up to 8 waiting requests, each with its key, byte count,
-lane, handle and age. When an operation frees a way of a set, the oldest
-waiter for that set is written into the freed way by the same write-back and
-is forwarded. Such an operation gives two results. A waiter whose age
-reaches ``WAIT_LIMIT`` cycles is dropped with cause set-full timeout. Both
-decisions are taken in the bank's own operation slot: a waiter that an
-operation has claimed for release cannot time out afterwards, and a waiter
-that has timed out cannot be claimed.
+Each bank holds up to 4 waiting requests in arrival order, each with its
+key, byte count, lane, handle and arrival time. When an operation frees a way
+of a set, the oldest waiter for that set is written into the freed way by the
+same write-back and is forwarded. Such an operation gives two results. An
+operation releases at most one waiter, even when it frees both ways. A
+waiter's age counts core cycles from the write-back that placed it in the
+wait buffer. The oldest waiter is dropped with cause set-full timeout once
+its age reaches ``WAIT_LIMIT``, and only the oldest can time out, since all
+share one limit. Both decisions are taken in the bank's own operation slot:
+a waiter that an operation has claimed for release cannot time out
+afterwards, and a waiter that has timed out cannot be claimed. A timeout
+uses a free write-back slot and room in the result FIFO, so it can come a
+few cycles after the age is reached. Lowering ``WAIT_LIMIT`` expires older
+waiters at once.
 
 When the wait buffer is full, the bank takes no further inserts until a
 waiter leaves. Its request queue then fills. Retires, consumes and purges
@@ -224,7 +231,11 @@ use a separate completion queue and are never held behind a request.
 
 With two ways to a set and random keys, a request finds its set full with
 the probability in the following table. The throughput target holds at
-1,024 outstanding requests, where a bank expects fewer than two waiters.
+1,024 outstanding requests. There, about 2 requests a cycle spread over 16
+banks find a full set 2.6% of the time, so a bank receives a waiter every
+300 cycles or so. Each waits for the first of the two entries of its set to
+retire, about 256 cycles when requests live 512 cycles, so a bank holds
+fewer than one waiter on average, and more than 4 in about 0.2% of the time.
 The store fills to about 6,000 entries before inserts block.
 
 =============  =========
