@@ -1,0 +1,784 @@
+-- ----------------------------------------------------------------------
+-- svct_bank.m : one tag bank pipeline, cycle by cycle
+-- ----------------------------------------------------------------------
+
+-- ----------------------------------------------------------------------
+-- Sizes
+-- ----------------------------------------------------------------------
+
+-- Keys 0 to 2 share set 0 and key 3 sits alone in set 1, so one waiter
+-- fills the wait buffer. The queue depth equals the lane count, so a queue
+-- can take one operation from every lane in one cycle. Byte counts are in
+-- abstract units.
+const
+  NUM_SETS     : 2;
+  NUM_WAYS     : 2;
+  WAIT_DEPTH   : 1;
+  NUM_KEYS     : 4;
+  SET0_KEYS    : 3;
+  QUEUE_DEPTH  : 2;
+  RESULT_DEPTH : 4;
+  MAX_RESULTS  : 2;
+  MAX_BYTES    : 2;
+  MAX_COPIES   : 2;
+
+  -- reservations that start a read only when every operation in flight
+  -- can still place its results and its waiter
+  RESERVE_RESULTS : true;
+  RESERVE_WAITERS : true;
+
+type
+  key_t     : 0..NUM_KEYS-1;
+  set_t     : 0..NUM_SETS-1;
+  way_t     : 0..NUM_WAYS-1;
+  bytes_t   : 1..MAX_BYTES;
+  left_t    : 0..MAX_BYTES;
+  wslot_t   : 0..WAIT_DEPTH-1;
+  wcount_t  : 0..WAIT_DEPTH;
+  qslot_t   : 0..QUEUE_DEPTH-1;
+  qcount_t  : 0..QUEUE_DEPTH;
+  rcount_t  : 0..RESULT_DEPTH;
+  nres_t    : 0..MAX_RESULTS;
+  ires_t    : 0..MAX_RESULTS-1;
+  copies_t  : 0..MAX_COPIES;
+
+  entry_t : record
+    valid : boolean;
+    key   : key_t;
+    bytes : bytes_t;
+  end;
+
+  word_t : array [way_t] of entry_t;
+
+  waiter_t : record
+    key     : key_t;
+    expired : boolean;
+  end;
+
+  op_kind_t : enum { INSERT, RETIRE, CONSUME, EXPIRE };
+
+  op_t : record
+    kind  : op_kind_t;
+    key   : key_t;
+    count : bytes_t;
+    carry : bytes_t;
+    final : boolean;
+    legal : boolean;
+  end;
+
+  -- WAITS is the compare's own outcome and never leaves the bank
+  verdict_t : enum { FORWARD, DUPLICATE, TIMEOUT, UNEXPECTED, WAITS };
+
+  read_stage_t : record
+    valid : boolean;
+    op    : op_t;
+  end;
+
+  -- released and freed are kept for the reference store and the checks
+  write_stage_t : record
+    valid       : boolean;
+    op          : op_t;
+    word        : word_t;
+    freed       : boolean;
+    released    : boolean;
+    release_key : key_t;
+    num_results : nres_t;
+    keys        : array [ires_t] of key_t;
+    requests    : array [ires_t] of boolean;
+    verdicts    : array [ires_t] of verdict_t;
+  end;
+
+  arbiter_t : enum { IDLE, PICK_EXPIRE, PICK_COMPLETION, PICK_REQUEST };
+
+-- ----------------------------------------------------------------------
+-- State
+-- ----------------------------------------------------------------------
+
+var
+  -- bank
+  sram            : array [set_t] of word_t;
+  req_queue       : array [qslot_t] of op_t;
+  num_req         : qcount_t;
+  cpl_queue       : array [qslot_t] of op_t;
+  num_cpl         : qcount_t;
+  read_stage      : read_stage_t;
+  write_stage     : write_stage_t;
+  waiters         : array [wslot_t] of waiter_t;
+  num_waiters     : wcount_t;
+
+  -- Results are checked as they enter the result FIFO, and the crossbar
+  -- may take them in any order, so only their number is kept.
+  num_results     : rcount_t;
+
+  -- abstract store, updated at write-back
+  reference       : array [set_t] of word_t;
+
+  -- requesters and completers
+  unanswered      : array [key_t] of copies_t;
+  open            : array [key_t] of boolean;
+  taken           : array [key_t] of left_t;
+  to_send         : array [key_t] of left_t;
+  stray_busy      : boolean;
+
+-- ----------------------------------------------------------------------
+-- Helpers
+-- ----------------------------------------------------------------------
+
+function set_of(k : key_t) : set_t;
+begin
+  if k < SET0_KEYS then
+    return 0;
+  end;
+  return 1;
+end;
+
+function holds(w : word_t; k : key_t) : boolean;
+begin
+  return exists i : way_t do w[i].valid & w[i].key = k end;
+end;
+
+function waiting(k : key_t) : boolean;
+begin
+  return exists i : wslot_t do i < num_waiters & waiters[i].key = k end;
+end;
+
+-- A word waiting for write-back is the newest copy of its set.
+function newest_holds(k : key_t) : boolean;
+begin
+  if write_stage.valid & write_stage.op.kind != EXPIRE then
+    if set_of(write_stage.op.key) = set_of(k) then
+      return holds(write_stage.word, k);
+    end;
+  end;
+  return holds(sram[set_of(k)], k);
+end;
+
+procedure clear_entry(var e : entry_t);
+begin
+  e.valid := false;
+  undefine e.key;
+  undefine e.bytes;
+end;
+
+-- ----------------------------------------------------------------------
+-- Requester and completer checks at write-back
+-- ----------------------------------------------------------------------
+
+procedure request_verdict(k : key_t; v : verdict_t);
+begin
+  if unanswered[k] = 0 then
+    error "request verdict for a key with no request outstanding";
+  end;
+  unanswered[k] := unanswered[k] - 1;
+
+  switch v
+  case FORWARD:
+    if open[k] then
+      error "request forwarded while its key is still open";
+    end;
+    open[k]    := true;
+    taken[k]   := 0;
+    to_send[k] := MAX_BYTES;
+  case DUPLICATE, TIMEOUT:
+  else
+    error "request given a completion verdict";
+  end;
+end;
+
+procedure completion_verdict(o : op_t; v : verdict_t; freed : boolean);
+begin
+  if !o.legal then
+    if v != UNEXPECTED then
+      error "stray completion was not reported as unexpected";
+    end;
+    stray_busy := false;
+    return;
+  end;
+
+  if v != FORWARD then
+    error "legal completion was not forwarded";
+  end;
+  if !open[o.key] then
+    error "completion forwarded for a key that is not open";
+  end;
+  if o.final != freed then
+    error "entry not freed by exactly its final completion";
+  end;
+
+  if o.kind = CONSUME then
+    if o.carry >= o.count then
+      taken[o.key] := taken[o.key] + o.count;
+    else
+      taken[o.key] := taken[o.key] + o.carry;
+    end;
+    if freed then
+      assert taken[o.key] = MAX_BYTES "consumed bytes differ from inserted bytes";
+    end;
+  end;
+
+  if freed then
+    open[o.key] := false;
+    undefine taken[o.key];
+  end;
+end;
+
+-- ----------------------------------------------------------------------
+-- Operation on one word
+-- ----------------------------------------------------------------------
+
+-- Both the compare stage and the reference store use this merge. The
+-- released key comes from the wait buffer, which the caller owns.
+procedure merge(o : op_t; var w : word_t; var freed : boolean; var verdict : verdict_t;
+                release_key : key_t; released : boolean);
+var
+  hit   : boolean;
+  pick  : way_t;
+  free  : boolean;
+  slot  : way_t;
+begin
+  freed := false;
+  hit   := false;
+  for i : way_t do
+    if w[i].valid then
+      if w[i].key = o.key then
+        hit  := true;
+        pick := i;
+      end;
+    end;
+  end;
+
+  switch o.kind
+  case INSERT:
+    verdict := DUPLICATE;
+    if !hit then
+      verdict := WAITS;
+      free := false;
+      for i : way_t do
+        if !free & !w[i].valid then
+          free := true;
+          slot := i;
+        end;
+      end;
+      if free then
+        w[slot].valid := true;
+        w[slot].key   := o.key;
+        w[slot].bytes := MAX_BYTES;
+        verdict := FORWARD;
+      end;
+    end;
+
+  case RETIRE:
+    verdict := UNEXPECTED;
+    if hit then
+      freed   := true;
+      verdict := FORWARD;
+    end;
+
+  case CONSUME:
+    verdict := UNEXPECTED;
+    if hit then
+      if w[pick].bytes = o.count then
+        verdict := FORWARD;
+        if o.carry >= o.count then
+          freed := true;
+        else
+          w[pick].bytes := o.count - o.carry;
+        end;
+      end;
+    end;
+
+  else
+    error "merge of an operation without a set";
+  end;
+
+  if freed then
+    clear_entry(w[pick]);
+    if released then
+      w[pick].valid := true;
+      w[pick].key   := release_key;
+      w[pick].bytes := MAX_BYTES;
+    end;
+  end;
+end;
+
+procedure remove_waiter(i : wslot_t);
+begin
+  for j : wslot_t do
+    if j >= i & j + 1 < num_waiters then
+      waiters[j] := waiters[j + 1];
+    end;
+  end;
+  num_waiters := num_waiters - 1;
+  undefine waiters[num_waiters];
+end;
+
+procedure add_result(var stage : write_stage_t; k : key_t; request : boolean; v : verdict_t);
+begin
+  stage.keys[stage.num_results]     := k;
+  stage.requests[stage.num_results] := request;
+  stage.verdicts[stage.num_results] := v;
+  stage.num_results := stage.num_results + 1;
+end;
+
+-- ----------------------------------------------------------------------
+-- Compare stage
+-- ----------------------------------------------------------------------
+
+-- The compare sees the wait buffer as the operation ahead left it one edge
+-- earlier, and takes that operation's merged word when it hit the same set.
+procedure compare(o : op_t; used : word_t; var next : write_stage_t);
+var
+  found   : boolean;
+  pick    : wslot_t;
+  probe   : word_t;
+  freed   : boolean;
+  verdict : verdict_t;
+  k       : key_t;
+begin
+  undefine next;
+  next.valid       := true;
+  next.op          := o;
+  next.freed       := false;
+  next.released    := false;
+  next.num_results := 0;
+
+  if o.kind = EXPIRE then
+    if num_waiters > 0 then
+      if waiters[0].expired then
+        k := waiters[0].key;
+        remove_waiter(0);
+        add_result(next, k, true, TIMEOUT);
+      end;
+    end;
+    return;
+  end;
+
+  -- duplicate check against the waiters
+  if o.kind = INSERT & waiting(o.key) then
+    next.word := used;
+    add_result(next, o.key, true, DUPLICATE);
+    return;
+  end;
+
+  -- dry run to learn whether a way is freed
+  probe := used;
+  merge(o, probe, freed, verdict, 0, false);
+
+  -- oldest waiter of the set that has not reached its limit
+  found := false;
+  if freed then
+    for i : wslot_t do
+      if !found & i < num_waiters then
+        if set_of(waiters[i].key) = set_of(o.key) & !waiters[i].expired then
+          found := true;
+          pick  := i;
+        end;
+      end;
+    end;
+  end;
+
+  next.word := used;
+  if found then
+    k := waiters[pick].key;
+    remove_waiter(pick);
+    next.released    := true;
+    next.release_key := k;
+    merge(o, next.word, freed, verdict, k, true);
+  else
+    merge(o, next.word, freed, verdict, 0, false);
+  end;
+  next.freed := freed;
+
+  if o.kind = INSERT & verdict = WAITS then
+    assert num_waiters < WAIT_DEPTH "wait buffer overflow";
+    waiters[num_waiters].key     := o.key;
+    waiters[num_waiters].expired := false;
+    num_waiters := num_waiters + 1;
+  elsif o.kind = INSERT then
+    add_result(next, o.key, true, verdict);
+  else
+    add_result(next, o.key, false, verdict);
+  end;
+
+  if found then
+    add_result(next, k, true, FORWARD);
+  end;
+end;
+
+-- ----------------------------------------------------------------------
+-- Write-back
+-- ----------------------------------------------------------------------
+
+procedure write_back();
+var
+  s        : set_t;
+  expected : word_t;
+  freed    : boolean;
+  verdict  : verdict_t;
+begin
+  if write_stage.op.kind != EXPIRE then
+    s := set_of(write_stage.op.key);
+    sram[s] := write_stage.word;
+
+    expected := reference[s];
+    merge(write_stage.op, expected, freed, verdict, write_stage.release_key, write_stage.released);
+    reference[s] := expected;
+    assert sram[s] = reference[s] "write-back differs from the reference store";
+    assert freed = write_stage.freed "freed way differs from the reference store";
+  end;
+
+  for i : ires_t do
+    if i < write_stage.num_results then
+      assert num_results < RESULT_DEPTH "result FIFO overflow";
+      num_results := num_results + 1;
+
+      if write_stage.requests[i] then
+        request_verdict(write_stage.keys[i], write_stage.verdicts[i]);
+      else
+        completion_verdict(write_stage.op, write_stage.verdicts[i], write_stage.freed);
+      end;
+    end;
+  end;
+end;
+
+-- ----------------------------------------------------------------------
+-- Arbiter
+-- ----------------------------------------------------------------------
+
+-- The SRAM has one port, so a read cannot start while a write-back is due
+-- at the same edge.
+function port_free() : boolean;
+begin
+  return !write_stage.valid;
+end;
+
+function results_fit() : boolean;
+var
+  need : 0..RESULT_DEPTH * 4;
+begin
+  need := num_results + MAX_RESULTS;
+  if RESERVE_RESULTS & read_stage.valid then
+    need := need + MAX_RESULTS;
+  end;
+  return need <= RESULT_DEPTH;
+end;
+
+function waiter_fits() : boolean;
+var
+  need : 0..WAIT_DEPTH + 2;
+begin
+  need := num_waiters + 1;
+  if RESERVE_WAITERS & read_stage.valid & read_stage.op.kind = INSERT then
+    need := need + 1;
+  end;
+  return need <= WAIT_DEPTH;
+end;
+
+function can_expire() : boolean;
+begin
+  return num_waiters > 0 & waiters[0].expired
+    & !(read_stage.valid & read_stage.op.kind = EXPIRE);
+end;
+
+function can_pick(a : arbiter_t) : boolean;
+var
+  start : boolean;
+begin
+  start := port_free() & results_fit();
+  switch a
+  case PICK_EXPIRE:
+    return start & can_expire();
+  case PICK_COMPLETION:
+    return start & num_cpl > 0;
+  case PICK_REQUEST:
+    return start & num_req > 0 & waiter_fits();
+  else
+    return !(start & (can_expire() | num_cpl > 0 | (num_req > 0 & waiter_fits())));
+  end;
+end;
+
+-- ----------------------------------------------------------------------
+-- Start
+-- ----------------------------------------------------------------------
+
+startstate
+begin
+  for s : set_t do
+    for w : way_t do
+      clear_entry(sram[s][w]);
+      clear_entry(reference[s][w]);
+    end;
+  end;
+  undefine req_queue;
+  undefine cpl_queue;
+  undefine waiters;
+  undefine read_stage;
+  undefine write_stage;
+  num_req     := 0;
+  num_cpl     := 0;
+  num_waiters := 0;
+  num_results := 0;
+  read_stage.valid  := false;
+  write_stage.valid := false;
+  for k : key_t do
+    unanswered[k] := 0;
+    open[k]       := false;
+    to_send[k]    := 0;
+  end;
+  undefine taken;
+  stray_busy := false;
+end;
+
+-- ----------------------------------------------------------------------
+-- Clock edge
+-- ----------------------------------------------------------------------
+
+ruleset pick : arbiter_t; pop : boolean; expire : boolean do
+  rule "clock edge"
+    can_pick(pick)
+    & (pop -> num_results > 0)
+    & (expire -> exists i : wslot_t do i < num_waiters & !waiters[i].expired end)
+  ==>
+  var
+    used : word_t;
+    s    : set_t;
+    next : write_stage_t;
+    o    : op_t;
+    done : boolean;
+  begin
+    -- compare, with the same-set forward
+    undefine next;
+    next.valid := false;
+    used := sram[0];
+    if read_stage.valid then
+      if read_stage.op.kind != EXPIRE then
+        s := set_of(read_stage.op.key);
+        used := sram[s];
+        if write_stage.valid & write_stage.op.kind != EXPIRE then
+          if set_of(write_stage.op.key) = s then
+            used := write_stage.word;
+          end;
+        end;
+      end;
+      compare(read_stage.op, used, next);
+    end;
+
+    -- write-back
+    if write_stage.valid then
+      write_back();
+    end;
+
+    -- stale word check
+    if read_stage.valid & read_stage.op.kind != EXPIRE then
+      assert used = reference[s] "compare used a stale word";
+    end;
+
+    -- result FIFO to the verdict queues
+    if pop then
+      num_results := num_results - 1;
+    end;
+
+    -- oldest waiter still counting reaches the wait limit
+    if expire then
+      done := false;
+      for i : wslot_t do
+        if !done & i < num_waiters then
+          if !waiters[i].expired then
+            waiters[i].expired := true;
+            done := true;
+          end;
+        end;
+      end;
+    end;
+
+    -- advance
+    write_stage := next;
+    undefine read_stage;
+    read_stage.valid := false;
+
+    switch pick
+    case PICK_EXPIRE:
+      undefine o;
+      o.kind := EXPIRE;
+      read_stage.valid := true;
+      read_stage.op    := o;
+    case PICK_COMPLETION:
+      read_stage.valid := true;
+      read_stage.op    := cpl_queue[0];
+      for i : qslot_t do
+        if i + 1 < num_cpl then
+          cpl_queue[i] := cpl_queue[i + 1];
+        end;
+      end;
+      num_cpl := num_cpl - 1;
+      undefine cpl_queue[num_cpl];
+    case PICK_REQUEST:
+      read_stage.valid := true;
+      read_stage.op    := req_queue[0];
+      for i : qslot_t do
+        if i + 1 < num_req then
+          req_queue[i] := req_queue[i + 1];
+        end;
+      end;
+      num_req := num_req - 1;
+      undefine req_queue[num_req];
+    else
+    end;
+  end;
+end;
+
+-- ----------------------------------------------------------------------
+-- Lanes
+-- ----------------------------------------------------------------------
+
+-- Lanes fill the queues between edges, in any order, up to the queue depth.
+ruleset k : key_t do
+  rule "lane offers request"
+    num_req < QUEUE_DEPTH & unanswered[k] = 0 & !open[k] & !stray_busy
+  ==>
+  var
+    o : op_t;
+  begin
+    undefine o;
+    o.kind := INSERT;
+    o.key  := k;
+    req_queue[num_req] := o;
+    num_req := num_req + 1;
+    unanswered[k] := 1;
+  end;
+
+  -- Only key 0 reuses a tag too early, to keep the state count down.
+  rule "lane offers request with a tag in use"
+    k = 0 & num_req < QUEUE_DEPTH & unanswered[k] < MAX_COPIES
+    & (unanswered[k] > 0 | open[k])
+  ==>
+  var
+    o : op_t;
+  begin
+    undefine o;
+    o.kind := INSERT;
+    o.key  := k;
+    req_queue[num_req] := o;
+    num_req := num_req + 1;
+    unanswered[k] := unanswered[k] + 1;
+  end;
+
+  rule "lane offers retiring completion"
+    num_cpl < QUEUE_DEPTH & open[k] & to_send[k] > 0
+  ==>
+  var
+    o : op_t;
+  begin
+    undefine o;
+    o.kind  := RETIRE;
+    o.key   := k;
+    o.final := true;
+    o.legal := true;
+    cpl_queue[num_cpl] := o;
+    num_cpl := num_cpl + 1;
+    to_send[k] := 0;
+  end;
+
+  -- A stray completion finds no entry. One is in flight at a time, and no
+  -- request is offered meanwhile so that none can race it into the store.
+  -- Strays that find an entry with another count are left to the message
+  -- model.
+  rule "lane offers stray completion"
+    num_cpl < QUEUE_DEPTH & !stray_busy & unanswered[k] = 0 & !open[k]
+  ==>
+  var
+    o : op_t;
+  begin
+    undefine o;
+    o.kind  := CONSUME;
+    o.key   := k;
+    o.count := 1;
+    o.carry := 1;
+    o.final := true;
+    o.legal := false;
+    cpl_queue[num_cpl] := o;
+    num_cpl := num_cpl + 1;
+    stray_busy := true;
+  end;
+end;
+
+-- A last completion that carries more bytes than remain ends the entry
+-- like one that carries exactly those, so it is left to the message model.
+ruleset k : key_t; n : bytes_t do
+  rule "lane offers completion with data"
+    num_cpl < QUEUE_DEPTH & open[k] & to_send[k] > 0 & n <= to_send[k]
+  ==>
+  var
+    o : op_t;
+  begin
+    undefine o;
+    o.kind  := CONSUME;
+    o.key   := k;
+    o.count := to_send[k];
+    o.carry := n;
+    o.final := n >= to_send[k];
+    o.legal := true;
+    cpl_queue[num_cpl] := o;
+    num_cpl := num_cpl + 1;
+    if o.final then
+      to_send[k] := 0;
+    else
+      to_send[k] := to_send[k] - n;
+    end;
+  end;
+end;
+
+-- ----------------------------------------------------------------------
+-- Ownership
+-- ----------------------------------------------------------------------
+
+invariant "one entry per key"
+  forall s : set_t do
+    forall w : way_t do
+      forall v : way_t do
+        (w != v & sram[s][w].valid & sram[s][v].valid)
+          -> sram[s][w].key != sram[s][v].key
+      end
+    end
+  end;
+
+invariant "entry in the set of its key"
+  forall s : set_t do
+    forall w : way_t do
+      sram[s][w].valid -> set_of(sram[s][w].key) = s
+    end
+  end;
+
+invariant "no key both stored and waiting"
+  forall k : key_t do
+    !(newest_holds(k) & waiting(k))
+  end;
+
+invariant "stored exactly while open"
+  forall k : key_t do
+    holds(sram[set_of(k)], k) = open[k]
+  end;
+
+invariant "reference store matches the SRAM"
+  sram = reference;
+
+-- ----------------------------------------------------------------------
+-- Data
+-- ----------------------------------------------------------------------
+
+invariant "remaining bytes match the completions taken"
+  forall s : set_t do
+    forall w : way_t do
+      sram[s][w].valid ->
+        sram[s][w].bytes + taken[sram[s][w].key] = MAX_BYTES
+    end
+  end;
+
+-- ----------------------------------------------------------------------
+-- Progress
+-- ----------------------------------------------------------------------
+
+liveness "bank drains"
+  num_req = 0 & num_cpl = 0 & !read_stage.valid & !write_stage.valid
+  & num_waiters = 0 & num_results = 0
+  & forall k : key_t do unanswered[k] = 0 & !open[k] end;
