@@ -257,6 +257,45 @@ word of the previous operation instead of the SRAM's output. This same-set
 forward is fixed at one cycle, and the read cycle holds only the SRAM, its
 wire and the two-way compare.
 
+Port schedule and reservations
+------------------------------
+
+The SRAM has one port, so a read may start only at an edge at which no
+write-back falls. Operations therefore run in pairs: the first reads at *t*,
+the second at *t+1*, the first writes back at *t+2* and the second at *t+3*,
+and the next pair reads at *t+4*. The same-set forward is needed from the
+first operation of a pair to the second.
+
+The wait buffer is updated at the compare edge, one edge before the
+write-back, so the next operation sees a waiter that joined or left in the
+operation ahead. A read starts only when the result FIFO can take two
+results for the new operation and for every operation already in flight,
+and an insert is read only when the wait buffer has a free place for it and
+for every insert in flight that may still join. Without these reservations,
+two operations in flight overflow the FIFO or the wait buffer.
+
+A waiter that reaches the wait limit is dropped by a timeout operation of
+its own, which takes an operation slot and gives one result. A release skips
+a waiter that has reached its limit and takes the next oldest waiter of the
+set. A waiter whose age reaches the limit at the same edge as a claim is
+released. A purge or a completion matches the ways only, so a completion
+whose key is still waiting is unexpected, and a purge of a waiting key finds
+nothing.
+
+Protocol models
+---------------
+
+The rules of this section were model-checked in Murphi before the bank was
+built, with a model of the messages and a cycle-by-cycle model of one bank
+(``make model``). Both check that a way and a waiter hold each key at most
+once, that byte counts stay consistent, that the oldest eligible waiter of a
+set is released first, that every request gets exactly one verdict, and
+that the store can always drain. They run at two sets of two ways with up to
+four keys, and leave out parity, the log, resets, the hash and the verdict
+queues. The reservations and the timeout operation above were found by
+them, and each of their counterexamples is a directed test of the
+testbench.
+
 Results and verdicts
 ====================
 
