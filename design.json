@@ -19,23 +19,71 @@
     "rtl/svct.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.88889, "target_ns": 0.88889}],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.88889,
+      "target_ns": 0.88889
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "svct_tb",
-    "files": ["tb/svct_ref_pkg.sv", "tb/svct_tb.sv"],
-    "inc": [],
+    "files": [
+      "tb/svct_ref_pkg.sv",
+      "tb/svct_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=latency"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=setfull",
+      "+test=stress",
+      "+test=types",
+      "+test=routing",
+      "+test=log +tag_fault_key=08044",
+      "+test=duplicate",
+      "+test=axi",
+      "+test=fanin",
+      "+test=resets",
+      "+test=npready"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/svct_ref_pkg.sv",
-  "macros": ["fakeram_256x64", "fakeram7_128x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/svct_func.sdc"]},
-  "goal": {"figure": "bench_headers_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/setup.tcl",
+    "sdc": [
+      "constraints/svct_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_headers_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -33,3 +33,15 @@ model = ["sim/fakeram_256x64.v"]
 [[macro]]
 name  = "fakeram7_128x64"
 model = ["sim/fakeram7_128x64.v"]
+
+# ----------------------------------------------------------------------
+# Ports
+# ----------------------------------------------------------------------
+
+# The last flop of each chain drives its scan output in func mode too, so
+# the scan ports carry the shift share of the core period there as well.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.3556]
+output_ns = [0.0, 0.3556]
