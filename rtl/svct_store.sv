@@ -1,0 +1,189 @@
+// ----------------------------------------------------------------------
+// svct_store.sv : tag store with crossbars and sixteen banks
+// ----------------------------------------------------------------------
+
+module svct_store
+  import svct_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 core_reset,
+
+  // lane operations and purge
+  input  logic [NUM_LANES-1:0] lane_op_valid,
+  input  store_op_t            lane_op [NUM_LANES],
+  input  logic [BANK_BITS-1:0] lane_op_bank [NUM_LANES],
+  input  logic                 purge_valid,
+  input  store_op_t            purge_op,
+  input  logic [BANK_BITS-1:0] purge_bank,
+  output logic                 purge_taken,
+  output logic [NUM_BANKS-1:0] insert_room,
+  output logic [NUM_BANKS-1:0] complete_room,
+
+  // results
+  output logic [NUM_LANES-1:0] result_valid,
+  output store_result_t        result [NUM_LANES],
+  input  logic [NUM_LANES-1:0] result_ready,
+
+  // status and events
+  output logic                 sweep_busy,
+  input  logic [15:0]          wait_limit,
+  output logic                 purge_done,
+  output logic                 purge_found,
+  output logic [4:0]           wait_events,
+  output logic [4:0]           parity_events
+);
+
+  logic [NUM_LANES-1:0]     bank_insert_valid [NUM_BANKS];
+  logic [NUM_LANES-1:0]     bank_complete_valid [NUM_BANKS];
+  logic [NUM_BANKS-1:0]     bank_insert_space;
+  logic [NUM_BANKS-1:0]     bank_complete_space;
+  logic [NUM_BANKS-1:0]     bank_purge_request;
+  logic [SET_BITS-1:0]      bank_purge_set;
+  logic [RESIDUAL_BITS-1:0] bank_purge_residual;
+  logic [NUM_BANKS-1:0]     bank_purge_done;
+  logic [NUM_BANKS-1:0]     bank_purge_found;
+  logic [NUM_BANKS-1:0]     bank_result_valid;
+  store_result_t            bank_result [NUM_BANKS];
+  logic [NUM_BANKS-1:0]     bank_result_pop;
+  logic [NUM_BANKS-1:0]     bank_wait_event;
+  logic [NUM_BANKS-1:0]     wait_seen;
+  logic [1:0]               bank_parity_events [NUM_BANKS];
+  logic [SET_BITS-1:0]      sweep_address;
+  logic                     sweep_next;
+  logic [15:0]              now;
+  logic [5:0]               wait_sum;
+  logic [5:0]               parity_sum;
+
+  // ------------------------------------------------------------------
+  // Clear sweep after core reset, and the cycle count
+  // ------------------------------------------------------------------
+
+  // Every bank clears the same word in the same cycle, so one counter
+  // serves them all.
+  assign sweep_next = sweep_busy && sweep_address != SET_BITS'(SWEEP_CYCLES - 1);
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      sweep_busy    <= 1'b1;
+      sweep_address <= '0;
+    end else if (sweep_busy) begin
+      sweep_busy    <= sweep_next;
+      sweep_address <= sweep_address + 1'b1;
+    end
+  end
+
+  // waiters keep their arrival time in core cycles
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      now <= '0;
+    end else begin
+      now <= now + 1'b1;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Request crossbar
+  // ------------------------------------------------------------------
+
+  svct_req_xbar u_req_xbar (
+    .clk                 (clk),
+    .core_reset          (core_reset),
+    .lane_op_valid       (lane_op_valid),
+    .lane_op             (lane_op),
+    .lane_op_bank        (lane_op_bank),
+    .purge_valid         (purge_valid),
+    .purge_op            (purge_op),
+    .purge_bank          (purge_bank),
+    .purge_taken         (purge_taken),
+    .insert_room         (insert_room),
+    .complete_room       (complete_room),
+    .sweep_next          (sweep_next),
+    .bank_insert_valid   (bank_insert_valid),
+    .bank_complete_valid (bank_complete_valid),
+    .bank_insert_space   (bank_insert_space),
+    .bank_complete_space (bank_complete_space),
+    .bank_purge_request  (bank_purge_request),
+    .bank_purge_set      (bank_purge_set),
+    .bank_purge_residual (bank_purge_residual),
+    .purge_finished      (|bank_purge_done)
+  );
+
+  // ------------------------------------------------------------------
+  // Banks
+  // ------------------------------------------------------------------
+
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
+    svct_bank u_bank (
+      .clk            (clk),
+      .core_reset     (core_reset),
+      .lane_op        (lane_op),
+      .insert_valid   (bank_insert_valid[b]),
+      .complete_valid (bank_complete_valid[b]),
+      .insert_space   (bank_insert_space[b]),
+      .complete_space (bank_complete_space[b]),
+      .purge_request  (bank_purge_request[b]),
+      .purge_set      (bank_purge_set),
+      .purge_residual (bank_purge_residual),
+      .purge_done     (bank_purge_done[b]),
+      .purge_found    (bank_purge_found[b]),
+      .result_valid   (bank_result_valid[b]),
+      .result         (bank_result[b]),
+      .result_pop     (bank_result_pop[b]),
+      .now            (now),
+      .wait_limit     (wait_limit),
+      .sweep_busy     (sweep_busy),
+      .sweep_address  (sweep_address),
+      .wait_event     (bank_wait_event[b]),
+      .parity_events  (bank_parity_events[b])
+    );
+  end
+
+  // ------------------------------------------------------------------
+  // Response crossbar
+  // ------------------------------------------------------------------
+
+  svct_rsp_xbar u_rsp_xbar (
+    .clk               (clk),
+    .core_reset        (core_reset),
+    .bank_result_valid (bank_result_valid),
+    .bank_result       (bank_result),
+    .bank_result_pop   (bank_result_pop),
+    .result_valid      (result_valid),
+    .result            (result),
+    .result_ready      (result_ready)
+  );
+
+  // ------------------------------------------------------------------
+  // Status and event counts
+  // ------------------------------------------------------------------
+
+  // A join is decided late in the write-back, so the banks' joins are
+  // registered before they are added.
+  always_comb begin
+    wait_sum   = '0;
+    parity_sum = '0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      wait_sum   = wait_sum + 6'(wait_seen[b]);
+      parity_sum = parity_sum + 6'(bank_parity_events[b]);
+    end
+  end
+
+  // Sixteen banks can free 32 entries for parity in one cycle, one more
+  // than the output holds, so the count saturates at 31.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      wait_seen     <= '0;
+      wait_events   <= '0;
+      parity_events <= '0;
+      purge_done    <= 1'b0;
+      purge_found   <= 1'b0;
+    end else begin
+      wait_seen     <= bank_wait_event;
+      wait_events   <= wait_sum[4:0];
+      parity_events <= parity_sum[4:0] | {5{parity_sum[5]}};
+      purge_done    <= |bank_purge_done;
+      purge_found   <= |bank_purge_found;
+    end
+  end
+
+endmodule
