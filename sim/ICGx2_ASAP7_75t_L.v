@@ -1,0 +1,20 @@
+// ----------------------------------------------------------------------
+// ICGx2_ASAP7_75t_L.v : behavioural model of the clock-gate cell
+// ----------------------------------------------------------------------
+
+module ICGx2_ASAP7_75t_L (
+  input  wire CLK,
+  input  wire ENA,
+  input  wire SE,
+  output wire GCLK
+);
+
+  reg enable_latch;
+
+  always @(CLK or ENA or SE)
+    if (!CLK)
+      enable_latch <= ENA | SE;
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule

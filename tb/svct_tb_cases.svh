@@ -1,0 +1,818 @@
+// ----------------------------------------------------------------------
+// svct_tb_cases.svh : directed runs of types, routing, log and registers
+// ----------------------------------------------------------------------
+
+  // ------------------------------------------------------------------
+  // Directed steps
+  // ------------------------------------------------------------------
+
+  // Waits for a header's verdict and holds it to one outcome, on top of
+  // what the model allows.
+  task automatic expect_verdict(svct_header header, bit fwd, int egress, int cause, string name);
+    wait_done(header, 200, name);
+    if (!header.done)
+      return;
+    if (fwd)
+      check(header.fwd && header.egress == egress, name,
+            $sformatf("expected forward to %0d, got fwd %0d egress %0d cause %0d for %s", egress, header.fwd,
+                      header.egress, header.cause, header.describe()));
+    else
+      check(!header.fwd && header.cause == cause, name,
+            $sformatf("expected drop %0d, got fwd %0d egress %0d cause %0d for %s", cause, header.fwd,
+                      header.egress, header.cause, header.describe()));
+  endtask
+
+  task automatic one_header(int lane, logic [127:0] tlp, int port, bit fwd, int egress, int cause, string name);
+    svct_header header;
+    header = send(lane, tlp, port);
+    expect_verdict(header, fwd, egress, cause, name);
+  endtask
+
+  // Request, its completions, then the same request again: it must find
+  // its entry retired, and a retire clears it once more.
+  task automatic exchange(int lane, logic [127:0] request, logic [127:0] completions[$], string name);
+    key_t key;
+    int   port;
+    key  = request_key(request);
+    port = int'(key[29:22]) / 4;
+    one_header(lane, request, port, 1'b1, 0, 0, {name, "_request"});
+    foreach (completions[position])
+      one_header((lane + position + 1) % LANES, completions[position], $urandom() % 48, 1'b1, port, 0,
+                 {name, "_completion"});
+    one_header(lane, request, port, 1'b1, 0, 0, "r2_retired");
+    one_header(lane, make_completion(key, 1'b0, 3'b001, 4, 0, 0), 0, 1'b1, port, 0, "r2_retired");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Header types and byte counts
+  // ------------------------------------------------------------------
+
+  // Fmt and Type pairs outside the class table: locked reads and
+  // completions, prefixes, and known types with the wrong format.
+  localparam logic [7:0] unsupported_formats [14] = '{
+    {3'b000, 5'b00001}, {3'b001, 5'b00001}, {3'b000, 5'b01011}, {3'b010, 5'b01011},
+    {3'b100, 5'b00000}, {3'b001, 5'b00010}, {3'b011, 5'b00100}, {3'b000, 5'b01100},
+    {3'b001, 5'b01010}, {3'b011, 5'b01010}, {3'b000, 5'b11011}, {3'b110, 5'b00000},
+    {3'b000, 5'b00011}, {3'b001, 5'b01110}
+  };
+
+  task automatic run_types();
+    key_t key;
+
+    start_run(30000);
+    configure_switch();
+
+    // memory reads
+    key = make_key(8'd4, 8'd1, 14'd1);
+    exchange(0, make_request(3'b000, 5'b00000, 1, key, 4'hF, 4'h0), '{make_completion(key, 1, 0, 4, 0, 1)},
+             "type_mrd_dw");
+    key = make_key(8'd5, 8'd1, 14'd2);
+    exchange(1, make_request(3'b001, 5'b00000, 1, key, 4'b0110, 4'h0), '{make_completion(key, 1, 0, 2, 1, 1)},
+             "type_mrd_be");
+    key = make_key(8'd6, 8'd1, 14'd3);
+    exchange(2, make_request(3'b000, 5'b00000, 1, key, 4'h0, 4'h0), '{make_completion(key, 1, 0, 1, 0, 1)},
+             "type_mrd_zero");
+    key = make_key(8'd7, 8'd1, 14'd4);
+    exchange(3, make_request(3'b000, 5'b00000, 2, key, 4'b1100, 4'b0011), '{make_completion(key, 1, 0, 4, 2, 2)},
+             "type_mrd_two_be");
+    key = make_key(8'd8, 8'd1, 14'd5);
+    exchange(0, make_request(3'b000, 5'b00000, 3, key, 4'b1000, 4'b0001), '{make_completion(key, 1, 0, 6, 3, 3)},
+             "type_mrd_three_be");
+    key = make_key(8'd9, 8'd1, 14'd6);
+    exchange(1, make_request(3'b001, 5'b00000, 0, key, 4'hF, 4'hF), '{make_completion(key, 1, 0, 4096, 0, 0)},
+             "type_mrd_4096");
+    key = make_key(8'd10, 8'd1, 14'd7);
+    exchange(2, make_request(3'b001, 5'b00000, 0, key, 4'hF, 4'hF),
+             '{make_completion(key, 1, 0, 4096, 0, 512), make_completion(key, 1, 0, 2048, 0, 512)}, "type_split_4096");
+    key = make_key(8'd11, 8'd1, 14'd8);
+    exchange(3, make_request(3'b000, 5'b00000, 65, key, 4'b1110, 4'b0001),
+             '{make_completion(key, 1, 0, 256, 1, 32), make_completion(key, 1, 0, 129, 0, 33)}, "type_split_lower");
+    key = make_key(8'd12, 8'd1, 14'd9);
+    exchange(0, make_request(3'b000, 5'b00000, 16, key, 4'hF, 4'hF),
+             '{make_completion(key, 1, 0, 64, 0, 8), make_completion(key, 1, 0, 32, 32, 8)}, "type_split_even");
+    key = make_key(8'd13, 8'd1, 14'd10);
+    exchange(1, make_request(3'b000, 5'b00000, 2, key, 4'hF, 4'hF), '{make_completion(key, 1, 0, 8, 0, 4)},
+             "type_mrd_over");
+
+    // I/O and configuration
+    key = make_key(8'd14, 8'd2, 14'd11);
+    exchange(2, make_request(3'b000, 5'b00010, 1, key, 4'hF, 4'h0), '{make_completion(key, 1, 0, 4, 0, 1)},
+             "type_io_read");
+    key = make_key(8'd15, 8'd2, 14'd12);
+    exchange(3, make_request(3'b010, 5'b00010, 1, key, 4'b0011, 4'h0), '{make_completion(key, 0, 0, 4, 0, 0)},
+             "type_io_write");
+    key = make_key(8'd16, 8'd2, 14'd13);
+    exchange(0, make_request(3'b000, 5'b00100, 1, key, 4'hF, 4'h0), '{make_completion(key, 1, 0, 4, 0, 1)},
+             "type_cfg0_read");
+    key = make_key(8'd17, 8'd2, 14'd14);
+    exchange(1, make_request(3'b010, 5'b00101, 1, key, 4'hF, 4'h0), '{make_completion(key, 0, 0, 4, 0, 0)},
+             "type_cfg1_write");
+    key = make_key(8'd18, 8'd2, 14'd15);
+    exchange(2, make_request(3'b010, 5'b00100, 1, key, 4'hF, 4'h0), '{make_completion(key, 0, 0, 4, 0, 0)},
+             "type_cfg0_write");
+
+    // AtomicOps
+    key = make_key(8'd19, 8'd3, 14'd16);
+    exchange(3, make_request(3'b010, 5'b01100, 1, key, 4'hF, 4'h0), '{make_completion(key, 1, 0, 4, 0, 1)},
+             "type_fetchadd_32");
+    key = make_key(8'd20, 8'd3, 14'd17);
+    exchange(0, make_request(3'b011, 5'b01100, 2, key, 4'hF, 4'hF), '{make_completion(key, 1, 0, 8, 0, 2)},
+             "type_fetchadd_64");
+    key = make_key(8'd21, 8'd3, 14'd18);
+    exchange(1, make_request(3'b010, 5'b01101, 1, key, 4'hF, 4'h0), '{make_completion(key, 1, 0, 4, 0, 1)},
+             "type_swap");
+    key = make_key(8'd22, 8'd3, 14'd19);
+    exchange(2, make_request(3'b011, 5'b01110, 2, key, 4'hF, 4'hF), '{make_completion(key, 1, 0, 4, 0, 1)},
+             "type_cas_32");
+    key = make_key(8'd23, 8'd3, 14'd20);
+    exchange(3, make_request(3'b010, 5'b01110, 8, key, 4'hF, 4'hF), '{make_completion(key, 1, 0, 16, 0, 4)},
+             "type_cas_128");
+
+    // completion status
+    key = make_key(8'd24, 8'd4, 14'd21);
+    exchange(0, make_read(key, 64), '{make_completion(key, 0, 3'b001, 64, 0, 0)}, "type_cpl_ur");
+    key = make_key(8'd25, 8'd4, 14'd22);
+    exchange(1, make_read(key, 64), '{make_completion(key, 0, 3'b100, 4, 0, 0)}, "type_cpl_ca");
+    key = make_key(8'd26, 8'd4, 14'd23);
+    exchange(2, make_read(key, 64), '{make_completion(key, 1, 3'b001, 64, 0, 16)}, "type_cpld_ur");
+    key = make_key(8'd27, 8'd4, 14'd24);
+    exchange(3, make_read(key, 64), '{make_completion(key, 0, 3'b000, 64, 0, 0)}, "type_cpl_sc");
+
+    // wrong byte count leaves the entry as it is
+    key = make_key(8'd28, 8'd5, 14'd25);
+    one_header(0, make_read(key, 64), 7, 1'b1, 0, 0, "type_wrong_count");
+    one_header(1, make_completion(key, 1, 0, 60, 0, 15), 0, 1'b0, 0, CAUSE_UNEXPECTED, "type_wrong_count");
+    one_header(2, make_completion(key, 1, 0, 64, 0, 16), 0, 1'b1, 7, 0, "type_wrong_count");
+    one_header(3, make_completion(key, 1, 0, 64, 0, 16), 0, 1'b0, 0, CAUSE_UNEXPECTED, "type_wrong_count");
+
+    // posted headers
+    one_header(0, make_write(8'd32, 8'd0, 64), 8, 1'b1, 0, 0, "type_posted");
+    one_header(1, make_write(8'd33, 8'd0, 1), 8, 1'b1, 0, 0, "type_posted");
+    for (int route = 0; route < 8; route++) begin
+      one_header(route % LANES, with_format(make_write(8'd34, 8'd0, 0), 3'b001, {2'b10, 3'(route)}, 0), 8, 1'b1, 0,
+                 0, "type_message");
+      one_header(route % LANES, with_format(make_write(8'd35, 8'd0, 2), 3'b011, {2'b10, 3'(route)}, 2), 8, 1'b1, 0,
+                 0, "type_message");
+    end
+
+    // unsupported headers, each from a port whose range holds its bus
+    foreach (unsupported_formats[position])
+      one_header(position % LANES, with_format(make_write(8'd36, 8'd0, 1), unsupported_formats[position][7:5],
+                                               unsupported_formats[position][4:0], 1), 9, 1'b0, 0,
+                 CAUSE_UNSUPPORTED, "type_unsupported");
+
+    audit("types");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Source check and completion routing
+  // ------------------------------------------------------------------
+
+  // A request from a port, then its completion, which must leave for
+  // egress, or be dropped with no route when egress is negative.
+  task automatic route_pair(int lane, int port, logic [7:0] bus, int tag, int egress, string name);
+    key_t key;
+    key = make_key(bus, 8'd0, 14'(tag));
+    one_header(lane, make_read(key, 64), port, 1'b1, 0, 0, {name, "_request"});
+    one_header((lane + 1) % LANES, make_completion(key, 1, 0, 64, 0, 16), 48 + tag % 16, egress >= 0, egress,
+               CAUSE_NO_ROUTE, name);
+  endtask
+
+  task automatic configure(logic [11:0] address, logic [31:0] data);
+    write_register(address, data);
+    wait_cycles(8);
+  endtask
+
+  task automatic expect_overlap(bit set, string name);
+    logic [31:0] data;
+    read_register(REG_IRQ_STATUS, data);
+    check(data[IRQ_OVERLAP] == set, name, $sformatf("IRQ_STATUS reads %08h, overlap expected %0d", data, set));
+  endtask
+
+  task automatic run_routing();
+    key_t key;
+
+    start_run(30000);
+    configure(REG_UPSTREAM, 32'd5);
+    set_range(5, 1, 100);
+    set_range(7, 3, 3);
+    set_range(8, 10, 20);
+    set_range(9, 15, 25);
+    set_range(12, 50, 60);
+    set_range(13, 30, 30);
+    set_range(20, 200, 210);
+    configure(12'(REG_RANGE0 + 4 * 47), 32'h0000_7865);
+
+    // host and endpoint requests, upstream port 5 over buses 1 to 100
+    route_pair(0, 5, 8'd0, 1, 5, "r1_host_read");
+    one_header(1, make_read(make_key(8'd3, 8'd0, 14'd2), 64), 5, 1'b0, 0, CAUSE_SOURCE, "r1_upstream_source");
+    route_pair(2, 7, 8'd3, 3, 7, "r1_downstream_first");
+    expect_overlap(1'b0, "r1_no_false_overlap");
+    one_header(3, make_read(make_key(8'd4, 8'd0, 14'd4), 64), 7, 1'b0, 0, CAUSE_SOURCE, "routing_source");
+    one_header(0, make_write(8'd3, 8'd0, 8), 7, 1'b1, 0, 0, "routing_posted");
+    one_header(1, make_write(8'd4, 8'd0, 8), 7, 1'b0, 0, CAUSE_SOURCE, "routing_posted_source");
+    one_header(2, make_write(8'd0, 8'd0, 8), 5, 1'b1, 0, 0, "routing_posted");
+    one_header(3, make_write(8'd50, 8'd0, 8), 5, 1'b0, 0, CAUSE_SOURCE, "routing_posted_source");
+
+    // ports 48 to 63 fail, and their requests never reach the store
+    for (int port = 48; port < 64; port++)
+      one_header(port % LANES, make_write(8'd3, 8'd0, 8), port, 1'b0, 0, CAUSE_SOURCE, "routing_port_range");
+    key = make_key(8'd3, 8'd1, 14'd5);
+    one_header(0, make_read(key, 64), 50, 1'b0, 0, CAUSE_SOURCE, "routing_port_range");
+    one_header(1, make_completion(key, 1, 0, 64, 0, 16), 0, 1'b0, 0, CAUSE_UNEXPECTED, "routing_port_range");
+
+    // lowest of two downstream ranges, and the overlap bit
+    route_pair(2, 8, 8'd12, 6, 8, "routing_egress");
+    expect_overlap(1'b0, "r1_no_false_overlap");
+    route_pair(3, 9, 8'd17, 7, 8, "r1_overlap_lowest");
+    expect_overlap(1'b1, "r1_overlap_bit");
+    write_register(REG_IRQ_STATUS, 32'h0000_0002);
+    expect_overlap(1'b0, "r1_overlap_bit");
+
+    // a completion with no route still retires its entry
+    key = make_key(8'd30, 8'd0, 14'd8);
+    one_header(0, make_read(key, 64), 13, 1'b1, 0, 0, "routing_no_route");
+    configure(12'(REG_RANGE0 + 4 * 13), 32'h0000_00FF);
+    one_header(1, make_completion(key, 1, 0, 64, 0, 16), 0, 1'b0, 0, CAUSE_NO_ROUTE, "routing_no_route");
+    one_header(2, make_completion(key, 1, 0, 64, 0, 16), 0, 1'b0, 0, CAUSE_UNEXPECTED, "routing_no_route_retired");
+    one_header(3, make_completion(make_key(8'd40, 8'd0, 14'd9), 1, 0, 64, 0, 16), 0, 1'b0, 0, CAUSE_UNEXPECTED,
+               "routing_unexpected_first");
+
+    // a downstream range beyond the upstream one, and a bus outside the switch
+    route_pair(0, 47, 8'd110, 10, 47, "routing_egress");
+    route_pair(1, 5, 8'd220, 11, 5, "r1_host_read");
+
+    // no upstream port: port 5 is downstream and overlaps port 7
+    configure(REG_UPSTREAM, 32'd48);
+    one_header(2, make_read(make_key(8'd0, 8'd0, 14'd12), 64), 5, 1'b0, 0, CAUSE_SOURCE, "routing_no_upstream");
+    route_pair(3, 5, 8'd2, 13, 5, "routing_no_upstream");
+    expect_overlap(1'b0, "r1_no_false_overlap");
+    route_pair(0, 7, 8'd3, 14, 5, "routing_no_upstream");
+    expect_overlap(1'b1, "r1_overlap_bit");
+    key = make_key(8'd205, 8'd0, 14'd15);
+    one_header(1, make_read(key, 64), 20, 1'b1, 0, 0, "routing_no_upstream");
+    configure(12'(REG_RANGE0 + 4 * 20), 32'h0000_00FF);
+    one_header(2, make_completion(key, 1, 0, 64, 0, 16), 0, 1'b0, 0, CAUSE_NO_ROUTE, "routing_no_upstream");
+    configure(REG_UPSTREAM, 32'd63);
+    one_header(3, make_write(8'd2, 8'd0, 8), 5, 1'b1, 0, 0, "routing_no_upstream");
+
+    audit("routing");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Error log and parity
+  // ------------------------------------------------------------------
+
+  task automatic pop_log(bit all_words, string name);
+    for (int word = 0; word < (all_words ? 4 : 1); word++)
+      check_register(12'(REG_LOG_DATA0 + 4 * word), name);
+    write_register(REG_LOG_POP, 32'd1);
+  endtask
+
+  // One unexpected completion every 12 cycles keeps the log in order.
+  task automatic unexpected_burst(int count, int first);
+    for (int number = first; number < first + count; number++) begin
+      void'(send(number % LANES, make_completion(make_key(8'(4 + number % 100), 8'hEE, 14'(number)), 1, 0,
+                                                 64 + 4 * (number % 8), number % 4, 17 + number % 8),
+                 $urandom() % 64));
+      wait_cycles(12);
+    end
+    wait_idle(200, "log_write");
+  endtask
+
+  task automatic run_log();
+    logic [17:0] fault_residual;
+    key_t        key;
+    key_t        faulty_key;
+    logic [31:0] data;
+
+    if ($value$plusargs("tag_fault_key=%h", fault_residual)) begin
+      model.fault_on       = 1'b1;
+      model.fault_residual = fault_residual;
+    end
+    start_run(30000);
+    configure_switch();
+
+    // misses and a wrong byte count
+    unexpected_burst(10, 0);
+    key = make_key(8'd28, 8'd5, 14'd25);
+    one_header(0, make_read(key, 64), 7, 1'b1, 0, 0, "log_wrong_count");
+    one_header(1, make_completion(key, 1, 0, 32, 0, 8), 0, 1'b0, 0, CAUSE_UNEXPECTED, "log_wrong_count");
+    one_header(2, make_completion(key, 1, 0, 64, 0, 16), 0, 1'b1, 7, 0, "log_wrong_count");
+    expect_register(REG_LOG_COUNT, 32'd11, "log_count");
+    check_register(REG_STATUS, "log_status");
+    for (int entry = 0; entry < 3; entry++)
+      pop_log(1'b1, "log_contents");
+    expect_register(REG_LOG_COUNT, 32'd8, "log_pop");
+
+    // overflow at 128
+    unexpected_burst(125, 100);
+    expect_register(REG_LOG_COUNT, 32'd128, "log_full");
+    expect_register(REG_CNT_LOG_OVERFLOW, 32'd5, "log_overflow");
+    check_register(REG_IRQ_STATUS, "log_overflow");
+    for (int entry = 0; entry < 128; entry++)
+      pop_log(entry % 8 == 0 || entry > 124, "log_contents");
+    expect_register(REG_LOG_COUNT, 32'd0, "log_pop");
+    check_register(REG_STATUS, "log_status");
+
+    // parity error from a flipped bit in the tag SRAM
+    check(model.fault_on, "log_parity", "fault injection is off: +tag_fault_key not given");
+    if (model.fault_on) begin
+      faulty_key = key_at(3, 77, fault_residual[17:10], fault_residual[9:2], fault_residual[1:0]);
+      one_header(0, make_read(faulty_key, 64), int'(fault_residual[17:10]) / 4, 1'b1, 0, 0, "log_parity");
+      wait_cycles(10);
+      one_header(1, make_data_completion(faulty_key, 64, 64, 0), 0, 1'b0, 0, CAUSE_PARITY, "log_parity");
+      expect_register(REG_CNT_PARITY, 32'd1, "log_parity_count");
+      expect_register(REG_LOG_COUNT, 32'd0, "log_parity_not_logged");
+
+      // a request that reads the bad way frees it and takes its place
+      key        = key_in(3, 78, 5);
+      faulty_key = key_at(3, 78, fault_residual[17:10], fault_residual[9:2], fault_residual[1:0]);
+      one_header(2, make_read(key, 64), port_of(key), 1'b1, 0, 0, "log_parity");
+      one_header(3, make_read(faulty_key, 64), int'(fault_residual[17:10]) / 4, 1'b1, 0, 0, "log_parity");
+      wait_cycles(10);
+      one_header(0, make_read(key_in(3, 78, 6), 64), port_of(key_in(3, 78, 6)), 1'b1, 0, 0, "log_parity_freed");
+      expect_register(REG_CNT_PARITY, 32'd2, "log_parity_count");
+      one_header(1, make_data_completion(faulty_key, 64, 64, 0), 0, 1'b0, 0, CAUSE_UNEXPECTED, "log_parity_freed");
+      one_header(2, make_data_completion(key, 64, 64, 0), 0, 1'b1, port_of(key), 0, "log_parity_freed");
+      one_header(3, make_data_completion(key_in(3, 78, 6), 64, 64, 0), 0, 1'b1, port_of(key_in(3, 78, 6)), 0,
+                 "log_parity_freed");
+      check_register(REG_IRQ_STATUS, "log_parity_irq");
+    end
+    audit("log");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Duplicate tags, purge and lane order
+  // ------------------------------------------------------------------
+
+  task automatic wait_purge(string name);
+    logic [31:0] data;
+    int          polls;
+    polls = 0;
+    do begin
+      read_register(REG_STATUS, data);
+      polls++;
+    end while (data[1] && polls < 50);
+    check(!data[1], name, "purge still busy after 50 reads of STATUS");
+    check_register(REG_STATUS, name);
+  endtask
+
+  task automatic run_duplicate();
+    svct_header first;
+    svct_header second;
+    svct_header waiter;
+    svct_header copy;
+    key_t       key;
+    key_t       held [2];
+
+    start_run(30000);
+    configure_switch();
+    set_wait_limit(60000);
+
+    // against a way
+    key = key_in(2, 20, 1);
+    one_header(0, make_read(key, 64), port_of(key), 1'b1, 0, 0, "dup_way");
+    one_header(1, make_read(key, 64), port_of(key), 1'b0, 0, CAUSE_DUPLICATE, "dup_way");
+    one_header(2, make_data_completion(key, 64, 64, 0), 0, 1'b1, port_of(key), 0, "dup_way");
+
+    // against a waiter, a request re-sent while its first copy waits
+    held[0] = key_in(4, 30, 2);
+    held[1] = key_in(4, 30, 3);
+    one_header(0, make_read(held[0], 64), port_of(held[0]), 1'b1, 0, 0, "dup_waiter");
+    one_header(1, make_read(held[1], 64), port_of(held[1]), 1'b1, 0, 0, "dup_waiter");
+    key    = key_in(4, 30, 4);
+    waiter = read_request(0, key);
+    wait_cycles(20);
+    copy = read_request(2, key);
+    expect_verdict(copy, 1'b0, 0, CAUSE_DUPLICATE, "dup_waiter");
+    check(!waiter.done, "dup_waiter", "the first copy left the wait buffer with the duplicate");
+
+    // completions and purges match ways only, not waiters
+    one_header(3, make_data_completion(key, 64, 64, 0), 0, 1'b0, 0, CAUSE_UNEXPECTED, "waiting_key_unmatched");
+    write_register(REG_PURGE, {2'b00, key});
+    wait_purge("waiting_key_unmatched");
+    check(!waiter.done, "waiting_key_unmatched", "the waiter left for a completion or purge of its own key");
+    one_header(3, make_data_completion(held[0], 64, 64, 0), 0, 1'b1, port_of(held[0]), 0, "dup_waiter");
+    expect_verdict(waiter, 1'b1, 0, 0, "dup_waiter_release");
+    one_header(1, make_read(key, 64), port_of(key), 1'b0, 0, CAUSE_DUPLICATE, "dup_way");
+    one_header(2, make_data_completion(held[1], 64, 64, 0), 0, 1'b1, port_of(held[1]), 0, "dup_waiter");
+    one_header(3, make_data_completion(key, 64, 64, 0), 0, 1'b1, port_of(key), 0, "dup_waiter");
+
+    // purge of a stale entry releases the waiter behind it
+    held[0] = key_in(6, 31, 5);
+    held[1] = key_in(6, 31, 6);
+    one_header(0, make_read(held[0], 64), port_of(held[0]), 1'b1, 0, 0, "purge");
+    one_header(1, make_read(held[1], 64), port_of(held[1]), 1'b1, 0, 0, "purge");
+    key    = key_in(6, 31, 7);
+    waiter = read_request(1, key);
+    wait_cycles(40);
+    check(!waiter.done, "purge_release", "request did not wait behind a full set");
+    write_register(REG_PURGE, {2'b00, held[0]});
+    wait_purge("purge_found");
+    expect_verdict(waiter, 1'b1, 0, 0, "purge_release");
+    one_header(2, make_data_completion(held[0], 64, 64, 0), 0, 1'b0, 0, CAUSE_UNEXPECTED, "purge_removed");
+    write_register(REG_PURGE, {2'b00, key_in(6, 31, 8)});
+    wait_purge("purge_not_found");
+    one_header(3, make_data_completion(held[1], 64, 64, 0), 0, 1'b1, port_of(held[1]), 0, "purge");
+    one_header(0, make_data_completion(key, 64, 64, 0), 0, 1'b1, port_of(key), 0, "purge");
+
+    // two lanes, one set, one free way: the lower lane takes it
+    held[0] = key_in(8, 32, 9);
+    one_header(0, make_read(held[0], 64), port_of(held[0]), 1'b1, 0, 0, "lane_order_way");
+    second = read_request(2, key_in(8, 32, 10));
+    first  = read_request(1, key_in(8, 32, 11));
+    wait_done(first, 100, "lane_order_way");
+    wait_cycles(60);
+    check(first.accept_edge == second.accept_edge, "lane_order_setup", "the two requests were not taken together");
+    check(first.done && first.fwd && !second.done, "lane_order_way",
+          $sformatf("lane 1 %s, lane 2 %s", first.done ? "done" : "waiting", second.done ? "done" : "waiting"));
+    one_header(3, make_data_completion(held[0], 64, 64, 0), 0, 1'b1, port_of(held[0]), 0, "lane_order_way");
+    expect_verdict(second, 1'b1, 0, 0, "lane_order_way");
+    one_header(0, make_data_completion(first.key, 64, 64, 0), 0, 1'b1, port_of(first.key), 0, "lane_order_way");
+    one_header(1, make_data_completion(second.key, 64, 64, 0), 0, 1'b1, port_of(second.key), 0, "lane_order_way");
+
+    // Back-to-back operations on bank 0, set 0 with keys A and B of the
+    // protocol models need the same-set forward.
+    set_range(1, 1, 7);
+    first  = send(0, make_read(model_keys[0], 64), 1);
+    second = send(1, make_read(model_keys[0], 64), 1);
+    expect_verdict(first, 1'b1, 0, 0, "forward_same_set");
+    expect_verdict(second, 1'b0, 0, CAUSE_DUPLICATE, "forward_same_set");
+    check(first.accept_edge == second.accept_edge, "lane_order_setup", "the two requests were not taken together");
+    one_header(2, make_data_completion(model_keys[0], 64, 64, 0), 0, 1'b1, 1, 0, "forward_same_set");
+    wait_cycles(6);
+    first  = send(0, make_read(model_keys[0], 64), 1);
+    second = send(1, make_read(model_keys[1], 64), 1);
+    expect_verdict(first, 1'b1, 0, 0, "forward_same_set");
+    expect_verdict(second, 1'b1, 0, 0, "forward_same_set");
+    wait_cycles(6);
+    first  = send(0, make_data_completion(model_keys[0], 64, 64, 0), 0);
+    second = send(1, make_data_completion(model_keys[1], 64, 64, 0), 0);
+    expect_verdict(first, 1'b1, 1, 0, "forward_same_set");
+    expect_verdict(second, 1'b1, 1, 0, "forward_same_set");
+    set_range(1, 4, 7);
+
+    // one key on two lanes in one cycle: the lower lane inserts it
+    key    = key_in(10, 33, 12);
+    second = read_request(3, key);
+    first  = read_request(0, key);
+    expect_verdict(first, 1'b1, 0, 0, "lane_order_duplicate");
+    expect_verdict(second, 1'b0, 0, CAUSE_DUPLICATE, "lane_order_duplicate");
+    check(first.accept_edge == second.accept_edge, "lane_order_setup", "the two requests were not taken together");
+    one_header(1, make_data_completion(key, 64, 64, 0), 0, 1'b1, port_of(key), 0, "lane_order_duplicate");
+
+    audit("duplicate");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Register port
+  // ------------------------------------------------------------------
+
+  localparam logic [11:0] unmapped_addresses [11] = '{
+    12'h01C, 12'h020, 12'h03C, 12'h058, 12'h07C, 12'h088, 12'h0B4, 12'h0FC, 12'h1C0, 12'h200, 12'hFFC
+  };
+
+  task automatic run_axi();
+    logic [31:0] data;
+    svct_header  header;
+    int          write_edge;
+    int          read_edge;
+    bit          response_done;
+    bit          data_done;
+    logic [31:0] read_data;
+    int          count;
+
+    watchdog_cycles = 30000;
+    wait_cycles(16);
+    core_rst_n <= 1'b1;
+    axi_rst_n  <= 1'b1;
+
+    // STATUS shows the sweep while it runs
+    read_register(REG_STATUS, data);
+    check(data[0] && cycle < core_leave_edge + SWEEP_CYCLES, "axi_sweep_status",
+          $sformatf("STATUS reads %08h at edge %0d, %0d edges after the core reset ended", data, cycle,
+                    cycle - core_leave_edge));
+    while (!(hdr_ready[0] && cycle > core_leave_edge + SWEEP_CYCLES))
+      @(posedge clk);
+
+    // reset values
+    expect_register(REG_ID, ID_VALUE, "axi_reset_value");
+    expect_register(REG_UPSTREAM, 32'd0, "axi_reset_value");
+    expect_register(REG_WAIT_LIMIT, 32'h0000_1000, "axi_reset_value");
+    expect_register(REG_STATUS, 32'd0, "axi_reset_value");
+    expect_register(REG_IRQ_STATUS, 32'd0, "axi_reset_value");
+    expect_register(REG_IRQ_ENABLE, 32'd0, "axi_reset_value");
+    expect_register(REG_PURGE, 32'd0, "axi_reset_value");
+    for (int address = 'h040; address <= 'h054; address += 4)
+      expect_register(12'(address), 32'd0, "axi_reset_value");
+    for (int address = 'h080; address <= 'h0B0; address += 4)
+      expect_register(12'(address), 32'd0, "axi_reset_value");
+    for (int port = 0; port < PORTS; port++)
+      expect_register(12'(REG_RANGE0 + 4 * port), 32'h0000_00FF, "axi_reset_value");
+
+    // unmapped and read-only addresses ignore writes
+    foreach (unmapped_addresses[position]) begin
+      write_register(unmapped_addresses[position], 32'hFFFF_FFFF);
+      expect_register(unmapped_addresses[position], 32'd0, "axi_unmapped");
+    end
+    write_register(REG_ID, 32'd0);
+    write_register(REG_STATUS, 32'hFFFF_FFFF);
+    write_register(REG_LOG_COUNT, 32'hFFFF_FFFF);
+    write_register(REG_LOG_DATA0, 32'hFFFF_FFFF);
+    write_register(12'h04C, 32'hFFFF_FFFF);
+    expect_register(REG_ID, ID_VALUE, "axi_read_only");
+    expect_register(REG_STATUS, 32'd0, "axi_read_only");
+    expect_register(REG_LOG_COUNT, 32'd0, "axi_read_only");
+    expect_register(REG_LOG_DATA0, 32'd0, "axi_read_only");
+    expect_register(12'h04C, 32'd0, "axi_read_only");
+
+    // byte strobes on read-write registers
+    bready_random = 1'b1;
+    write_register(REG_UPSTREAM, 32'hFFFF_FFFF, 4'b0001);
+    check_register(REG_UPSTREAM, "axi_strobes");
+    write_register(REG_UPSTREAM, 32'h0000_0000, 4'b1110);
+    check_register(REG_UPSTREAM, "axi_strobes");
+    write_register(REG_UPSTREAM, 32'h0000_0015, 4'b0001);
+    check_register(REG_UPSTREAM, "axi_strobes");
+    write_register(REG_WAIT_LIMIT, 32'hABCD_1234, 4'b0011);
+    check_register(REG_WAIT_LIMIT, "axi_strobes");
+    write_register(REG_WAIT_LIMIT, 32'h0000_FF00, 4'b0010);
+    check_register(REG_WAIT_LIMIT, "axi_strobes");
+    write_register(REG_WAIT_LIMIT, 32'h0000_0000, 4'b1100);
+    check_register(REG_WAIT_LIMIT, "axi_strobes");
+    write_register(REG_WAIT_LIMIT, 32'h0000_0055, 4'b0001);
+    check_register(REG_WAIT_LIMIT, "axi_strobes");
+    write_register(REG_IRQ_ENABLE, 32'h0000_000F, 4'b0000);
+    check_register(REG_IRQ_ENABLE, "axi_strobes");
+    write_register(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 4'b0001);
+    check_register(REG_IRQ_ENABLE, "axi_strobes");
+    write_register(REG_IRQ_ENABLE, 32'h0000_0000, 4'b0001);
+    for (int port = 0; port < PORTS; port++) begin
+      write_register(12'(REG_RANGE0 + 4 * port), {16'hA5A5, 8'(port + 60), 8'(port)});
+      check_register(12'(REG_RANGE0 + 4 * port), "axi_range");
+      write_register(12'(REG_RANGE0 + 4 * port), 32'h00EE_EE77, 4'(1 << (port % 4)));
+      check_register(12'(REG_RANGE0 + 4 * port), "axi_range");
+    end
+    bready_random = 1'b0;
+
+    // counters count exactly, with events on both phases of the AXI clock
+    configure_switch();
+    for (int number = 0; number < 16; number++) begin
+      axi_edge();
+      if (number % 2 == 1)
+        @(posedge clk);
+      case (number % 3)
+        0:       header = send(number % LANES, make_write(8'd4, 8'd0, 8), 1);
+        1:       header = send(number % LANES, make_write(8'd100, 8'd0, 8), 1);
+        default: header = send(number % LANES, with_format(random_header(), 3'b000, 5'b00001, 1), 1);
+      endcase
+      wait_done(header, 100, "r5_count_exact");
+      check_register(REG_CNT_ACCEPTED, "r5_count_exact");
+      check_register(REG_CNT_FORWARDED, "r5_count_exact");
+      check_register(12'(REG_CNT_DROP0 + 4 * CAUSE_SOURCE), "r5_count_exact");
+      check_register(12'(REG_CNT_DROP0 + 4 * CAUSE_UNSUPPORTED), "r5_count_exact");
+    end
+    for (int lane = 0; lane < LANES; lane++)
+      void'(send(lane, make_write(8'd8, 8'd0, 8), 2));
+    wait_idle(100, "r5_count_exact");
+    check_register(REG_CNT_ACCEPTED, "r5_count_exact");
+    check_register(REG_CNT_FORWARDED, "r5_count_exact");
+
+    // counters clear on a write with any strobe set
+    write_register(REG_CNT_ACCEPTED, 32'd0, 4'b0000);
+    check_register(REG_CNT_ACCEPTED, "axi_counter_clear");
+    write_register(REG_CNT_ACCEPTED, 32'h1234_5678, 4'b1000);
+    check_register(REG_CNT_ACCEPTED, "axi_counter_clear");
+    for (int address = 'h084; address <= 'h0B0; address += 4)
+      if (address != 'h088) begin
+        write_register(12'(address), 32'hFFFF_FFFF, 4'b0100);
+        check_register(12'(address), "axi_counter_clear");
+      end
+
+    // status bits, enables and the interrupt line
+    one_header(0, make_data_completion(make_key(8'd12, 8'd3, 14'd3), 64, 64, 0), 0, 1'b0, 0, CAUSE_UNEXPECTED,
+               "axi_irq");
+    check_register(REG_IRQ_STATUS, "axi_irq");
+    axi_edge();
+    check(!err_irq, "axi_irq", "err_irq high with no enable set");
+    write_register(REG_IRQ_ENABLE, 32'h0000_0008);
+    wait_cycles(4);
+    check(err_irq, "axi_irq", "err_irq low with the unexpected bit set and enabled");
+    write_register(REG_IRQ_STATUS, 32'h0000_0001);
+    check_register(REG_IRQ_STATUS, "axi_irq_clear");
+    write_register(REG_IRQ_STATUS, 32'h0000_0008, 4'b0000);
+    check_register(REG_IRQ_STATUS, "axi_irq_clear");
+    write_register(REG_IRQ_STATUS, 32'h0000_0008, 4'b0001);
+    check_register(REG_IRQ_STATUS, "axi_irq_clear");
+    wait_cycles(4);
+    check(!err_irq, "axi_irq", "err_irq high after the status bit was cleared");
+
+    // one pop for each write to LOG_POP
+    for (int number = 0; number < 3; number++)
+      one_header(number + 1, make_data_completion(make_key(8'd12, 8'd4, 14'(number)), 64, 64, 0), 0, 1'b0, 0,
+                 CAUSE_UNEXPECTED, "axi_irq");
+    expect_register(REG_LOG_COUNT, 32'd4, "r5_pop_once");
+    write_register(REG_LOG_POP, 32'd1, 4'b0000);
+    expect_register(REG_LOG_COUNT, 32'd4, "r5_pop_once");
+    for (count = 4; count > 0; count--) begin
+      for (int word = 0; word < 4; word++)
+        check_register(12'(REG_LOG_DATA0 + 4 * word), "r5_pop_once");
+      write_register(REG_LOG_POP, 32'd1, 4'b0010);
+      expect_register(REG_LOG_COUNT, 32'(count - 1), "r5_pop_once");
+    end
+
+    // a write and a read offered together: the write goes first
+    axi_edge();
+    s_axi_awvalid <= 1'b1;
+    s_axi_awaddr  <= REG_WAIT_LIMIT;
+    s_axi_wvalid  <= 1'b1;
+    s_axi_wdata   <= 32'h0000_2222;
+    s_axi_wstrb   <= 4'hF;
+    s_axi_arvalid <= 1'b1;
+    s_axi_araddr  <= REG_WAIT_LIMIT;
+    s_axi_bready  <= 1'b1;
+    s_axi_rready  <= 1'b1;
+    write_edge    = -1;
+    read_edge     = -1;
+    response_done = 1'b0;
+    data_done     = 1'b0;
+    read_data     = '0;
+    for (int waited = 0; waited < 60 && !(response_done && data_done); waited++) begin
+      axi_edge();
+      if (s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready) begin
+        write_edge = cycle;
+        model.register_write(REG_WAIT_LIMIT, 32'h0000_2222, 4'hF, cycle);
+        s_axi_awvalid <= 1'b0;
+        s_axi_wvalid  <= 1'b0;
+      end
+      if (s_axi_arvalid && s_axi_arready) begin
+        read_edge = cycle;
+        s_axi_arvalid <= 1'b0;
+      end
+      if (s_axi_bvalid && s_axi_bready)
+        response_done = 1'b1;
+      if (s_axi_rvalid && s_axi_rready) begin
+        read_data = s_axi_rdata;
+        data_done = 1'b1;
+      end
+    end
+    s_axi_bready <= 1'b0;
+    s_axi_rready <= 1'b0;
+    model.register_write_done(REG_WAIT_LIMIT, cycle);
+    check(write_edge >= 0 && read_edge > write_edge && response_done && data_done, "axi_write_first",
+          $sformatf("write taken at edge %0d, read at edge %0d", write_edge, read_edge));
+    check(read_data == 32'h0000_2222, "axi_write_first", $sformatf("read after the write returned %08h", read_data));
+
+    audit("axi");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Each reset alone in mid-traffic
+  // ------------------------------------------------------------------
+
+  // AXI edges are the even core edges.
+  function automatic int next_axi_edge(int edge_number);
+    return edge_number + ((edge_number % 2 == 0) ? 2 : 1);
+  endfunction
+
+  task automatic run_resets();
+    logic [31:0] data;
+    longint      accepted_before;
+    int          accept_edge;
+    int          pin_edge;
+    bit          answered;
+
+    start_run(40000);
+    configure_switch();
+    one_header(0, make_data_completion(make_key(8'd12, 8'd9, 14'd1), 64, 64, 0), 0, 1'b0, 0, CAUSE_UNEXPECTED,
+               "resets_setup");
+    generator_on    = 1'b1;
+    request_percent = 25;
+    delay_base      = 300;
+    delay_spread    = 100;
+    wait_cycles(1000);
+
+    // Core reset. A read of STATUS is offered from inside the reset. The
+    // readies rise at the first AXI edge after the core leaves reset, and
+    // the read is taken at the AXI edge after that.
+    core_rst_n <= 1'b0;
+    pin_edge = cycle;
+    wait_cycles(12);
+    axi_edge();
+    s_axi_arvalid <= 1'b1;
+    s_axi_araddr  <= REG_STATUS;
+    wait_cycles(5);
+    core_rst_n <= 1'b1;
+    $display("resets: core_rst_n low after edge %0d and high after edge %0d, core in reset after edge %0d",
+             pin_edge, cycle, core_enter_edge);
+    accept_edge = -1;
+    for (int waited = 0; waited < 40; waited++) begin
+      axi_edge();
+      if (s_axi_arvalid && s_axi_arready) begin
+        accept_edge = cycle;
+        s_axi_arvalid <= 1'b0;
+        break;
+      end
+    end
+    s_axi_arvalid <= 1'b0;
+    check(accept_edge >= 0 && accept_edge == next_axi_edge(core_leave_edge) + 2, "r9_core_reset_first_access",
+          $sformatf("core left reset at edge %0d, read taken at edge %0d", core_leave_edge, accept_edge));
+    s_axi_rready <= 1'b1;
+    answered = 1'b0;
+    for (int waited = 0; waited < 40 && !answered; waited++) begin
+      axi_edge();
+      if (s_axi_rvalid && s_axi_rready) begin
+        answered = 1'b1;
+        data     = s_axi_rdata;
+      end
+    end
+    s_axi_rready <= 1'b0;
+    check(answered && data[0], "r9_core_reset_sweep_status", $sformatf("STATUS reads %08h during the sweep", data));
+
+    // the core reset cleared configuration, counters and log
+    check_register(REG_UPSTREAM, "r9_core_reset_clears");
+    check_register(REG_WAIT_LIMIT, "r9_core_reset_clears");
+    check_register(12'(REG_RANGE0 + 4 * 5), "r9_core_reset_clears");
+    check_register(REG_LOG_COUNT, "r9_core_reset_clears");
+    check_register(REG_CNT_ACCEPTED, "r9_core_reset_clears");
+    check_register(REG_IRQ_STATUS, "r9_core_reset_clears");
+    configure_switch();
+    while (cycle < core_leave_edge + SWEEP_CYCLES + 30)
+      @(posedge clk);
+    for (int lane = 0; lane < LANES; lane++)
+      check(ready_rise_edge[lane] >= 0 && first_accept_edge[lane] == ready_rise_edge[lane],
+            "r9_core_reset_first_header",
+            $sformatf("lane %0d opened at edge %0d, first header taken at edge %0d", lane, ready_rise_edge[lane],
+                      first_accept_edge[lane]));
+    wait_cycles(800);
+
+    // AXI reset with a read response pending: traffic runs on, the
+    // response is never given, and a write offered from inside the
+    // reset is taken one AXI cycle after the readies rise again.
+    axi_edge();
+    s_axi_arvalid <= 1'b1;
+    s_axi_araddr  <= REG_CNT_ACCEPTED;
+    for (int waited = 0; waited < 40; waited++) begin
+      axi_edge();
+      if (s_axi_arready)
+        break;
+    end
+    s_axi_arvalid <= 1'b0;
+    axi_edge();
+    axi_edge();
+    check(s_axi_rvalid, "r9_axi_reset_setup", "no read response pending before the AXI reset");
+    axi_rst_n       <= 1'b0;
+    pin_edge        = cycle;
+    accepted_before = accepted_total;
+    wait_cycles(12);
+    axi_edge();
+    s_axi_awvalid <= 1'b1;
+    s_axi_awaddr  <= REG_IRQ_ENABLE;
+    s_axi_wvalid  <= 1'b1;
+    s_axi_wdata   <= 32'h0000_0004;
+    s_axi_wstrb   <= 4'hF;
+    s_axi_bready  <= 1'b1;
+    s_axi_rready  <= 1'b1;
+    wait_cycles(6);
+    check(accepted_total > accepted_before + 20, "r9_axi_reset_traffic",
+          $sformatf("%0d headers taken during the AXI reset", accepted_total - accepted_before));
+    axi_rst_n <= 1'b1;
+    $display("resets: axi_rst_n low after edge %0d and high after edge %0d, AXI port in reset after edge %0d",
+             pin_edge, cycle, axi_enter_edge);
+    accept_edge = -1;
+    for (int waited = 0; waited < 40; waited++) begin
+      axi_edge();
+      check(!s_axi_rvalid, "r9_axi_reset_abandoned", "read response given after the AXI reset");
+      if (s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready) begin
+        accept_edge = cycle;
+        model.register_write(REG_IRQ_ENABLE, 32'h0000_0004, 4'hF, cycle);
+        s_axi_awvalid <= 1'b0;
+        s_axi_wvalid  <= 1'b0;
+        break;
+      end
+    end
+    s_axi_awvalid <= 1'b0;
+    s_axi_wvalid  <= 1'b0;
+    check(accept_edge >= 0 && accept_edge == axi_leave_edge + 4, "r9_axi_reset_first_access",
+          $sformatf("AXI domain left reset at edge %0d, write taken at edge %0d", axi_leave_edge, accept_edge));
+    answered = 1'b0;
+    for (int waited = 0; waited < 20; waited++) begin
+      axi_edge();
+      check(!s_axi_rvalid, "r9_axi_reset_abandoned", "read response given after the AXI reset");
+      if (s_axi_bvalid && s_axi_bready)
+        answered = 1'b1;
+    end
+    check(answered, "r9_axi_reset_first_access", "no response to the first write after the AXI reset");
+    s_axi_bready <= 1'b0;
+    s_axi_rready <= 1'b0;
+    model.register_write_done(REG_IRQ_ENABLE, cycle);
+
+    // configuration and counters kept their values
+    check_register(REG_UPSTREAM, "r9_axi_reset_keeps");
+    check_register(12'(REG_RANGE0 + 4 * 5), "r9_axi_reset_keeps");
+    check_register(REG_IRQ_ENABLE, "r9_axi_reset_keeps");
+    wait_cycles(300);
+    finish_traffic(3000, "resets_drain");
+    audit("resets");
+  endtask

@@ -1,0 +1,650 @@
+// ----------------------------------------------------------------------
+// svct_tb_runs.svh : common steps and the traffic runs
+// ----------------------------------------------------------------------
+
+  // ------------------------------------------------------------------
+  // Common steps
+  // ------------------------------------------------------------------
+
+  // Both resets are held from time 0, then released together, and the
+  // run starts when the sweep has ended on every lane.
+  task automatic start_run(int watchdog);
+    int waited;
+    watchdog_cycles = watchdog;
+    wait_cycles(16);
+    core_rst_n <= 1'b1;
+    axi_rst_n  <= 1'b1;
+    waited = 0;
+    while (waited < 400 && !(core_leave_edge >= 0 && cycle > core_leave_edge + SWEEP_CYCLES &&
+                             hdr_ready[0] && hdr_ready[1] && hdr_ready[2] && hdr_ready[3])) begin
+      @(posedge clk);
+      waited++;
+    end
+    check(hdr_ready[0] && hdr_ready[1] && hdr_ready[2] && hdr_ready[3], "sweep_end",
+          "lanes did not open after the first reset");
+    wait_cycles(2);
+  endtask
+
+  // Requests stop, generated completions drain, and every header gets
+  // its verdict.
+  task automatic finish_traffic(int limit, string name);
+    int waited;
+    requests_on = 1'b0;
+    waited      = 0;
+    while (waited < limit && busy_keys.num() > 0) begin
+      @(posedge clk);
+      waited++;
+    end
+    check(busy_keys.num() == 0, name, $sformatf("%0d generated requests not completed after %0d cycles",
+                                               busy_keys.num(), limit));
+    generator_on = 1'b0;
+    wait_idle(2000, name);
+  endtask
+
+  // A key in a chosen bank and set. Its bus lies behind port bus / 4 as
+  // configure_switch sets the ranges, and number makes the residual key.
+  function automatic key_t key_in(int bank, int set, int number);
+    return key_at(bank, set, 8'(4 + number % 188), 8'(number / 188), 2'b00);
+  endfunction
+
+  function automatic int port_of(key_t key);
+    return int'(key[29:22]) / 4;
+  endfunction
+
+  function automatic svct_header read_request(int lane, key_t key, int bytes = 64);
+    svct_header header;
+    header     = send(lane, make_read(key, bytes), port_of(key));
+    header.key = key;
+    return header;
+  endfunction
+
+  function automatic svct_header read_completion(int lane, key_t key, int bytes = 64);
+    return send(lane, make_data_completion(key, bytes, bytes, 0), $urandom() % 48);
+  endfunction
+
+  // Sends the completion of every forwarded request of the list, including
+  // waiters as they are released, until all of them have verdicts.
+  task automatic complete_all(svct_header requests[$], int limit, string name);
+    int waited;
+    bit pending;
+    waited = 0;
+    do begin
+      pending = 1'b0;
+      foreach (requests[position]) begin
+        if (!requests[position].done) begin
+          pending = 1'b1;
+        end
+        else if (requests[position].fwd && !requests[position].completion_sent) begin
+          requests[position].completion_sent = 1'b1;
+          void'(read_completion(position % LANES, requests[position].key, requests[position].bytes));
+        end
+      end
+      @(posedge clk);
+      waited++;
+    end while (pending && waited < limit);
+    check(!pending, name, $sformatf("requests without a verdict after %0d cycles", limit));
+    wait_idle(2000, name);
+  endtask
+
+  function automatic void print_figure(string name, real value);
+    $display("FIGURE %s %0.2f", name, value);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Sustained workload
+  // ------------------------------------------------------------------
+
+  task automatic run_workload();
+    longint     accepted_start;
+    longint     store_start;
+    longint     outstanding_sum;
+    int         window;
+    real        rate;
+
+    start_run(40000);
+    configure_switch();
+
+    generator_on    = 1'b1;
+    request_percent = 40;
+    delay_base      = 950;
+    delay_spread    = 200;
+    outstanding_cap = 1150;
+    split_percent   = 40;
+    wait_cycles(2500);
+
+    window          = 4000;
+    foreach (np_low_cycles[lane])
+      np_low_cycles[lane] = 0;
+    accepted_start  = accepted_total;
+    store_start     = store_total;
+    outstanding_sum = 0;
+    for (int step = 0; step < window; step++) begin
+      @(posedge clk);
+      outstanding_sum += longint'(busy_keys.num());
+    end
+    rate = real'(accepted_total - accepted_start) / real'(window);
+    $display("workload: %0d headers in %0d cycles, %0.1f%% for the tag store, %0.0f requests outstanding",
+             accepted_total - accepted_start, window,
+             100.0 * real'(store_total - store_start) / real'(accepted_total - accepted_start),
+             real'(outstanding_sum) / real'(window));
+    $display("workload: np_ready low in %0.1f%% of lane cycles", 100.0 * real'(np_low_cycles[0] + np_low_cycles[1] +
+             np_low_cycles[2] + np_low_cycles[3]) / real'(4 * window));
+    print_figure("headers_per_cycle", rate);
+    check(rate >= 3.8, "workload_rate", $sformatf("%0.2f headers a cycle against a goal of 4.0", rate));
+    check(2 * (store_total - store_start) >= accepted_total - accepted_start, "workload_mix",
+          "less than half of the headers went to the tag store");
+    check(outstanding_sum >= longint'(window) * 900, "workload_mix", "fewer than 900 requests outstanding");
+
+    finish_traffic(3000, "workload_drain");
+    show_counters();
+    audit("workload");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Uncontended latency
+  // ------------------------------------------------------------------
+
+  // One header at a time, each waiting for its verdict and a quiet bank.
+  task automatic latency_one(int lane, logic [127:0] tlp, int port, output svct_header header);
+    header = send(lane, tlp, port);
+    wait_done(header, 100, "latency_verdict");
+    wait_cycles(6);
+  endtask
+
+  task automatic run_latency();
+    svct_header header;
+    svct_header sequential [LANES];
+    key_t       key;
+
+    start_run(20000);
+    configure_switch();
+    measure_latency = 1'b1;
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int round = 0; round < 4; round++) begin
+        // posted and dropped before the store
+        latency_one(lane, make_write(8'(4 * (lane + 1)), 8'(round), 64), lane + 1, header);
+        latency_one(lane, make_message(8'(4 * (lane + 1) + 1), 8'(round), round[0]), lane + 1, header);
+        latency_one(lane, make_write(8'd7, 8'(round), 16), 40, header);
+        latency_one(lane, make_read(make_key(8'd9, 8'(round), 14'(lane)), 64), 50 + lane, header);
+        latency_one(lane, with_format(random_header(), 3'b000, 5'b00001, 1), lane, header);
+
+        // request and its completion, one bank after another
+        key = key_in((4 * lane + round) % BANKS, 16 * lane + round, 8 * lane + round);
+        latency_one(lane, make_read(key, 128), port_of(key), header);
+        latency_one(lane, make_data_completion(key, 128, 128, 0), 0, header);
+
+        // completion that finds no entry
+        latency_one(lane, make_data_completion(key, 128, 128, 0), 0, header);
+      end
+    end
+
+    // Four consecutive tags of one requester on the four lanes at once.
+    // They fall in four banks, so each of them is uncontended.
+    for (int round = 0; round < 4; round++) begin
+      for (int lane = 0; lane < LANES; lane++)
+        sequential[lane] = read_request(lane, make_key(8'd8, 8'd0, 14'(4 * round + lane)));
+      for (int lane = 0; lane < LANES; lane++)
+        wait_done(sequential[lane], 100, "r6_sequential_banks");
+      for (int lane = 0; lane < LANES; lane++) begin
+        check(sequential[lane].accept_edge == sequential[0].accept_edge, "r6_sequential_banks",
+              "the four requests were not taken together");
+        check(sequential[lane].presented_edge - sequential[lane].accept_edge <= 9, "r6_sequential_banks",
+              $sformatf("tag %0d took %0d cycles", 4 * round + lane,
+                        sequential[lane].presented_edge - sequential[lane].accept_edge));
+      end
+      wait_cycles(6);
+      for (int lane = 0; lane < LANES; lane++)
+        one_header(lane, make_data_completion(sequential[lane].key, 64, 64, 0), 0, 1'b1, 2, 0, "r6_sequential_banks");
+      wait_cycles(6);
+    end
+
+    $display("latency: posted %0d, request %0d, completion %0d cycles", worst_latency[0], worst_latency[1],
+             worst_latency[2]);
+    $display("FIGURE latency_posted %0d", worst_latency[0]);
+    $display("FIGURE latency_request %0d", worst_latency[1]);
+    $display("FIGURE latency_completion %0d", worst_latency[2]);
+    check(worst_latency[0] >= 0 && worst_latency[0] <= 5, "latency_posted", "bound of 5 cycles");
+    check(worst_latency[1] >= 0 && worst_latency[1] <= 9, "latency_request", "bound of 9 cycles");
+    check(worst_latency[2] >= 0 && worst_latency[2] <= 9, "latency_completion", "bound of 9 cycles");
+    measure_latency = 1'b0;
+    audit("latency");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Stress at about 4,096 outstanding
+  // ------------------------------------------------------------------
+
+  task automatic run_stress();
+    logic [31:0] waits;
+    logic [31:0] timeouts;
+    int          peak;
+    int          np_low;
+
+    start_run(40000);
+    configure_switch();
+    set_wait_limit(100);
+
+    generator_on       = 1'b1;
+    request_percent    = 60;
+    delay_base         = 4000;
+    delay_spread       = 400;
+    outstanding_cap    = 4400;
+    sequential_percent = 0;
+    peak               = 0;
+    foreach (np_low_cycles[lane])
+      np_low_cycles[lane] = 0;
+    for (int step = 0; step < 6000; step++) begin
+      @(posedge clk);
+      if (busy_keys.num() > peak)
+        peak = busy_keys.num();
+    end
+    np_low = np_low_cycles[0] + np_low_cycles[1] + np_low_cycles[2] + np_low_cycles[3];
+
+    finish_traffic(6000, "stress_drain");
+    read_register(REG_CNT_WAITS, waits);
+    read_register(12'(REG_CNT_DROP0 + 4 * CAUSE_TIMEOUT), timeouts);
+    $display("stress: peak %0d requests outstanding, %0d waits, %0d set-full timeouts, np_ready low %0d lane cycles",
+             peak, waits, timeouts, np_low);
+    check(peak >= 3800, "stress_load", $sformatf("only %0d requests outstanding at the peak", peak));
+    check(waits > 0, "stress_waits", "no request waited");
+    check(timeouts > 0, "stress_timeouts", "no waiter timed out");
+    check(np_low > 0, "stress_backpressure", "np_ready never fell");
+    audit("stress");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Full sets, waiters, release and the wait limit
+  // ------------------------------------------------------------------
+
+  function automatic int count_done(svct_header headers[$]);
+    int total;
+    total = 0;
+    foreach (headers[position])
+      if (headers[position].done)
+        total++;
+    return total;
+  endfunction
+
+  function automatic void expect_forwarded(svct_header headers[$], string name);
+    foreach (headers[position])
+      check(headers[position].done && headers[position].fwd, name,
+            $sformatf("not forwarded: %s", headers[position].describe()));
+  endfunction
+
+  // Keys A to D of the protocol models, with function 0 and Tag[13:12] of 0
+  key_t model_keys [4] = '{30'h0040_0801, 30'h0080_0402, 30'h00C0_0C03, 30'h0100_0204};
+
+  task automatic run_setfull();
+    svct_header first;
+    svct_header second;
+    svct_header entries[$];
+    svct_header waiters[$];
+    svct_header blocked[$];
+    svct_header completions[$];
+    svct_header first_waiter[$];
+    svct_header second_waiter[$];
+    svct_header late_release[$];
+    svct_header everything[$];
+    int         start_posted [LANES];
+    int         start_np_low [LANES];
+    int         limit;
+    int         released;
+    int         timed_out;
+    bit         sent [32];
+
+    start_run(40000);
+    configure_switch();
+    set_wait_limit(60000);
+
+    // Keys A to D of the protocol models share bank 0, set 0. C and D meet
+    // a wait buffer with one free place in one cycle. C takes it, and D
+    // must not join until C leaves.
+    write_register(REG_CNT_WAITS, 32'd0);
+    set_range(1, 1, 7);
+    foreach (model_keys[position])
+      check(index_of(model_keys[position]) == 0, "model_keys",
+            $sformatf("key %08h of the protocol models is not in bank 0, set 0", model_keys[position]));
+    entries.push_back(send(0, make_read(model_keys[0], 64), 1));
+    entries.push_back(send(1, make_read(model_keys[1], 64), 1));
+    for (int set = 1; set < 4; set++) begin
+      entries.push_back(read_request(2, key_in(0, set, 900 + 2 * set)));
+      entries.push_back(read_request(3, key_in(0, set, 901 + 2 * set)));
+    end
+    wait_idle(300, "wait_reservation");
+    for (int set = 1; set < 4; set++)
+      waiters.push_back(read_request(2, key_in(0, set, 950 + set)));
+    wait_cycles(40);
+    first  = send(0, make_read(model_keys[2], 64), 1);
+    second = send(1, make_read(model_keys[3], 64), 1);
+    wait_cycles(60);
+    expect_register(REG_CNT_WAITS, 32'd4, "wait_reservation");
+    check(!first.done && !second.done, "wait_reservation", "C or D left a full set");
+    one_header(2, make_data_completion(model_keys[0], 64, 64, 0), 0, 1'b1, 1, 0, "wait_reservation");
+    expect_verdict(first, 1'b1, 0, 0, "wait_reservation");
+    wait_cycles(20);
+    expect_register(REG_CNT_WAITS, 32'd5, "wait_reservation");
+    check(!second.done, "wait_reservation", "D left before B retired");
+    one_header(3, make_data_completion(model_keys[1], 64, 64, 0), 0, 1'b1, 1, 0, "wait_reservation");
+    expect_verdict(second, 1'b1, 0, 0, "wait_reservation");
+    entries    = entries[2:$];
+    everything = {entries, waiters};
+    everything.push_back(first);
+    everything.push_back(second);
+    complete_all(everything, 2000, "wait_reservation");
+    set_range(1, 4, 7);
+    entries.delete();
+    waiters.delete();
+    everything.delete();
+
+    // two entries in one set of every bank, four waiters each from lane 0
+    write_register(REG_CNT_WAITS, 32'd0);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      entries.push_back(read_request(1 + bank % 3, key_in(bank, 10 + bank, 2 * bank)));
+      entries.push_back(read_request(1 + (bank + 1) % 3, key_in(bank, 10 + bank, 2 * bank + 1)));
+    end
+    wait_idle(500, "setfull_fill");
+    expect_forwarded(entries, "setfull_fill");
+    for (int way = 0; way < 4; way++)
+      for (int bank = 0; bank < BANKS; bank++)
+        waiters.push_back(read_request(0, key_in(bank, 10 + bank, 100 + 16 * way + bank)));
+    wait_cycles(200);
+    check(request_queue[0].size() == 0, "setfull_waiting", "lane 0 did not take its 64 waiters");
+    check(count_done(waiters) == 0, "setfull_waiting", $sformatf("%0d of 64 waiters got a verdict",
+                                                                 count_done(waiters)));
+    expect_register(REG_CNT_WAITS, 32'd64, "setfull_waits");
+
+    // Posted headers pass 64 waiters of lane 0, and requests blocked
+    // behind bank 0 on every lane, while completions for eight other banks
+    // release their oldest waiters.
+    for (int lane = 0; lane < LANES; lane++)
+      for (int number = 0; number < 10; number++)
+        blocked.push_back(read_request(lane, key_in(0, 200 + 10 * lane + number, 300 + 10 * lane + number)));
+    wait_cycles(20);
+    generator_on = 1'b1;
+    requests_on  = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      start_posted[lane] = posted_accepted[lane];
+      start_np_low[lane] = np_low_cycles[lane];
+    end
+    for (int bank = 8; bank < BANKS; bank++)
+      completions.push_back(read_completion(bank % LANES, entries[2 * bank].key));
+    wait_cycles(300);
+    for (int lane = 0; lane < LANES; lane++) begin
+      check(posted_accepted[lane] - start_posted[lane] >= 210, "setfull_posted_pass",
+            $sformatf("lane %0d took %0d posted headers in 300 cycles", lane,
+                      posted_accepted[lane] - start_posted[lane]));
+      check(np_low_cycles[lane] - start_np_low[lane] >= 250, "setfull_np_blocked",
+            $sformatf("lane %0d np_ready low in only %0d of 300 cycles", lane, np_low_cycles[lane] - start_np_low[lane]));
+    end
+    expect_forwarded(completions, "setfull_completion_pass");
+    for (int bank = 8; bank < BANKS; bank++) begin
+      check(waiters[bank].done && waiters[bank].fwd, "setfull_oldest",
+            $sformatf("oldest waiter of bank %0d not released: %s", bank, waiters[bank].describe()));
+      for (int way = 1; way < 4; way++)
+        check(!waiters[16 * way + bank].done, "setfull_oldest",
+              $sformatf("younger waiter released first: %s", waiters[16 * way + bank].describe()));
+    end
+    check(count_done(blocked) == 0, "setfull_np_blocked", "a request passed a full wait buffer");
+    generator_on = 1'b0;
+    wait_cycles(20);
+
+    foreach (entries[position])
+      if (position < 16 || position % 2 == 1)
+        everything.push_back(entries[position]);
+    foreach (waiters[position])
+      everything.push_back(waiters[position]);
+    foreach (blocked[position])
+      everything.push_back(blocked[position]);
+    complete_all(everything, 6000, "setfull_release");
+
+    // Wait limit at the edge. In 32 sets two waiters stand behind full
+    // ways, and one completion lands at offsets of -12 to +19 cycles from
+    // the first waiter's limit. Exactly one waiter must take the way.
+    limit = 160;
+    set_wait_limit(limit);
+    entries.delete();
+    for (int trial = 0; trial < 32; trial++) begin
+      entries.push_back(read_request(2, key_in(trial % BANKS, 120 + trial, 600 + 2 * trial)));
+      entries.push_back(read_request(3, key_in(trial % BANKS, 120 + trial, 601 + 2 * trial)));
+    end
+    wait_idle(500, "setfull_edge");
+    for (int trial = 0; trial < 32; trial++) begin
+      first_waiter.push_back(read_request(trial % 2, key_in(trial % BANKS, 120 + trial, 700 + trial)));
+      wait_cycles(1);
+    end
+    wait_cycles(20);
+    for (int trial = 0; trial < 32; trial++)
+      second_waiter.push_back(read_request(trial % 2, key_in(trial % BANKS, 120 + trial, 740 + trial)));
+
+    foreach (sent[trial])
+      sent[trial] = 1'b0;
+    for (int waited = 0; waited < 3 * limit; waited++) begin
+      for (int trial = 0; trial < 32; trial++)
+        if (!sent[trial] && first_waiter[trial].accepted &&
+            cycle >= first_waiter[trial].accept_edge + limit + trial - 12) begin
+          late_release.push_back(read_completion(2 + trial % 2, entries[2 * trial].key));
+          sent[trial] = 1'b1;
+        end
+      @(posedge clk);
+    end
+    wait_idle(1000, "setfull_edge");
+
+    released  = 0;
+    timed_out = 0;
+    for (int trial = 0; trial < 32; trial++) begin
+      check(first_waiter[trial].done && second_waiter[trial].done &&
+            (int'(first_waiter[trial].fwd) + int'(second_waiter[trial].fwd) == 1), "setfull_edge_once",
+            $sformatf("trial %0d: first waiter %s, second waiter %s", trial,
+                      first_waiter[trial].fwd ? "forwarded" : "dropped",
+                      second_waiter[trial].fwd ? "forwarded" : "dropped"));
+      if (first_waiter[trial].fwd)
+        released++;
+      else
+        timed_out++;
+    end
+    for (int trial = 0; trial < 32; trial++) begin
+      if (!first_waiter[trial].fwd)
+        check(first_waiter[trial].verdict_edge - first_waiter[trial].accept_edge <= limit + 24, "setfull_timeout_time",
+              $sformatf("timeout %0d cycles after acceptance against a limit of %0d",
+                        first_waiter[trial].verdict_edge - first_waiter[trial].accept_edge, limit));
+    end
+    $display("setfull: at the wait limit the first waiter was released in %0d trials and timed out in %0d",
+             released, timed_out);
+    check(released > 0 && timed_out > 0, "setfull_edge_crossed", "the offsets did not cross the wait limit");
+
+    everything.delete();
+    for (int trial = 0; trial < 32; trial++) begin
+      everything.push_back(entries[2 * trial + 1]);
+      everything.push_back(first_waiter[trial]);
+      everything.push_back(second_waiter[trial]);
+    end
+    complete_all(everything, 3000, "setfull_edge_stored");
+    audit("setfull");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Results of many banks for one lane, and link back-pressure
+  // ------------------------------------------------------------------
+
+  task automatic run_fanin();
+    svct_header waiter;
+    svct_header entries[$];
+    svct_header waiters[$];
+    svct_header everything[$];
+    int         start_low;
+
+    start_run(40000);
+    configure_switch();
+    set_wait_limit(60000);
+
+    // Keys A and B of the protocol models retire in one cycle with the
+    // links held, A releasing C, while further completions fill bank 0's
+    // result FIFO. Every result must come out exactly once.
+    set_range(1, 1, 7);
+    for (int set = 101; set < 105; set++) begin
+      entries.push_back(read_request(2, key_in(0, set, 2 * set)));
+      entries.push_back(read_request(3, key_in(0, set, 2 * set + 1)));
+    end
+    one_header(0, make_read(model_keys[0], 64), 1, 1'b1, 0, 0, "result_reservation");
+    one_header(1, make_read(model_keys[1], 64), 1, 1'b1, 0, 0, "result_reservation");
+    wait_idle(300, "result_reservation");
+    write_register(REG_CNT_WAITS, 32'd0);
+    waiter = send(0, make_read(model_keys[2], 64), 1);
+    wait_cycles(30);
+    expect_register(REG_CNT_WAITS, 32'd1, "result_reservation");
+    foreach (ready_percent[lane])
+      ready_percent[lane] = 0;
+    void'(send(0, make_data_completion(model_keys[0], 64, 64, 0), 0));
+    void'(send(1, make_data_completion(model_keys[1], 64, 64, 0), 0));
+    foreach (entries[position])
+      void'(read_completion(2 + position % 2, entries[position].key));
+    wait_cycles(64);
+    foreach (ready_percent[lane])
+      ready_percent[lane] = 100;
+    expect_verdict(waiter, 1'b1, 0, 0, "result_reservation");
+    wait_idle(300, "result_reservation");
+    one_header(2, make_data_completion(model_keys[2], 64, 64, 0), 0, 1'b1, 1, 0, "result_reservation");
+    set_range(1, 4, 7);
+    entries.delete();
+
+    // two waiters of lane 0 behind a full set in every bank
+    for (int bank = 0; bank < BANKS; bank++) begin
+      entries.push_back(read_request(1 + bank % 3, key_in(bank, 40 + bank, 2 * bank)));
+      entries.push_back(read_request(1 + (bank + 1) % 3, key_in(bank, 40 + bank, 2 * bank + 1)));
+    end
+    wait_idle(500, "fanin_fill");
+    for (int way = 0; way < 2; way++)
+      for (int bank = 0; bank < BANKS; bank++)
+        waiters.push_back(read_request(0, key_in(bank, 40 + bank, 100 + 16 * way + bank)));
+    wait_cycles(100);
+    check(count_done(waiters) == 0, "fanin_waiting", "a waiter got a verdict before any completion");
+
+    // 32 completions in eight cycles each release a waiter of lane 0,
+    // while posted headers keep arriving on lane 0.
+    generator_on = 1'b1;
+    requests_on  = 1'b0;
+    foreach (entries[position])
+      void'(read_completion(position % LANES, entries[position].key));
+    wait_cycles(200);
+    expect_forwarded(waiters, "fanin_release");
+    generator_on = 1'b0;
+    wait_idle(500, "fanin_release");
+    complete_all(waiters, 2000, "fanin_release");
+
+    // random link back-pressure on every lane under generated traffic
+    foreach (ready_percent[lane])
+      ready_percent[lane] = 50;
+    generator_on    = 1'b1;
+    requests_on     = 1'b1;
+    request_percent = 30;
+    delay_base      = 300;
+    delay_spread    = 100;
+    wait_cycles(1500);
+
+    // lane 0 link held off: the lane must close, and lose nothing
+    start_low      = ready_low_cycles[0];
+    ready_percent[0] = 0;
+    wait_cycles(300);
+    check(ready_low_cycles[0] - start_low >= 200, "fanin_link_stall",
+          $sformatf("hdr0_ready low in only %0d of 300 cycles with the link held", ready_low_cycles[0] - start_low));
+    foreach (ready_percent[lane])
+      ready_percent[lane] = 100;
+    finish_traffic(3000, "fanin_drain");
+    audit("fanin");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Blocked requests on every lane, and sequential tags
+  // ------------------------------------------------------------------
+
+  // Held in variables, so that the simulator keeps the loops as loops
+  int endpoints     = 47;
+  int endpoint_tags = 32;
+
+  task automatic run_npready();
+    svct_header entries[$];
+    svct_header waiters[$];
+    svct_header blocked[$];
+    svct_header others[$];
+    svct_header completions[$];
+    svct_header everything[$];
+    svct_header sequential[$];
+    svct_header header;
+    int         start_posted [LANES];
+    int         start_np_low [LANES];
+    key_t       key;
+
+    start_run(40000);
+    configure_switch();
+    set_wait_limit(60000);
+
+    // bank 9: one full set and a full wait buffer
+    entries.push_back(read_request(0, key_in(9, 50, 0)));
+    entries.push_back(read_request(1, key_in(9, 50, 1)));
+    for (int bank = 0; bank < BANKS; bank++)
+      if (bank != 9)
+        others.push_back(read_request(bank % LANES, key_in(bank, 70, 10 + bank)));
+    wait_idle(300, "npready_fill");
+    for (int number = 0; number < 4; number++)
+      waiters.push_back(read_request(number % LANES, key_in(9, 50, 40 + number)));
+    wait_cycles(100);
+
+    // Every lane blocks on bank 9 while its posted headers and completions
+    // for the other banks keep flowing.
+    for (int lane = 0; lane < LANES; lane++)
+      for (int number = 0; number < 10; number++)
+        blocked.push_back(read_request(lane, key_in(9, 100 + 10 * lane + number, 60 + 10 * lane + number)));
+    wait_cycles(30);
+    generator_on = 1'b1;
+    requests_on  = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      start_posted[lane] = posted_accepted[lane];
+      start_np_low[lane] = np_low_cycles[lane];
+    end
+    foreach (others[position])
+      completions.push_back(read_completion(position % LANES, others[position].key));
+    wait_cycles(300);
+    for (int lane = 0; lane < LANES; lane++) begin
+      check(np_low_cycles[lane] - start_np_low[lane] >= 250, "npready_blocked",
+            $sformatf("lane %0d np_ready low in only %0d of 300 cycles", lane, np_low_cycles[lane] - start_np_low[lane]));
+      check(posted_accepted[lane] - start_posted[lane] >= 250, "npready_posted_pass",
+            $sformatf("lane %0d took %0d posted headers in 300 cycles", lane, posted_accepted[lane] - start_posted[lane]));
+    end
+    expect_forwarded(completions, "npready_completion_pass");
+    check(count_done(blocked) == 0, "npready_blocked", "a request passed a full wait buffer");
+    generator_on = 1'b0;
+    wait_cycles(10);
+
+    // lowering the wait limit expires the waiters at once
+    set_wait_limit(16);
+    wait_cycles(60);
+    foreach (waiters[position])
+      check(waiters[position].done && !waiters[position].fwd && waiters[position].cause == CAUSE_TIMEOUT,
+            "wait_limit_lowered", $sformatf("waiter not dropped after the limit fell: %s", waiters[position].describe()));
+    set_wait_limit(60000);
+
+    everything = {entries, waiters, blocked};
+    complete_all(everything, 4000, "npready_release");
+
+    // 47 endpoints on buses 1 to 47 count their tags up from 0. The fold
+    // puts each of the 1,504 requests in a set of its own, so none waits.
+    set_range(0, 1, 47);
+    for (int port = 1; port < PORTS; port++)
+      set_range(port, port, port);
+    write_register(REG_CNT_WAITS, 32'd0);
+    check(shared_sets(1, endpoints, endpoint_tags) == 0, "fold_spread_model",
+          "the model's index puts two of the sequential requests in one set");
+    for (int tag = 0; tag < endpoint_tags; tag++)
+      for (int port = 1; port <= endpoints; port++) begin
+        key        = make_key(8'(port), 8'd0, 14'(tag));
+        header     = send((port + tag) % LANES, make_read(key, 64), port);
+        header.key = key;
+        sequential.push_back(header);
+      end
+    wait_idle(3000, "fold_spread");
+    expect_forwarded(sequential, "fold_spread");
+    expect_register(REG_CNT_WAITS, 32'd0, "fold_spread_no_wait");
+    complete_all(sequential, 3000, "fold_spread");
+    audit("npready");
+  endtask
