@@ -61,11 +61,12 @@ header may change or withdraw an offer that has not transferred.
 Register port
 =============
 
-The slave handles one transfer at a time. It accepts a write when
-``s_axi_awvalid`` and ``s_axi_wvalid`` are both high and no write response
-is pending, taking address and data in the same cycle. It accepts a read when
-``s_axi_arvalid`` is high, no read data is pending and no write is accepted
-in the same cycle, so a write wins when both arrive together. Byte strobes
+The slave handles one write and one read at a time. It accepts a write
+when ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high and no write
+response is pending, taking address and data in the same cycle. It accepts a
+read when ``s_axi_arvalid`` is high and no read data is pending. Every ready
+is driven from a flop. A write and a read accepted at the same edge are both
+taken, and the write acts first, so the read data reflect it. Byte strobes
 are honoured byte by byte on read-write registers. A write to a command
 register or a counter acts when any strobe bit is set. Reads of unmapped
 addresses return 0, and writes to them and to read-only registers are

@@ -337,8 +337,8 @@ planned figures are given in the following table.
 Header                                   Bound  Planned
 =======================================  =====  =======
 posted, or dropped before the store      5      3
-non-posted request (store)               9      7
-completion                               9      7
+non-posted request (store)               9      8
+completion                               9      8
 =======================================  =====  =======
 
 Under load, verdicts of one lane compete for its link, and their order is
@@ -351,13 +351,18 @@ A header transfers on a lane when ``hdrN_valid`` and ``hdrN_ready`` are both
 high, and a non-posted request only when ``hdrN_np_ready`` is high as well.
 The ingress pipeline that finds ``hdrN_np_ready`` low may offer a posted
 header or a completion from behind the request, which PCIe ordering allows.
-A lane sets aside one request that finds its bank's request queue full, and
-lowers ``hdrN_np_ready`` while that request is set aside or while requests
-already accepted could need the space. Requests therefore never lower
-``hdrN_ready``. It falls only when the lane's verdict queue could not take
-the verdicts of the headers in flight, when all 8 completion slots of the
-lane are taken, or while a completion waits for room in its bank's
-completion queue.
+Each lane holds credits for the queues of every bank: one request entry and
+two completion entries of each bank are its own. A lane sends an operation
+only with a credit, and the bank returns the credit when it frees the entry.
+The operation passes a repeater register in the request crossbar on its way
+to the bank. A lane sets aside up to three requests that find no credit for
+their bank, and sends a set-aside request ahead of a new one once its credit
+returns. It lowers ``hdrN_np_ready`` when the set-aside requests and the
+requests already accepted could fill the three places. Requests therefore
+never lower ``hdrN_ready``. It falls only when the lane's verdict queue
+could not take the verdicts of the headers in flight, when all 8 completion
+slots of the lane are taken, or while a completion waits for a credit of its
+bank.
 
 Each lane keeps the header of each completion in flight in one of its 8
 completion slots until the store's result returns, so that a miss can be
@@ -400,9 +405,13 @@ Resets
 
 Each domain has its own active-low reset input, ``core_rst_n`` for ``clk``
 and ``axi_rst_n`` for ``axi_clk``. Each passes through a two-flop
-synchronizer in its own domain, for assertion as well as release, so the
-domain enters and leaves reset two of its clock edges after the pin changes.
-All other flops reset synchronously.
+synchronizer in its own domain, for assertion as well as release, and one
+further register, so the domain enters and leaves reset three of its clock
+edges after the pin changes. The synchronizer output, one edge ahead of the
+domain reset, closes the port handshake flops (``hdrN_ready``,
+``hdrN_np_ready``, ``vrdN_valid`` and the AXI readies) at the same edge at
+which the domain enters reset, so no port accepts a transfer while the logic
+behind it is in reset. All other flops reset synchronously.
 
 A core reset alone clears the pipelines, queues, wait buffers, counters, log
 pointers, interrupt status and the configuration (ranges, upstream port,
