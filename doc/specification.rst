@@ -435,3 +435,93 @@ The ``func`` mode runs ``clk`` at 888.889 ps and ``axi_clk`` at
 1,777.778 ps. The ``shift`` mode runs ``clk`` at 10 ns with ``scan_en``
 high. Scan uses 32 chains of at most 1,000 flops each, between
 ``scan_in[31:0]`` and ``scan_out[31:0]``.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The block is a 2:1 rectangle, wide from west to east. Its core is sized so
+that the synthesized standard cells and the 18 macros fill 46% of it at the
+floorplan. The area figures of the current netlist are given in the
+following table (run place-4 of the run table).
+
+==========================  ============
+Item                        Area (um2)
+==========================  ============
+16 tag banks (16.72 x 42)   11,236
+2 log macros (16.72 x 21.6) 722
+standard cells, synthesized 17,880
+core at 46%                 64,860
+==========================  ============
+
+The core is then 361.8 by 180.9 um, with a 2.16 um margin to a die of
+366.1 by 185.2 um. The plan's estimate of 295 by 147 um assumed 50,000 cells
+of about 0.16 um2, against about 114,000 cells of the first full netlist.
+
+Placement of units
+------------------
+
+Data flows from south to north. The ingress band along the south edge holds
+the four lanes in order from west to east, each under its own quarter of the
+header pins, with the range table and the 192 comparator pairs between them.
+The banks stand in two rows of eight across the middle of the die. The banks
+of a pair stand back to back, the west one mirrored, so that every bank's
+pin edge faces a channel that it shares with a bank of the next pair. Each
+bank's queues, pipeline and wait buffer are placed in that channel at its
+own pins, which keeps the read cycle short. Of the height that the rows
+leave, 45% goes to the ingress band, 15% to the gap between the rows and 40%
+to the verdict band along the north edge. The east tenth of the core holds
+the register block and the two log macros, stacked by the AXI4-Lite pins.
+
+Macros stay in R0 or MY, so that their M4 pins face a channel, with a
+keep-out of 2 um on every side that rows do not enter. The clock enters at
+the middle of the north edge, between the verdict pins of lanes 1 and 2.
+The reset and scan pins are on the west edge, one pair of scan pins for each
+band of height in which a chain is stitched.
+
+Routing and power
+-----------------
+
+Signals route on M2 to M7, with M1 left to cell pins and rails. One track
+in three of M7 is blocked for the top's routes, as stripes of 32 tracks in
+every 96 across the whole block. The power grid uses M1 and M2 rails, M5
+and M6 straps, and M8 and M9 straps, with the block's supply pins on M9.
+The macros join the grid through M5 straps over their M4 pins. Static IR
+drop is computed with 3 mW added to each tag bank and 1 mW to each log
+macro, fed at points on M9 at the chip's bump pitch.
+
+Timing budget
+=============
+
+All figures are at SS, 0.63 V, 100 C, with 5% OCV on cells and nets and 10%
+on the SRAMs, which have a typical view only. Hold is checked at SS and at
+FF. The budget of the main paths is given in the following table.
+
+=====================================  ==================================
+Item                                   Value
+=====================================  ==================================
+core period                            888.9 ps
+setup uncertainty, core and AXI        25 ps, 40 ps
+hold uncertainty                       5 ps
+SRAM clock to output, derated          240 ps
+bank read cycle                        SRAM 240, wire 20, compare 140,
+                                       setup 30, uncertainty 25: 455 ps
+header input path                      440 ps outside, about 420 ps to
+                                       the lane register
+verdict output path                    360 ps outside, about 500 ps from
+                                       the verdict register to the pin
+AXI4-Lite ports                        710 ps outside, about 1,030 ps
+                                       inside on the AXI clock
+port registers                         within 30 ps of the mean arrival
+maximum transition                     100 ps data, 60 ps clock
+threshold mix                          LVT base, SLVT at most 32% of cells
+=====================================  ==================================
+
+Every port budget counts from the mean clock arrival at the block's
+registers, so the insertion delay of the tree cancels. Every port is driven
+in the constraints by ``BUFx4_ASAP7_75t_L`` and every output loads 5 fF.
+Operations between the lanes and the banks cross up to 660 um of wire, so
+they pass a repeater register in each direction, and the credits that
+return to the lanes pass one too.
