@@ -58,7 +58,7 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 # Build and reports
 # ----------------------------------------------------------------------
 
-synthesize -effort high
+synthesize -effort high -stages $out_dir/stages
 
 report_results                    > $out_dir/results.txt
 report_cell_usage -flat           > $out_dir/cells.txt
