@@ -248,10 +248,30 @@ def check_macros(design, sizes, report):
     east = all(entry["placed"] and entry["placed"][0] > x0 + 0.75 * (x1 - x0) for _, entry in logs)
     report.result("log place", east, "log macros in the east quarter: %s" % east)
 
-    halos = [entry["halo"] for _, entry in banks + logs]
-    halo_ok = all(halo is not None and min(halo) >= MIN_HALO_UM for halo in halos)
-    shown = min((min(halo) for halo in halos if halo), default=0.0)
-    report.result("keep-outs", halo_ok, "least macro halo %.2f um (at least %.1f)" % (shown, MIN_HALO_UM))
+    # Keep-outs: no standard cell may lie within MIN_HALO_UM of a macro.
+    boxes = []
+    for _, entry in banks + logs:
+        if entry["placed"] is None:
+            continue
+        width, height = sizes[entry["master"]]
+        mx, my = entry["placed"]
+        boxes.append((mx - MIN_HALO_UM, my - MIN_HALO_UM, mx + width + MIN_HALO_UM, my + height + MIN_HALO_UM))
+    intruders = []
+    for name, entry in design["components"].items():
+        master = entry["master"]
+        if entry["placed"] is None or master.startswith("fakeram"):
+            continue
+        if master not in sizes:
+            intruders.append(name + " (no LEF size)")
+            continue
+        width, height = sizes[master]
+        x0, y0 = entry["placed"]
+        for bx0, by0, bx1, by1 in boxes:
+            if x0 < bx1 and x0 + width > bx0 and y0 < by1 and y0 + height > by0:
+                intruders.append(name)
+                break
+    report.result("keep-outs", not intruders and len(boxes) == len(banks) + len(logs),
+                  "%d cells within %.1f um of a macro %s" % (len(intruders), MIN_HALO_UM, " ".join(intruders[:4])))
 
 
 def check_m7(design, report):
@@ -284,7 +304,7 @@ def check_scan(design, report):
                     return ("PIN", other_pin)
                 if other in flops and other_pin in ("QN", "Q"):
                     return (other, other_pin)
-                if other in components and re.match(r"^(BUF|INV|HB)", components[other]["master"]) and other_pin == "Y":
+                if other in components and re.match(r"^(BUF|INV|CKINV|HB)", components[other]["master"]) and other_pin == "Y":
                     driver = other
             if driver is None:
                 return None
@@ -358,6 +378,11 @@ def main():
     sizes = read_lef_sizes(args.lef)
     report = Report()
     wanted = args.checks.split(",")
+    known = {"outline", "utilization", "pins", "macros", "m7", "scan", "mix"}
+    unknown = [name for name in wanted if name not in known]
+    if unknown:
+        print("unknown check %s" % ", ".join(unknown))
+        return 1
     core = args.core or design["core"]
     if core is None:
         print("no core rows in %s" % args.def_file)

@@ -1,0 +1,152 @@
+# ----------------------------------------------------------------------
+# checks.mk : CI targets and own checks of the block
+# ----------------------------------------------------------------------
+
+include tools/sim.mk
+
+CHECK_DIR   := build/ci
+SIGNOFF_CFG := signoff/$(DESIGN).toml
+LEF_ARGS     = $(addprefix --lef ,$(LEF_FILES))
+
+.PHONY: ci-bench ci-early ci-check check-routing check-scan check-xprop
+
+# ----------------------------------------------------------------------
+# Bench and mutants
+# ----------------------------------------------------------------------
+
+ci-bench:
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants -j 4 --out build/signoff/ci-bench
+
+# ----------------------------------------------------------------------
+# Early sign-off of the placed design
+# ----------------------------------------------------------------------
+
+ci-early: place
+	signoff run $(SIGNOFF_CFG) --early $(BUILD)/place/$(DESIGN).def -j 4 --out build/signoff/ci-early
+
+# ----------------------------------------------------------------------
+# Floorplan, scan and routing targets
+# ----------------------------------------------------------------------
+
+# Every set_routing_layers in the flow keeps signals on M1 or M2 to M7,
+# and clocks and the router's top layer stay at M7 or below.
+ROUTING_FILES ?= flow/*.tcl
+
+check-routing:
+	@settings=$$(grep -h "^\s*set_routing_layers" $(ROUTING_FILES)); \
+	if [ -z "$$settings" ]; then echo "routing layers FAIL no set_routing_layers in $(ROUTING_FILES)"; exit 1; fi; \
+	echo "$$settings" | while read -r line; do \
+	    signal=$$(echo "$$line" | sed -n 's/.*-signal \([^ ]*\).*/\1/p'); \
+	    clock=$$(echo "$$line" | sed -n 's/.*-clock \([^ ]*\).*/\1/p'); \
+	    case "$$signal" in M1-M7|M2-M7) ;; \
+	        *) echo "routing layers FAIL signal layers '$$signal' in: $$line"; exit 1;; esac; \
+	    case "$$clock" in ""|M[1-7]-M[1-7]) ;; \
+	        *) echo "routing layers FAIL clock layers '$$clock' in: $$line"; exit 1;; esac; \
+	    echo "routing layers pass signal $$signal, clock $${clock:-as signal}"; \
+	done
+	@for layer in $$(grep -ho -- "-top_routing_layer *[A-Za-z0-9]*" $(ROUTING_FILES) | awk '{print $$2}'); do \
+	    case "$$layer" in M[1-7]) echo "routing layers pass router top layer $$layer";; \
+	        *) echo "routing layers FAIL router top layer '$$layer'"; exit 1;; esac; \
+	done
+
+# Utilization is judged at the floorplan, before placement adds buffers.
+# Every check runs, and the target fails at the end if any failed.
+ci-check: place check-selftest-layout
+	@failed=0; \
+	python3 checks/layout_targets.py $(BUILD)/floorplan/$(DESIGN).def $(LEF_ARGS) \
+	    --checks utilization || failed=1; \
+	python3 checks/layout_targets.py $(BUILD)/place/$(DESIGN).def $(LEF_ARGS) \
+	    --checks outline,pins,macros,m7,scan,mix || failed=1; \
+	$(MAKE) --no-print-directory check-routing || failed=1; \
+	[ $$failed -eq 0 ]
+
+# ----------------------------------------------------------------------
+# Netlist of the placed design
+# ----------------------------------------------------------------------
+
+PLACED_NETLIST := $(CHECK_DIR)/place/$(DESIGN).v
+
+$(PLACED_NETLIST): $(BUILD)/place/$(DESIGN).odb checks/scan_shift.tcl
+	@mkdir -p $(@D)
+	DATABASE=$< NETLIST=$@ $(call run_layout,checks/scan_shift.tcl,$(@D)/netlist.log)
+
+# ----------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------
+
+SCAN_NETLIST := $(firstword $(wildcard $(BUILD)/final/$(DESIGN).v) $(PLACED_NETLIST))
+SCAN_DIR     := $(CHECK_DIR)/scan
+SCAN_MODELS   = $(CELL_MODELS) sim/ICGx2_ASAP7_75t_L.v sim/fakeram_256x64.v sim/fakeram7_128x64.v
+SCAN_FLAGS   := --binary --timing -j 4 --x-initial unique --x-assign unique \
+                -Wno-fatal -Wno-lint -Wno-style --top-module scan_shift_tb
+
+# build_scan DIR NETLIST
+define build_scan
+	@mkdir -p $(1)
+	verilator $(SCAN_FLAGS) --Mdir $(1)/obj -o ../scan_shift $(SCAN_MODELS) $(2) checks/scan_shift.sv \
+	    > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
+endef
+
+# scan_flops NETLIST
+scan_flops = $$(grep -cE '^\s*SDF' $(1))
+
+$(SCAN_DIR)/scan_shift: $(SCAN_NETLIST) $(CELL_MODELS) checks/scan_shift.sv
+	$(call build_scan,$(SCAN_DIR),$(SCAN_NETLIST))
+
+check-scan: $(SCAN_DIR)/scan_shift
+	@plain=$$(grep -cE '^\s*(DFF|DHL|DLL)' $(SCAN_NETLIST)); \
+	if [ "$$plain" -ne 0 ]; then echo "scan shift: FAIL $$plain flops without scan in $(SCAN_NETLIST)"; exit 1; fi
+	$(SCAN_DIR)/scan_shift +flops=$(call scan_flops,$(SCAN_NETLIST)) +verilator+rand+reset+2 \
+	    > $(SCAN_DIR)/scan_shift.log 2>&1 || { grep -h "FAIL\|Error" $(SCAN_DIR)/scan_shift.log | head -40; exit 1; }
+	@echo "scan shift: $(SCAN_NETLIST)"
+	@grep -h "^scan shift" $(SCAN_DIR)/scan_shift.log
+
+# ----------------------------------------------------------------------
+# Four-state simulation
+# ----------------------------------------------------------------------
+
+XPROP_LOG    := $(CHECK_DIR)/xprop/four_state.log
+XPROP_MODELS := sim/ICGx2_ASAP7_75t_L.v sim/fakeram_256x64.v sim/fakeram7_128x64.v
+
+check-xprop:
+	$(call run_sim,$(XPROP_LOG),four_state_tb,$(XPROP_MODELS) $(RTL_FILES) checks/four_state.sv)
+	@grep -h "^four-state" $(XPROP_LOG)
+	@grep -q "^four-state: pass" $(XPROP_LOG)
+
+# ----------------------------------------------------------------------
+# Own checks on bad inputs
+# ----------------------------------------------------------------------
+
+# Each own check runs once on a bad input from tests/cases/ and must
+# fail there with its own message. A crash or a passing run fails.
+SELFTEST_DIR := $(CHECK_DIR)/selftest
+
+# expect_failure LOG PATTERN COMMAND
+define expect_failure
+	@mkdir -p $(dir $(1))
+	@if $(3) > $(1) 2>&1; then cat $(1); echo "selftest FAIL the check passed a bad input ($(1))"; exit 1; fi
+	@grep -qE "$(2)" $(1) || { tail -20 $(1); echo "selftest FAIL the check did not report the fault ($(1))"; exit 1; }
+	@grep -hE "$(2)" $(1) | head -2 | sed 's/^/selftest caught: /'
+endef
+
+.PHONY: check-selftest check-selftest-layout check-selftest-scan check-selftest-xprop
+
+check-selftest: check-selftest-layout check-selftest-scan check-selftest-xprop
+
+BAD_DEF := tests/cases/layout_wrong_side.def
+
+check-selftest-layout:
+	$(call expect_failure,$(SELFTEST_DIR)/pins.log,^pin sides +FAIL,python3 checks/layout_targets.py $(BAD_DEF) $(LEF_ARGS) --checks pins)
+	$(call expect_failure,$(SELFTEST_DIR)/macros.log,^macros +FAIL,python3 checks/layout_targets.py $(BAD_DEF) $(LEF_ARGS) --checks macros)
+	$(call expect_failure,$(SELFTEST_DIR)/routing.log,^routing layers FAIL,$(MAKE) --no-print-directory check-routing ROUTING_FILES=tests/cases/routing_layers_m8.tcl)
+
+BAD_NETLIST := tests/cases/scan_broken_chain.v
+
+check-selftest-scan: $(CELL_MODELS)
+	$(call build_scan,$(SELFTEST_DIR)/scan,$(BAD_NETLIST))
+	$(call expect_failure,$(SELFTEST_DIR)/scan/scan_shift.log,^scan shift: FAIL,$(SELFTEST_DIR)/scan/scan_shift +flops=$(call scan_flops,$(BAD_NETLIST)))
+
+BAD_RESET_SYNC := tests/cases/reset_sync_stuck.sv
+
+check-selftest-xprop:
+	$(call expect_failure,$(SELFTEST_DIR)/four_state.log,unknown control outputs,$(call sim_command,four_state_tb,$(XPROP_MODELS) $(filter-out rtl/svct_reset_sync.sv,$(RTL_FILES)) $(BAD_RESET_SYNC) checks/four_state.sv))
