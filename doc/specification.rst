@@ -337,12 +337,14 @@ planned figures are given in the following table.
 Header                                   Bound  Planned
 =======================================  =====  =======
 posted, or dropped before the store      5      3
-non-posted request (store)               9      8
+non-posted request (store)               9      9
 completion                               9      8
 =======================================  =====  =======
 
-Under load, verdicts of one lane compete for its link, and their order is
-free.
+A request reaches the store one cycle later than a completion, because its
+source check ends after the 48 range compares are registered, and its
+operation then passes the repeater register. Under load, verdicts of one
+lane compete for its link, and their order is free.
 
 Lane flow control
 =================
