@@ -49,7 +49,11 @@ set_timing_derate -late  1.10 -cell_delay $sram_cells
 # Drivers and loads
 # ----------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The timing views of the block are written without the drivers, which
+# the chip's own constraints give, so that no driver is counted twice.
+if {![info exists ::views_without_drivers]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # ----------------------------------------------------------------------

@@ -16,7 +16,9 @@ Specification.
 Views
 =====
 
-``make`` builds every hand-off view from a clean checkout. The views and
+``make`` builds every hand-off view from a clean checkout. The Liberty views
+are written one corner a session, from constraints without the input
+drivers, which the chip's own constraints give. The views and
 where they are written are listed in the following table.
 
 =================  ======================================  ============================
@@ -26,8 +28,8 @@ layout             build/svct/final/svct.gds               merged GDS, cells and
 abstract           build/svct/views/svct.lef               pins, obstructions, M9 supply
 timing, slow       build/svct/views/svct_ss.lib            SS 0.63 V 100 C
 timing, fast       build/svct/views/svct_ff.lib            FF
-netlist            build/svct/final/svct.v                 routed netlist with scan
-parasitics         build/svct/final/svct.spef              extracted from the routed DEF
+netlist            build/svct/views/svct.v                 routed netlist with scan
+parasitics         build/svct/views/svct.spef              extracted from the routed layout
 constraints        constraints/svct_func.sdc, _shift.sdc   both modes
 =================  ======================================  ============================
 
