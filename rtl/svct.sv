@@ -85,7 +85,10 @@ module svct
 
   // scan
   input  logic                     scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
+  // chains are stitched into the netlist after synthesis
   input  logic [SCAN_CHAINS-1:0]   scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [SCAN_CHAINS-1:0]   scan_out
 );
 
@@ -93,20 +96,32 @@ module svct
   // Clocks and resets
   // ------------------------------------------------------------------
 
+  logic core_reset_n_early;
   logic core_reset_n;
+  logic core_reset_early;
   logic core_reset;
+  /* verilator lint_off SYNCASYNCNET */
+  // the simulation model of the clock gate reads its enable as a latch
   logic axi_clk_enable;
+  /* verilator lint_on SYNCASYNCNET */
   logic axi_clk;
+  logic axi_reset_n_early;
   logic axi_reset_n;
+  logic axi_reset_early;
   logic axi_reset;
 
+  // The early outputs lead each domain reset by one edge. They feed only
+  // the next state of the port handshake flops, which then close at the
+  // edge at which their domain enters reset.
   svct_reset_sync u_core_reset_sync (
-    .clk         (clk),
-    .reset_n_in  (core_rst_n),
-    .reset_n_out (core_reset_n)
+    .clk           (clk),
+    .reset_n_in    (core_rst_n),
+    .reset_n_early (core_reset_n_early),
+    .reset_n_out   (core_reset_n)
   );
 
-  assign core_reset = !core_reset_n;
+  assign core_reset_early = !core_reset_n_early;
+  assign core_reset       = !core_reset_n;
 
   // No reset here, so the AXI clock keeps running through either reset.
   always_ff @(posedge clk) begin
@@ -121,12 +136,14 @@ module svct
   );
 
   svct_reset_sync u_axi_reset_sync (
-    .clk         (axi_clk),
-    .reset_n_in  (axi_rst_n),
-    .reset_n_out (axi_reset_n)
+    .clk           (axi_clk),
+    .reset_n_in    (axi_rst_n),
+    .reset_n_early (axi_reset_n_early),
+    .reset_n_out   (axi_reset_n)
   );
 
-  assign axi_reset = !axi_reset_n;
+  assign axi_reset_early = !axi_reset_n_early;
+  assign axi_reset       = !axi_reset_n;
 
   // Chains are stitched into the netlist after synthesis.
   assign scan_out = '0;
@@ -197,8 +214,8 @@ module svct
   logic [NUM_LANES-1:0]               lane_op_valid;
   store_op_t                          lane_op [NUM_LANES];
   logic [BANK_BITS-1:0]               lane_op_bank [NUM_LANES];
-  logic [NUM_BANKS-1:0]               insert_room;
-  logic [NUM_BANKS-1:0]               complete_room;
+  logic [NUM_BANKS-1:0]               insert_credit [NUM_LANES];
+  logic [NUM_BANKS-1:0]               complete_credit [NUM_LANES];
   logic [NUM_LANES-1:0]               result_valid;
   store_result_t                      result [NUM_LANES];
   logic [NUM_LANES-1:0]               result_ready;
@@ -232,6 +249,7 @@ module svct
     ) u_ingress (
       .clk                 (clk),
       .core_reset          (core_reset),
+      .core_reset_early    (core_reset_early),
       .sweep_busy          (sweep_busy),
       .hdr_valid           (hdr_valid[lane]),
       .hdr_ready           (hdr_ready[lane]),
@@ -242,8 +260,8 @@ module svct
       .secondary           (secondary),
       .subordinate         (subordinate),
       .upstream            (upstream),
-      .insert_room         (insert_room),
-      .complete_room       (complete_room),
+      .insert_credit       (insert_credit[lane]),
+      .complete_credit     (complete_credit[lane]),
       .op_valid            (lane_op_valid[lane]),
       .op                  (lane_op[lane]),
       .op_bank             (lane_op_bank[lane]),
@@ -264,6 +282,7 @@ module svct
     svct_verdict u_verdict (
       .clk              (clk),
       .core_reset       (core_reset),
+      .core_reset_early (core_reset_early),
       .lane_valid       (lane_verdict_valid),
       .lane_handle      (lane_verdict_handle),
       .lane_cause       (lane_verdict_cause),
@@ -310,26 +329,26 @@ module svct
   logic [4:0]                         parity_events;
 
   svct_store u_store (
-    .clk           (clk),
-    .core_reset    (core_reset),
-    .lane_op_valid (lane_op_valid),
-    .lane_op       (lane_op),
-    .lane_op_bank  (lane_op_bank),
-    .purge_valid   (purge_valid),
-    .purge_op      (purge_op),
-    .purge_bank    (purge_bank),
-    .purge_taken   (purge_taken),
-    .insert_room   (insert_room),
-    .complete_room (complete_room),
-    .result_valid  (result_valid),
-    .result        (result),
-    .result_ready  (result_ready),
-    .sweep_busy    (sweep_busy),
-    .wait_limit    (wait_limit),
-    .purge_done    (purge_done),
-    .purge_found   (purge_found),
-    .wait_events   (wait_events),
-    .parity_events (parity_events)
+    .clk             (clk),
+    .core_reset      (core_reset),
+    .lane_op_valid   (lane_op_valid),
+    .lane_op         (lane_op),
+    .lane_op_bank    (lane_op_bank),
+    .purge_valid     (purge_valid),
+    .purge_op        (purge_op),
+    .purge_bank      (purge_bank),
+    .purge_taken     (purge_taken),
+    .insert_credit   (insert_credit),
+    .complete_credit (complete_credit),
+    .result_valid    (result_valid),
+    .result          (result),
+    .result_ready    (result_ready),
+    .sweep_busy      (sweep_busy),
+    .wait_limit      (wait_limit),
+    .purge_done      (purge_done),
+    .purge_found     (purge_found),
+    .wait_events     (wait_events),
+    .parity_events   (parity_events)
   );
 
   // ------------------------------------------------------------------
@@ -361,7 +380,9 @@ module svct
     .clk               (clk),
     .axi_clk           (axi_clk),
     .core_reset        (core_reset),
+    .core_reset_early  (core_reset_early),
     .axi_reset         (axi_reset),
+    .axi_reset_early   (axi_reset_early),
     .axi_clk_enable    (axi_clk_enable),
     .s_axi_awvalid     (s_axi_awvalid),
     .s_axi_awready     (s_axi_awready),

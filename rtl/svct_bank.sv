@@ -8,14 +8,16 @@ module svct_bank
   input  logic                     clk,
   input  logic                     core_reset,
 
-  // operations from the request crossbar
+  // operations from the request crossbar repeater
   input  store_op_t                lane_op [NUM_LANES],
+  input  logic [BYTES_BITS-1:0]    lane_remaining [NUM_LANES],
+  input  logic [NUM_LANES-1:0]     lane_full,
   input  logic [NUM_LANES-1:0]     insert_valid,
   input  logic [NUM_LANES-1:0]     complete_valid,
-  output logic                     insert_space,
-  output logic                     complete_space,
+  output logic [NUM_LANES-1:0]     insert_credit,
+  output logic [NUM_LANES-1:0]     complete_credit,
 
-  // purge, held by the request crossbar until its write-back
+  // purge, held by the request crossbar until its decision
   input  logic                     purge_request,
   input  logic [SET_BITS-1:0]      purge_set,
   input  logic [RESIDUAL_BITS-1:0] purge_residual,
@@ -28,7 +30,6 @@ module svct_bank
   input  logic                     result_pop,
 
   // shared by all banks
-  input  logic [15:0]              now,
   input  logic [15:0]              wait_limit,
   input  logic                     sweep_busy,
   input  logic [SET_BITS-1:0]      sweep_address,
@@ -42,19 +43,25 @@ module svct_bank
   // Sizes and local types
   // ------------------------------------------------------------------
 
-  localparam int WAITERS         = 4;
-  localparam int WAITER_BITS     = 2;
-  localparam int WAITER_PAIRS    = WAITERS * (WAITERS - 1) / 2;
-  localparam int COMPLETE_DEPTH  = 2 * NUM_LANES;
-  localparam int COMPLETE_BITS   = 3;
-  localparam int COMPLETE_PAIRS  = COMPLETE_DEPTH * (COMPLETE_DEPTH - 1) / 2;
-  localparam int TIME_BITS       = 16;
+  // Queue entries that each lane owns in this bank. svct_ingress holds
+  // the same two values as its credits.
+  localparam int LANE_INSERT_CREDITS   = 1;
+  localparam int LANE_COMPLETE_CREDITS = 2;
 
-  // Pipeline sources: 0000 none, 0001 the purge, 01ll the request of
-  // lane ll, 1eee completion entry eee. An operation stays in its queue
-  // entry until its write-back, and the stages hold only its source.
-  localparam logic [3:0] SOURCE_NONE  = 4'b0000;
-  localparam logic [3:0] SOURCE_PURGE = 4'b0001;
+  localparam int REQUEST_DEPTH  = NUM_LANES * LANE_INSERT_CREDITS;
+  localparam int REQUEST_BITS   = $clog2(REQUEST_DEPTH);
+  localparam int REQUEST_PAIRS  = REQUEST_DEPTH * (REQUEST_DEPTH - 1) / 2;
+  localparam int COMPLETE_DEPTH = NUM_LANES * LANE_COMPLETE_CREDITS;
+  localparam int COMPLETE_PAIRS = COMPLETE_DEPTH * (COMPLETE_DEPTH - 1) / 2;
+  localparam int AHEAD_BITS     = $clog2(COMPLETE_DEPTH + 1);
+  localparam int WAITERS        = 4;
+  localparam int WAITER_BITS    = 2;
+  localparam int WAITER_PAIRS   = WAITERS * (WAITERS - 1) / 2;
+  localparam int TIME_BITS      = 16;
+  localparam int IN_FLIGHT      = 3;
+  localparam int RESULT_DEPTH   = IN_FLIGHT;
+  localparam int COUNT_BITS     = $clog2(RESULT_DEPTH + IN_FLIGHT);
+  localparam int TAG_BITS       = SLOT_BITS > REQUEST_BITS ? SLOT_BITS : REQUEST_BITS;
 
   typedef struct packed {
     logic [HANDLE_BITS-1:0]   handle;
@@ -63,61 +70,47 @@ module svct_bank
     logic [BYTES_BITS-1:0]    bytes;
   } request_t;
 
-  // A completion carries 1 to 4,096 bytes, so 4,096 is kept as 0.
+  // A consume keeps its Byte Count, the count that would remain after it
+  // and whether it frees the entry, worked out by the request crossbar.
   typedef struct packed {
     logic                     consume;
     logic [SLOT_BITS-1:0]     slot;
     logic [SET_BITS-1:0]      set;
     logic [RESIDUAL_BITS-1:0] residual;
     logic [BYTES_BITS-1:0]    bytes;
-    logic [BYTES_BITS-1:0]    carried;
+    logic [BYTES_BITS-1:0]    remaining;
+    logic                     full;
   } complete_t;
 
   typedef struct packed {
     logic [SET_BITS-1:0]      set;
     logic [RESIDUAL_BITS-1:0] residual;
     logic [BYTES_BITS-1:0]    bytes;
+    logic                     parity;
     logic [LANE_BITS-1:0]     lane;
     logic [HANDLE_BITS-1:0]   handle;
-    logic [TIME_BITS-1:0]     arrival;
+    logic [TIME_BITS-1:0]     age;
   } waiter_t;
 
-  typedef struct packed {
-    logic [HANDLE_BITS-1:0]   handle;
-    logic [SLOT_BITS-1:0]     slot;
-    logic [SET_BITS-1:0]      set;
-    logic [RESIDUAL_BITS-1:0] residual;
-    logic [BYTES_BITS-1:0]    bytes;
-    logic [BYTES_BITS-1:0]    carried;
-    logic                     consume;
-  } operation_t;
-
-  // An operation's own result. A request keeps its queue entry until the
-  // result leaves, so the handle is read from there.
+  // An operation's own result. The tag is the slot of a completion or the
+  // entry of a request, which keeps its handle until the result leaves.
   typedef struct packed {
     logic                     completion;
     logic [LANE_BITS-1:0]     lane;
-    logic [SLOT_BITS-1:0]     slot;
+    logic [TAG_BITS-1:0]      tag;
     cause_t                   cause;
   } primary_t;
 
   // A waiter keeps its entry until the result of its leaving is taken.
   typedef struct packed {
     logic [WAITER_BITS-1:0]   index;
+    logic [LANE_BITS-1:0]     lane;
     logic                     timeout;
   } leave_t;
 
-  function automatic entry_t make_entry(
-    input logic [RESIDUAL_BITS-1:0] residual,
-    input logic [BYTES_BITS-1:0]    remaining
-  );
-    entry_t entry;
-    entry.valid     = 1'b1;
-    entry.residual  = residual;
-    entry.remaining = remaining;
-    entry.parity    = ^{1'b1, residual, remaining};
-    return entry;
-  endfunction
+  // ------------------------------------------------------------------
+  // Functions
+  // ------------------------------------------------------------------
 
   // Arrival order is kept as one bit per pair of entries, set when the
   // lower-numbered entry of the pair came first.
@@ -144,6 +137,25 @@ module svct_bank
     return pick;
   endfunction
 
+  function automatic logic [REQUEST_DEPTH-1:0] earliest_request(
+    input logic [REQUEST_DEPTH-1:0] candidate,
+    input logic [REQUEST_PAIRS-1:0] order
+  );
+    logic [REQUEST_DEPTH-1:0] pick;
+    for (int i = 0; i < REQUEST_DEPTH; i++) begin
+      pick[i] = candidate[i];
+      for (int j = 0; j < REQUEST_DEPTH; j++) begin
+        if (j < i && candidate[j] && order[pair_index(j, i, REQUEST_DEPTH)]) begin
+          pick[i] = 1'b0;
+        end
+        if (j > i && candidate[j] && !order[pair_index(i, j, REQUEST_DEPTH)]) begin
+          pick[i] = 1'b0;
+        end
+      end
+    end
+    return pick;
+  endfunction
+
   function automatic logic [COMPLETE_DEPTH-1:0] earliest_complete(
     input logic [COMPLETE_DEPTH-1:0] candidate,
     input logic [COMPLETE_PAIRS-1:0] order
@@ -163,11 +175,24 @@ module svct_bank
     return pick;
   endfunction
 
-  function automatic logic [3:0] count_ones(input logic [COMPLETE_DEPTH-1:0] bits);
-    logic [3:0] total;
+  function automatic logic [RESULT_DEPTH-1:0] next_position(input logic [RESULT_DEPTH-1:0] position);
+    return {position[RESULT_DEPTH-2:0], position[RESULT_DEPTH-1]};
+  endfunction
+
+  function automatic logic [COUNT_BITS-1:0] count_held(input logic [RESULT_DEPTH-1:0] bits);
+    logic [COUNT_BITS-1:0] total;
+    total = '0;
+    for (int i = 0; i < RESULT_DEPTH; i++) begin
+      total = total + COUNT_BITS'(bits[i]);
+    end
+    return total;
+  endfunction
+
+  function automatic logic [AHEAD_BITS-1:0] count_ones(input logic [COMPLETE_DEPTH-1:0] bits);
+    logic [AHEAD_BITS-1:0] total;
     total = '0;
     for (int i = 0; i < COMPLETE_DEPTH; i++) begin
-      total = total + 4'(bits[i]);
+      total = total + AHEAD_BITS'(bits[i]);
     end
     return total;
   endfunction
@@ -176,69 +201,117 @@ module svct_bank
   // Declarations
   // ------------------------------------------------------------------
 
-  // request queue, one entry per lane
-  request_t                      request_entry [NUM_LANES];
-  logic [NUM_LANES-1:0]          request_held;
-  logic [NUM_LANES-1:0]          request_done;
-  logic [NUM_LANES-1:0]          request_joined;
-  logic [NUM_LANES-1:0]          request_answered;
-  logic [NUM_LANES-1:0]          request_taken;
-  logic [NUM_LANES-1:0]          request_candidate;
-  logic [LANE_BITS-1:0]          request_index;
+  // request queue
+  request_t                      request_entry [REQUEST_DEPTH];
+  logic [REQUEST_DEPTH-1:0]      request_held;
+  logic [REQUEST_DEPTH-1:0]      request_done;
+  logic [REQUEST_DEPTH-1:0]      request_write;
+  logic [REQUEST_DEPTH-1:0]      request_joined;
+  logic [REQUEST_DEPTH-1:0]      request_taken;
+  logic [REQUEST_DEPTH-1:0]      request_candidate;
+  logic [REQUEST_DEPTH-1:0]      request_oldest;
+  logic [REQUEST_PAIRS-1:0]      request_order;
+  logic [AHEAD_BITS-1:0]         request_ahead [REQUEST_DEPTH];
+  logic [REQUEST_DEPTH-1:0]      request_clear;
 
-  // completion queue, entries 2l and 2l+1 belonging to lane l
+  // completion queue
   complete_t                     complete_entry [COMPLETE_DEPTH];
   logic [COMPLETE_DEPTH-1:0]     complete_held;
   logic [COMPLETE_DEPTH-1:0]     complete_write;
   logic [COMPLETE_DEPTH-1:0]     complete_release;
-  logic [COMPLETE_DEPTH-1:0]     complete_after;
-  logic [COMPLETE_PAIRS-1:0]     complete_order;
+  logic [COMPLETE_DEPTH-1:0]     complete_waiting;
   logic [COMPLETE_DEPTH-1:0]     complete_candidate;
-  logic [COMPLETE_DEPTH-1:0]     complete_pick;
-  logic [COMPLETE_DEPTH-1:0]     complete_left;
-  logic [COMPLETE_BITS-1:0]      complete_index;
-  logic [3:0]                    complete_ahead;
-  logic [NUM_LANES-1:0]          lane_room;
+  logic [COMPLETE_DEPTH-1:0]     complete_oldest;
+  logic [COMPLETE_PAIRS-1:0]     complete_order;
+  logic [AHEAD_BITS-1:0]         complete_count;
 
-  // issue
-  logic                          purge_ready;
-  logic                          request_ready;
-  logic                          complete_ready;
-  logic                          take_purge;
-  logic                          take_complete;
-  logic                          take_request;
+  // pick stage
+  logic                          pick_valid;
+  logic                          pick_purge;
+  logic [REQUEST_DEPTH-1:0]      pick_request;
+  logic [COMPLETE_DEPTH-1:0]     pick_complete;
+  logic [SET_BITS-1:0]           pick_set;
+  logic                          pick_insert;
+  logic                          pick_completion;
   logic [WAITERS-1:0]            waiter_free;
   logic                          wait_room;
-  logic [1:0]                    primary_count;
-  logic [1:0]                    leave_count;
-  logic                          primary_room;
-  logic                          leave_room;
-  logic                          issue_room;
-  logic                          issue;
-  logic [3:0]                    issue_source;
-  logic [3:0]                    fetch_source;
-  operation_t                    fetch_op;
+  logic [COUNT_BITS-1:0]         primary_count;
+  logic [COUNT_BITS-1:0]         leave_count;
+  logic [COUNT_BITS-1:0]         flight_count;
+  logic                          free_one;
+  logic                          free_two;
+  logic                          free_three;
+  logic                          result_room;
+  logic                          pick_allowed;
+  logic                          take_purge;
+  logic                          take_request;
+  logic                          take_complete;
+  logic                          take_queue;
+  logic                          bypass_request;
+  logic                          bypass_complete;
+  logic [NUM_LANES-1:0]          bypass_lane;
+  logic [REQUEST_DEPTH-1:0]      bypass_request_entry;
+  logic [COMPLETE_DEPTH-1:0]     bypass_complete_entry;
+  logic [REQUEST_DEPTH-1:0]      next_request;
+  logic [COMPLETE_DEPTH-1:0]     next_complete;
+  logic                          pick;
+  logic [SET_BITS-1:0]           request_set;
+  logic [SET_BITS-1:0]           complete_set;
+  logic [SET_BITS-1:0]           bypass_set;
+  logic [SET_BITS-1:0]           next_set;
 
   // read stage
-  logic [3:0]                    read_source;
   logic                          read_valid;
+  logic                          read_forward;
+  logic                          read_forward_write;
+  logic                          read_purge;
+  logic [REQUEST_DEPTH-1:0]      read_request;
+  logic [COMPLETE_DEPTH-1:0]     read_complete;
   logic [SET_BITS-1:0]           read_set;
   logic [RESIDUAL_BITS-1:0]      read_residual;
-  logic                          read_forward;
+  logic [BYTES_BITS-1:0]         read_bytes;
+  logic                          read_consume;
+  logic                          read_full;
   logic [63:0]                   sram_read_data;
   entry_t                        sram_entry [2];
-  logic [1:0]                    hit_next;
+  entry_t                        write_entry [2];
+  logic [1:0]                    sram_hit;
+  logic [1:0]                    forward_hit;
+  logic [1:0]                    write_hit;
+  logic                          same_own;
+  logic                          same_released;
+  logic [1:0]                    same_kept;
+  logic [WAITERS-1:0]            same_waiter;
+  logic [WAITERS-1:0]            same_waiter_set;
 
   // merge stage
-  logic [3:0]                    merge_source;
   logic                          merge_valid;
   logic [63:0]                   merge_word;
   logic [1:0]                    merge_hit;
-  logic                          merge_forward;
+  logic [1:0]                    merge_parity_bad;
+  logic [BYTES_BITS-1:0]         merge_bytes;
+  logic [WAITERS-1:0]            merge_same_set;
+  logic [WAITERS-1:0]            merge_match;
+  logic                          merge_insert;
+  logic                          merge_completion;
+  logic                          merge_purge;
+  logic                          merge_consume;
+  logic                          merge_full;
+  logic                          merge_place_parity;
+  logic                          merge_residual_parity;
+  logic [REQUEST_DEPTH-1:0]      merge_request;
+  logic [COMPLETE_DEPTH-1:0]     merge_complete;
+  logic [SET_BITS-1:0]           op_set;
+  logic [RESIDUAL_BITS-1:0]      op_residual;
+  logic [BYTES_BITS-1:0]         op_remaining;
+  logic [HANDLE_BITS-1:0]        op_handle;
+  logic [SLOT_BITS-1:0]          op_slot;
+  logic [REQUEST_BITS-1:0]       op_entry;
+  logic [LANE_BITS-1:0]          op_lane;
   entry_t                        way_entry [2];
-  logic [1:0]                    parity_bad;
   logic [1:0]                    way_valid;
   logic [1:0]                    way_hit;
+  logic [1:0]                    way_count;
   logic                          hit_any;
   logic                          hit_way;
   logic                          count_match;
@@ -247,10 +320,6 @@ module svct_bank
   logic                          is_retire;
   logic                          is_consume;
   logic                          is_purge;
-  logic [BYTES_BITS:0]           expected_bytes;
-  logic [BYTES_BITS:0]           carried_bytes;
-  logic [BYTES_BITS+1:0]         consume_difference;
-  logic                          consume_full;
   logic                          duplicate;
   logic                          place;
   logic                          place_way;
@@ -274,33 +343,32 @@ module svct_bank
   logic [WAITERS-1:0]            waiter_valid;
   logic [WAITERS-1:0]            waiter_leaving;
   logic [WAITER_PAIRS-1:0]       waiter_order;
-  logic                          waiter_expired;
-  logic                          oldest_expired;
-  logic [WAITERS-1:0]            waiter_same_set;
-  logic [WAITERS-1:0]            waiter_match;
+  logic [WAITERS-1:0]            waiter_expired;
   logic [WAITERS-1:0]            claimable;
   logic [WAITERS-1:0]            claim;
-  logic [WAITERS-1:0]            oldest;
+  logic [WAITERS-1:0]            joined_now;
+  logic [WAITERS-1:0]            expired_now;
   logic [WAITERS-1:0]            join_slot;
   logic [WAITERS-1:0]            leave;
-  waiter_t                       released;
-  logic [TIME_BITS-1:0]          oldest_arrival;
-  logic [TIME_BITS-1:0]          oldest_age;
+  logic [WAITERS-1:0]            check_slot;
+  logic [TIME_BITS-1:0]          check_age;
+  logic [WAITERS-1:0]            age_carry;
   logic                          timeout_go;
+  waiter_t                       released;
 
   // result FIFO
-  primary_t                      primary_queue [2];
-  logic [1:0]                    primary_held;
-  logic                          primary_read;
-  logic                          primary_write;
+  primary_t                      primary_queue [RESULT_DEPTH];
+  logic [RESULT_DEPTH-1:0]       primary_held;
+  logic [RESULT_DEPTH-1:0]       primary_read;
+  logic [RESULT_DEPTH-1:0]       primary_write;
   logic                          primary_push;
   logic                          primary_pop;
   primary_t                      primary_result;
   primary_t                      primary_head;
-  leave_t                        leave_queue [2];
-  logic [1:0]                    leave_held;
-  logic                          leave_read;
-  logic                          leave_write;
+  leave_t                        leave_queue [RESULT_DEPTH];
+  logic [RESULT_DEPTH-1:0]       leave_held;
+  logic [RESULT_DEPTH-1:0]       leave_read;
+  logic [RESULT_DEPTH-1:0]       leave_write;
   logic                          leave_push;
   logic                          leave_pop;
   leave_t                        leave_result;
@@ -308,6 +376,9 @@ module svct_bank
   logic [WAITER_BITS-1:0]        leave_index;
 
   // memory port
+  logic                          write_valid;
+  logic [SET_BITS-1:0]           write_set;
+  logic [63:0]                   write_word;
   logic                          sram_enable;
   logic                          sram_write;
   logic [SET_BITS-1:0]           sram_address;
@@ -316,26 +387,41 @@ module svct_bank
   // Request queue
   // ------------------------------------------------------------------
 
-  // Entries are written straight from the lane buses, because the lane
-  // registers are far away and leave little of the cycle.
-  always_ff @(posedge clk) begin
+  // A lane sends an operation only with a credit, so one of its own
+  // entries is always free. The lowest free one is written.
+  always_comb begin
+    request_write = '0;
     for (int l = 0; l < NUM_LANES; l++) begin
-      if (insert_valid[l]) begin
-        request_entry[l].handle   <= lane_op[l].handle;
-        request_entry[l].set      <= lane_op[l].set;
-        request_entry[l].residual <= lane_op[l].residual;
-        request_entry[l].bytes    <= lane_op[l].bytes;
+      for (int c = LANE_INSERT_CREDITS - 1; c >= 0; c--) begin
+        if (insert_valid[l] && !request_held[l*LANE_INSERT_CREDITS+c]) begin
+          for (int k = 0; k < LANE_INSERT_CREDITS; k++) begin
+            request_write[l*LANE_INSERT_CREDITS+k] = k == c;
+          end
+        end
+      end
+    end
+  end
+
+  // Entries are written straight from the repeater, whose wires leave
+  // little of the cycle.
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < REQUEST_DEPTH; r++) begin
+      if (request_write[r]) begin
+        request_entry[r].handle   <= lane_op[r/LANE_INSERT_CREDITS].handle;
+        request_entry[r].set      <= lane_op[r/LANE_INSERT_CREDITS].set;
+        request_entry[r].residual <= lane_op[r/LANE_INSERT_CREDITS].residual;
+        request_entry[r].bytes    <= lane_op[r/LANE_INSERT_CREDITS].bytes;
       end
     end
   end
 
   // A request that joins the wait buffer leaves its entry at once. Any
-  // other keeps it until its result is taken.
+  // other keeps it until its result is taken. An entry counts as done from
+  // the cycle after its pick, so that it is read once.
   always_comb begin
-    for (int l = 0; l < NUM_LANES; l++) begin
-      request_joined[l]   = joining && merge_source[1:0] == LANE_BITS'(l);
-      request_answered[l] = primary_push && is_insert && merge_source[1:0] == LANE_BITS'(l);
-      request_taken[l]    = primary_pop && !primary_head.completion && primary_head.lane == LANE_BITS'(l);
+    for (int r = 0; r < REQUEST_DEPTH; r++) begin
+      request_joined[r] = joining && merge_request[r];
+      request_taken[r]  = primary_pop && !primary_head.completion && primary_head.tag == TAG_BITS'(r);
     end
   end
 
@@ -344,44 +430,82 @@ module svct_bank
       request_held <= '0;
       request_done <= '0;
     end else begin
-      request_held <= (request_held & ~request_joined & ~request_taken) | insert_valid;
-      request_done <= (request_done & ~request_taken) | request_answered;
+      request_held <= (request_held & ~request_joined & ~request_taken) | request_write;
+      request_done <= (request_done & ~request_joined & ~request_taken) | pick_request;
     end
   end
 
-  // The queue takes operations only when it is empty, so lane order is
-  // arrival order. An entry left by a join counts as free a cycle later,
-  // which keeps the merge out of this path.
-  assign insert_space = !(|(request_held & ~request_taken)) && !(|insert_valid);
+  // arrival order, lower lanes first within a cycle
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < REQUEST_DEPTH; i++) begin
+      for (int j = i + 1; j < REQUEST_DEPTH; j++) begin
+        if (request_write[j]) begin
+          request_order[pair_index(i, j, REQUEST_DEPTH)] <= 1'b1;
+        end else if (request_write[i]) begin
+          request_order[pair_index(i, j, REQUEST_DEPTH)] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Each request counts the completions queued ahead of it, and one that
+  // arrives in the same cycle counts as later. Completions are read oldest
+  // first, so each completion in the pick stage is one of them while the
+  // count is above zero. The count drops in the cycle after the pick, and
+  // the request is clear already in that cycle.
+  assign complete_waiting = complete_held & ~pick_complete & ~read_complete & ~merge_complete;
+  assign complete_count   = count_ones(complete_waiting);
+  assign pick_completion  = |pick_complete;
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < REQUEST_DEPTH; r++) begin
+      if (core_reset) begin
+        request_ahead[r] <= '0;
+      end else if (request_write[r]) begin
+        request_ahead[r] <= complete_count;
+      end else if (pick_completion && request_ahead[r] != '0) begin
+        request_ahead[r] <= request_ahead[r] - 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int r = 0; r < REQUEST_DEPTH; r++) begin
+      request_clear[r] = request_ahead[r] == '0 || (request_ahead[r] == AHEAD_BITS'(1) && pick_completion);
+    end
+  end
 
   // ------------------------------------------------------------------
   // Completion queue
   // ------------------------------------------------------------------
 
   always_comb begin
+    complete_write = '0;
     for (int l = 0; l < NUM_LANES; l++) begin
-      complete_write[2*l]   = complete_valid[l] && !complete_held[2*l];
-      complete_write[2*l+1] = complete_valid[l] && complete_held[2*l];
-    end
-    for (int e = 0; e < COMPLETE_DEPTH; e++) begin
-      complete_release[e] = merge_source == {1'b1, COMPLETE_BITS'(e)};
+      for (int c = LANE_COMPLETE_CREDITS - 1; c >= 0; c--) begin
+        if (complete_valid[l] && !complete_held[l*LANE_COMPLETE_CREDITS+c]) begin
+          for (int k = 0; k < LANE_COMPLETE_CREDITS; k++) begin
+            complete_write[l*LANE_COMPLETE_CREDITS+k] = k == c;
+          end
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < COMPLETE_DEPTH; e++) begin
       if (complete_write[e]) begin
-        complete_entry[e].consume  <= lane_op[e/2].kind == OP_CONSUME;
-        complete_entry[e].slot     <= lane_op[e/2].slot;
-        complete_entry[e].set      <= lane_op[e/2].set;
-        complete_entry[e].residual <= lane_op[e/2].residual;
-        complete_entry[e].bytes    <= lane_op[e/2].bytes;
-        complete_entry[e].carried  <= lane_op[e/2].carried[BYTES_BITS-1:0];
+        complete_entry[e].consume   <= lane_op[e/LANE_COMPLETE_CREDITS].kind == OP_CONSUME;
+        complete_entry[e].slot      <= lane_op[e/LANE_COMPLETE_CREDITS].slot;
+        complete_entry[e].set       <= lane_op[e/LANE_COMPLETE_CREDITS].set;
+        complete_entry[e].residual  <= lane_op[e/LANE_COMPLETE_CREDITS].residual;
+        complete_entry[e].bytes     <= lane_op[e/LANE_COMPLETE_CREDITS].bytes;
+        complete_entry[e].remaining <= lane_remaining[e/LANE_COMPLETE_CREDITS];
+        complete_entry[e].full      <= lane_full[e/LANE_COMPLETE_CREDITS];
       end
     end
   end
 
-  // arrival order, lower lanes first within a cycle
   always_ff @(posedge clk) begin
     for (int i = 0; i < COMPLETE_DEPTH; i++) begin
       for (int j = i + 1; j < COMPLETE_DEPTH; j++) begin
@@ -394,152 +518,227 @@ module svct_bank
     end
   end
 
-  assign complete_after = (complete_held & ~complete_release) | complete_write;
+  // an entry is freed by its decision, whatever the outcome
+  assign complete_release = merge_valid ? merge_complete : '0;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       complete_held <= '0;
     end else begin
-      complete_held <= complete_after;
+      complete_held <= (complete_held & ~complete_release) | complete_write;
     end
   end
-
-  // every lane keeps at least one free entry
-  always_comb begin
-    for (int l = 0; l < NUM_LANES; l++) begin
-      lane_room[l] = !(complete_after[2*l] && complete_after[2*l+1]);
-    end
-  end
-
-  assign complete_space = &lane_room;
 
   // ------------------------------------------------------------------
-  // Issue
+  // Credits
   // ------------------------------------------------------------------
 
-  assign read_valid  = read_source != SOURCE_NONE;
-  assign merge_valid = merge_source != SOURCE_NONE;
-
-  // operations in flight are still held in their queues
-  always_comb begin
-    for (int l = 0; l < NUM_LANES; l++) begin
-      request_candidate[l] = request_held[l] && !request_done[l]
-                             && read_source != {2'b01, LANE_BITS'(l)}
-                             && merge_source != {2'b01, LANE_BITS'(l)};
-    end
-    for (int e = 0; e < COMPLETE_DEPTH; e++) begin
-      complete_candidate[e] = complete_held[e] && read_source != {1'b1, COMPLETE_BITS'(e)}
-                              && !complete_release[e];
-    end
-  end
-
-  always_comb begin
-    request_index = '0;
-    for (int l = NUM_LANES - 1; l >= 0; l--) begin
-      if (request_candidate[l]) begin
-        request_index = LANE_BITS'(l);
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      insert_credit   <= '0;
+      complete_credit <= '0;
+    end else begin
+      for (int l = 0; l < NUM_LANES; l++) begin
+        insert_credit[l] <= |((request_joined | request_taken)
+                              >> (l * LANE_INSERT_CREDITS)
+                              & REQUEST_DEPTH'((1 << LANE_INSERT_CREDITS) - 1));
+        complete_credit[l] <= |(complete_release
+                                >> (l * LANE_COMPLETE_CREDITS)
+                                & COMPLETE_DEPTH'((1 << LANE_COMPLETE_CREDITS) - 1));
       end
     end
   end
 
-  assign complete_pick = earliest_complete(complete_candidate, complete_order);
+  // ------------------------------------------------------------------
+  // Pick stage: choose the next read
+  // ------------------------------------------------------------------
 
-  always_comb begin
-    complete_index = '0;
-    for (int e = 0; e < COMPLETE_DEPTH; e++) begin
-      complete_index = complete_index | (complete_pick[e] ? COMPLETE_BITS'(e) : '0);
-    end
-  end
+  // Reads start only when the merge stage is empty, so the operations
+  // still queued that are in flight sit in the pick and read stages.
+  assign request_candidate  = request_held & ~request_done & ~pick_request;
+  assign complete_candidate = complete_held & ~pick_complete & ~read_complete;
+  assign request_oldest     = earliest_request(request_candidate, request_order);
+  assign complete_oldest    = earliest_complete(complete_candidate, complete_order);
 
   // An insert may join the wait buffer, so it needs a free waiter of its
-  // own and one for an insert in the read stage.
+  // own and one for every insert already in flight, two at most.
   assign waiter_free = ~(waiter_valid | waiter_leaving);
-  assign wait_room   = read_source[3:2] == 2'b01 ? |(waiter_free & (waiter_free - 1'b1))
-                                                 : |waiter_free;
+  assign pick_insert = |pick_request;
 
-  assign purge_ready    = purge_request && read_source != SOURCE_PURGE;
-  assign request_ready  = |request_candidate && wait_room;
-  assign complete_ready = |complete_candidate;
-
-  // A purge is rare and goes first. A completion waits for the requests
-  // that arrived before it, unless they cannot issue.
-  assign take_purge    = purge_ready;
-  assign take_complete = !purge_ready && complete_ready && (complete_ahead != '0 || !request_ready);
-  assign take_request  = !purge_ready && !take_complete && request_ready;
+  always_comb begin
+    free_one   = |waiter_free;
+    free_two   = 1'b0;
+    free_three = 1'b0;
+    for (int i = 0; i < WAITERS; i++) begin
+      for (int j = i + 1; j < WAITERS; j++) begin
+        free_two = free_two || (waiter_free[i] && waiter_free[j]);
+        for (int k = j + 1; k < WAITERS; k++) begin
+          free_three = free_three || (waiter_free[i] && waiter_free[j] && waiter_free[k]);
+        end
+      end
+    end
+    if (pick_insert && |read_request) begin
+      wait_room = free_three;
+    end else if (pick_insert || |read_request) begin
+      wait_room = free_two;
+    end else begin
+      wait_room = free_one;
+    end
+  end
 
   // Every operation in flight may push one result of its own and release
-  // one waiter. A timeout takes a cycle with no write-back.
-  assign primary_count = 2'(primary_held[0]) + 2'(primary_held[1]);
-  assign leave_count   = 2'(leave_held[0]) + 2'(leave_held[1]);
-  assign primary_room  = primary_count + 2'(read_valid) < 2'd2;
-  assign leave_room    = leave_count + 2'(read_valid) < 2'd2;
-  assign timeout_go    = !merge_valid && oldest_expired && leave_room;
-  assign issue_room    = primary_room && leave_room && !timeout_go;
+  // one waiter.
+  assign primary_count = count_held(primary_held);
+  assign leave_count   = count_held(leave_held);
+  assign flight_count  = COUNT_BITS'(pick_valid) + COUNT_BITS'(read_valid);
+  assign result_room   = primary_count + flight_count < COUNT_BITS'(RESULT_DEPTH)
+                         && leave_count + flight_count < COUNT_BITS'(RESULT_DEPTH);
 
-  // the write-back of the merge stage owns the port
-  assign issue = !sweep_busy && !merge_valid && issue_room && (take_purge || take_complete || take_request);
+  // A read may not fall on the edge of a write-back. The merge stage
+  // writes back at the second edge after, so reads start in groups of up
+  // to three, one a cycle, and then the port waits for their write-backs.
+  assign pick_allowed = !sweep_busy && !merge_valid && result_room && !timeout_go;
+
+  // A purge is rare and goes first. A completion waits for the requests
+  // that arrived before it, unless they cannot be read. An older request
+  // never has more completions ahead of it than a younger one, so any
+  // clear request means that the oldest is clear.
+  assign take_purge    = purge_request && !pick_purge && !read_purge;
+  assign take_request  = !take_purge && |request_candidate && wait_room
+                         && (|(request_candidate & request_clear) || !(|complete_candidate));
+  assign take_complete = !take_purge && !take_request && |complete_candidate;
+
+  // true when any of the three is, without waiting for them
+  assign take_queue = (purge_request && !pick_purge && !read_purge) || |complete_candidate
+                      || (|request_candidate && wait_room);
+
+  // An idle bank reads an operation in the cycle after the repeater,
+  // straight from the lane buses, as it is written into the queue.
+  assign bypass_request  = !take_queue && |insert_valid && wait_room;
+  assign bypass_complete = !take_queue && !bypass_request && |complete_valid;
 
   always_comb begin
-    if (take_purge) begin
-      issue_source = SOURCE_PURGE;
+    bypass_lane = '0;
+    for (int l = NUM_LANES - 1; l >= 0; l--) begin
+      if (bypass_request ? insert_valid[l] : complete_valid[l]) begin
+        bypass_lane    = '0;
+        bypass_lane[l] = 1'b1;
+      end
+    end
+  end
+
+  // the lowest free entry of the lane, as the queue write takes it
+  always_comb begin
+    bypass_request_entry  = '0;
+    bypass_complete_entry = '0;
+    for (int l = 0; l < NUM_LANES; l++) begin
+      for (int c = LANE_INSERT_CREDITS - 1; c >= 0; c--) begin
+        if (!request_held[l*LANE_INSERT_CREDITS+c]) begin
+          for (int k = 0; k < LANE_INSERT_CREDITS; k++) begin
+            bypass_request_entry[l*LANE_INSERT_CREDITS+k] = bypass_lane[l] && k == c;
+          end
+        end
+      end
+      for (int c = LANE_COMPLETE_CREDITS - 1; c >= 0; c--) begin
+        if (!complete_held[l*LANE_COMPLETE_CREDITS+c]) begin
+          for (int k = 0; k < LANE_COMPLETE_CREDITS; k++) begin
+            bypass_complete_entry[l*LANE_COMPLETE_CREDITS+k] = bypass_lane[l] && k == c;
+          end
+        end
+      end
+    end
+  end
+
+  assign pick = pick_allowed && (take_queue || bypass_request || bypass_complete);
+
+  always_comb begin
+    if (!pick_allowed) begin
+      next_request = '0;
+    end else if (take_request) begin
+      next_request = request_oldest;
+    end else if (bypass_request) begin
+      next_request = bypass_request_entry;
+    end else begin
+      next_request = '0;
+    end
+    if (!pick_allowed) begin
+      next_complete = '0;
     end else if (take_complete) begin
-      issue_source = {1'b1, complete_index};
+      next_complete = complete_oldest;
+    end else if (bypass_complete) begin
+      next_complete = bypass_complete_entry;
     end else begin
-      issue_source = {2'b01, request_index};
+      next_complete = '0;
     end
   end
 
-  // Completions still queued ahead of the request batch. One that arrives
-  // in the same cycle as the batch counts as later, which keeps the lane
-  // buses out of the count.
-  assign complete_left = complete_candidate & ~(issue && take_complete ? complete_pick : '0);
-
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      complete_ahead <= '0;
-    end else if (|insert_valid) begin
-      complete_ahead <= count_ones(complete_left);
-    end else if (issue && take_complete && complete_ahead != '0) begin
-      complete_ahead <= complete_ahead - 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      read_source  <= SOURCE_NONE;
-      merge_source <= SOURCE_NONE;
-    end else begin
-      read_source  <= issue ? issue_source : SOURCE_NONE;
-      merge_source <= read_source;
-    end
-  end
-
-  // ------------------------------------------------------------------
-  // Operation fields
-  // ------------------------------------------------------------------
-
-  // No operation issues while the merge stage holds one, so a single
-  // multiplexer serves the write-back and, in the other cycles, the
-  // operation being issued.
-  assign fetch_source = merge_valid ? merge_source : issue_source;
-
+  // Each queue offers the set of its oldest entry, and the late choice
+  // between them comes last.
   always_comb begin
-    fetch_op = '0;
-    if (fetch_source[3]) begin
-      fetch_op.slot     = complete_entry[fetch_source[2:0]].slot;
-      fetch_op.set      = complete_entry[fetch_source[2:0]].set;
-      fetch_op.residual = complete_entry[fetch_source[2:0]].residual;
-      fetch_op.bytes    = complete_entry[fetch_source[2:0]].bytes;
-      fetch_op.carried  = complete_entry[fetch_source[2:0]].carried;
-      fetch_op.consume  = complete_entry[fetch_source[2:0]].consume;
-    end else if (fetch_source[2]) begin
-      fetch_op.handle   = request_entry[fetch_source[1:0]].handle;
-      fetch_op.set      = request_entry[fetch_source[1:0]].set;
-      fetch_op.residual = request_entry[fetch_source[1:0]].residual;
-      fetch_op.bytes    = request_entry[fetch_source[1:0]].bytes;
+    request_set  = '0;
+    complete_set = '0;
+    bypass_set   = '0;
+    for (int r = 0; r < REQUEST_DEPTH; r++) begin
+      request_set = request_set | (request_oldest[r] ? request_entry[r].set : '0);
+    end
+    for (int e = 0; e < COMPLETE_DEPTH; e++) begin
+      complete_set = complete_set | (complete_oldest[e] ? complete_entry[e].set : '0);
+    end
+    for (int l = 0; l < NUM_LANES; l++) begin
+      bypass_set = bypass_set | (bypass_lane[l] ? lane_op[l].set : '0);
+    end
+    next_set = (take_purge ? purge_set : '0) | (take_request ? request_set : '0)
+               | (take_complete ? complete_set : '0) | (!take_queue ? bypass_set : '0);
+  end
+
+  // The memory address comes from this register, so the macro's pins
+  // see no logic but the port multiplexer. The stages hold their
+  // operation's entry one-hot, which keeps decoders off the paths.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      pick_valid    <= 1'b0;
+      pick_purge    <= 1'b0;
+      pick_request  <= '0;
+      pick_complete <= '0;
     end else begin
-      fetch_op.set      = purge_set;
-      fetch_op.residual = purge_residual;
+      pick_valid    <= pick;
+      pick_purge    <= pick_allowed && take_purge;
+      pick_request  <= next_request;
+      pick_complete <= next_complete;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pick_set <= next_set;
+  end
+
+  // The operation in the read stage merges while the one picked reads, so
+  // a read of the same set takes the merged word. The one in the merge
+  // stage then waits in the write register, whose word a read of its set
+  // takes otherwise.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      read_valid         <= 1'b0;
+      read_forward       <= 1'b0;
+      read_forward_write <= 1'b0;
+      read_purge         <= 1'b0;
+      read_request       <= '0;
+      read_complete      <= '0;
+      merge_valid        <= 1'b0;
+      merge_purge        <= 1'b0;
+      merge_request      <= '0;
+      merge_complete     <= '0;
+    end else begin
+      read_valid         <= pick_valid;
+      read_forward       <= pick_valid && read_valid && pick_set == read_set;
+      read_forward_write <= pick_valid && merge_valid && pick_set == op_set;
+      read_purge         <= pick_purge;
+      read_request       <= pick_request;
+      read_complete      <= pick_complete;
+      merge_valid        <= read_valid;
+      merge_purge        <= read_purge;
+      merge_request      <= read_request;
+      merge_complete     <= read_complete;
     end
   end
 
@@ -547,85 +746,163 @@ module svct_bank
   // Read stage: two-way compare and same-set forward
   // ------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
-    read_set      <= fetch_op.set;
-    read_residual <= fetch_op.residual;
+  always_comb begin
+    read_set      = read_purge ? purge_set : '0;
+    read_residual = read_purge ? purge_residual : '0;
+    read_bytes    = '0;
+    read_consume  = 1'b0;
+    read_full     = 1'b0;
+    for (int r = 0; r < REQUEST_DEPTH; r++) begin
+      read_set      = read_set | (read_request[r] ? request_entry[r].set : '0);
+      read_residual = read_residual | (read_request[r] ? request_entry[r].residual : '0);
+      read_bytes    = read_bytes | (read_request[r] ? request_entry[r].bytes : '0);
+    end
+    for (int e = 0; e < COMPLETE_DEPTH; e++) begin
+      read_set       = read_set | (read_complete[e] ? complete_entry[e].set : '0);
+      read_residual  = read_residual | (read_complete[e] ? complete_entry[e].residual : '0);
+      read_bytes     = read_bytes | (read_complete[e] ? complete_entry[e].bytes : '0);
+      read_consume   = read_consume | (read_complete[e] && complete_entry[e].consume);
+      read_full      = read_full | (read_complete[e] && complete_entry[e].full);
+    end
   end
 
-  // The operation ahead writes this set at the end of the cycle, so its
-  // merged word takes the place of the stale SRAM word.
-  assign read_forward = merge_valid && read_set == fetch_op.set;
-
-  assign sram_entry[0] = sram_read_data[31:0];
-  assign sram_entry[1] = sram_read_data[63:32];
+  assign sram_entry[0]  = sram_read_data[31:0];
+  assign sram_entry[1]  = sram_read_data[63:32];
+  assign write_entry[0] = write_word[31:0];
+  assign write_entry[1] = write_word[63:32];
 
   always_comb begin
     for (int w = 0; w < 2; w++) begin
-      if (read_forward) begin
-        hit_next[w] = merged_entry[w].valid && merged_entry[w].residual == read_residual;
+      sram_hit[w]  = sram_entry[w].valid && sram_entry[w].residual == read_residual;
+      write_hit[w] = write_entry[w].valid && write_entry[w].residual == read_residual;
+    end
+  end
+
+  // The operation ahead writes this set later, so its merged word takes
+  // the place of the stale SRAM word. Its keys are compared here one by
+  // one, which leaves only the merge decision at the end of the path.
+  always_comb begin
+    same_own = op_residual == read_residual;
+    for (int w = 0; w < 2; w++) begin
+      same_kept[w] = way_entry[w].residual == read_residual;
+    end
+    for (int i = 0; i < WAITERS; i++) begin
+      same_waiter[i]     = waiter[i].residual == read_residual;
+      same_waiter_set[i] = waiter[i].set == read_set;
+    end
+    same_released = |(claim & same_waiter);
+    for (int w = 0; w < 2; w++) begin
+      forward_hit[w] = (way_write_own[w] && same_own) || (way_write_released[w] && same_released)
+                       || (way_keep[w] && same_kept[w]);
+    end
+  end
+
+  // Parity is a short tree beside the compare, and a forwarded word was
+  // built by a merge ahead, so it is not checked again.
+  always_ff @(posedge clk) begin
+    if (read_forward) begin
+      merge_word <= merged_word;
+      merge_hit  <= forward_hit;
+    end else if (read_forward_write) begin
+      merge_word <= write_word;
+      merge_hit  <= write_hit;
+    end else begin
+      merge_word <= sram_read_data;
+      merge_hit  <= sram_hit;
+    end
+    for (int w = 0; w < 2; w++) begin
+      merge_parity_bad[w] <= !read_forward && !read_forward_write && sram_entry[w].valid && ^sram_entry[w];
+    end
+  end
+
+  // The kind of operation and the parity of its new entry are prepared
+  // here, which keeps them out of the merge decision.
+  always_ff @(posedge clk) begin
+    merge_bytes           <= read_bytes;
+    merge_insert          <= |read_request;
+    merge_completion      <= |read_complete;
+    merge_consume         <= read_consume;
+    merge_full            <= read_full;
+    merge_place_parity    <= ^{1'b1, read_residual, read_bytes};
+    merge_residual_parity <= ^{1'b1, read_residual};
+  end
+
+  // Waiters of this set, as the decision ahead leaves them. A waiter that
+  // joins there holds the key of that operation.
+  assign joined_now = joining ? join_slot : '0;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < WAITERS; i++) begin
+      if (joined_now[i]) begin
+        merge_same_set[i] <= read_forward;
+        merge_match[i]    <= read_forward && same_own;
       end else begin
-        hit_next[w] = sram_entry[w].valid && sram_entry[w].residual == read_residual;
+        merge_same_set[i] <= waiter_valid[i] && !leave[i] && same_waiter_set[i];
+        merge_match[i]    <= waiter_valid[i] && !leave[i] && same_waiter_set[i] && same_waiter[i];
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    merge_word    <= read_forward ? merged_word : sram_read_data;
-    merge_hit     <= hit_next;
-    merge_forward <= read_forward;
+  // ------------------------------------------------------------------
+  // Merge stage: decide, push results, update waiters
+  // ------------------------------------------------------------------
+
+  assign is_insert      = merge_valid && merge_insert;
+  assign is_complete    = merge_valid && merge_completion;
+  assign is_purge       = merge_valid && merge_purge;
+  assign is_consume     = is_complete && merge_consume;
+  assign is_retire      = is_complete && !merge_consume;
+
+  always_comb begin
+    op_set       = is_purge ? purge_set : '0;
+    op_residual  = is_purge ? purge_residual : '0;
+    op_remaining = '0;
+    op_handle    = '0;
+    op_slot      = '0;
+    op_entry     = '0;
+    op_lane      = '0;
+    for (int r = 0; r < REQUEST_DEPTH; r++) begin
+      op_set      = op_set | (merge_request[r] ? request_entry[r].set : '0);
+      op_residual = op_residual | (merge_request[r] ? request_entry[r].residual : '0);
+      op_handle   = op_handle | (merge_request[r] ? request_entry[r].handle : '0);
+      op_entry    = op_entry | (merge_request[r] ? REQUEST_BITS'(r) : '0);
+      op_lane     = op_lane | (merge_request[r] ? LANE_BITS'(r / LANE_INSERT_CREDITS) : '0);
+    end
+    for (int e = 0; e < COMPLETE_DEPTH; e++) begin
+      op_set       = op_set | (merge_complete[e] ? complete_entry[e].set : '0);
+      op_residual  = op_residual | (merge_complete[e] ? complete_entry[e].residual : '0);
+      op_remaining = op_remaining | (merge_complete[e] ? complete_entry[e].remaining : '0);
+      op_slot      = op_slot | (merge_complete[e] ? complete_entry[e].slot : '0);
+      op_lane      = op_lane | (merge_complete[e] ? LANE_BITS'(e / LANE_COMPLETE_CREDITS) : '0);
+    end
   end
-
-  // ------------------------------------------------------------------
-  // Merge stage: decide, write back, push results
-  // ------------------------------------------------------------------
-
-  assign is_insert   = merge_source[3:2] == 2'b01;
-  assign is_complete = merge_source[3];
-  assign is_purge    = merge_source == SOURCE_PURGE;
-  assign is_consume  = is_complete && fetch_op.consume;
-  assign is_retire   = is_complete && !fetch_op.consume;
 
   assign way_entry[0] = merge_word[31:0];
   assign way_entry[1] = merge_word[63:32];
 
-  // A way with bad parity counts as free. A forwarded word was built by
-  // the merge ahead and is not checked again.
+  // a way with bad parity counts as free
   always_comb begin
     for (int w = 0; w < 2; w++) begin
-      parity_bad[w] = !merge_forward && way_entry[w].valid && ^way_entry[w];
-      way_valid[w]  = merge_valid && way_entry[w].valid && !parity_bad[w];
-      way_hit[w]    = merge_hit[w] && !parity_bad[w];
+      way_valid[w] = merge_valid && way_entry[w].valid && !merge_parity_bad[w];
+      way_hit[w]   = merge_hit[w] && !merge_parity_bad[w];
+      way_count[w] = way_entry[w].remaining == merge_bytes;
     end
   end
 
   assign hit_any     = |way_hit;
   assign hit_way     = !way_hit[0];
-  assign count_match = way_entry[hit_way].remaining == fetch_op.bytes;
+  assign count_match = hit_way ? way_count[1] : way_count[0];
 
-  // consume arithmetic, 0 standing for 4,096 in both counts
-  assign expected_bytes     = {fetch_op.bytes == '0, fetch_op.bytes};
-  assign carried_bytes      = {fetch_op.carried == '0, fetch_op.carried};
-  assign consume_difference = {1'b0, expected_bytes} - {1'b0, carried_bytes};
-  assign consume_full       = consume_difference[BYTES_BITS+1] || consume_difference[BYTES_BITS:0] == '0;
+  assign claimable = merge_same_set & ~waiter_expired;
+  assign claim     = earliest_waiter(claimable, waiter_order);
 
-  // waiters of this set, as the write-back ahead left them
-  always_comb begin
-    for (int i = 0; i < WAITERS; i++) begin
-      waiter_same_set[i] = waiter_valid[i] && waiter[i].set == fetch_op.set;
-      waiter_match[i]    = waiter_same_set[i] && waiter[i].residual == fetch_op.residual;
-      claimable[i]       = waiter_same_set[i] && !(oldest[i] && oldest_expired);
-    end
-  end
-
-  assign claim = earliest_waiter(claimable, waiter_order);
-
-  assign duplicate = is_insert && (hit_any || |waiter_match);
+  assign duplicate = is_insert && (hit_any || |merge_match);
   assign place     = is_insert && !duplicate && !(&way_valid);
   assign place_way = way_valid[0];
   assign joining   = is_insert && !duplicate && &way_valid;
 
-  assign free_hit = hit_any && (is_retire || is_purge || (is_consume && count_match && consume_full));
-  assign shrink   = hit_any && is_consume && count_match && !consume_full;
+  assign free_hit = hit_any && (is_retire || is_purge || (is_consume && count_match && merge_full));
+  assign shrink   = hit_any && is_consume && count_match && !merge_full;
 
   always_comb begin
     for (int w = 0; w < 2; w++) begin
@@ -645,9 +922,21 @@ module svct_bank
     end
   end
 
-  // new entries
-  assign own_entry      = make_entry(fetch_op.residual, place ? fetch_op.bytes : consume_difference[BYTES_BITS-1:0]);
-  assign released_entry = make_entry(released.residual, released.bytes);
+  always_comb begin
+    own_entry.valid    = 1'b1;
+    own_entry.residual = op_residual;
+    if (place) begin
+      own_entry.remaining = merge_bytes;
+      own_entry.parity    = merge_place_parity;
+    end else begin
+      own_entry.remaining = op_remaining;
+      own_entry.parity    = merge_residual_parity ^ ^op_remaining;
+    end
+    released_entry.valid     = 1'b1;
+    released_entry.residual  = released.residual;
+    released_entry.remaining = released.bytes;
+    released_entry.parity    = released.parity;
+  end
 
   // the sources of each way are exclusive, and a freed way is written as zero
   always_comb begin
@@ -674,22 +963,29 @@ module svct_bank
 
   always_comb begin
     primary_result.completion = is_complete;
-    primary_result.lane       = is_complete ? merge_source[2:1] : merge_source[1:0];
-    primary_result.slot       = fetch_op.slot;
+    primary_result.lane       = op_lane;
+    primary_result.tag        = is_complete ? TAG_BITS'(op_slot) : TAG_BITS'(op_entry);
     if (is_insert) begin
       primary_result.cause = duplicate ? CAUSE_DUPLICATE : CAUSE_NONE;
     end else if (hit_any) begin
       primary_result.cause = (is_consume && !count_match) ? CAUSE_UNEXPECTED : CAUSE_NONE;
     end else begin
-      primary_result.cause = |parity_bad ? CAUSE_PARITY : CAUSE_UNEXPECTED;
+      primary_result.cause = |merge_parity_bad ? CAUSE_PARITY : CAUSE_UNEXPECTED;
     end
   end
 
   // events
   assign purge_done    = is_purge;
   assign purge_found   = is_purge && hit_any;
-  assign wait_event    = joining;
-  assign parity_events = merge_valid ? {&parity_bad, ^parity_bad} : '0;
+  assign parity_events = merge_valid ? {&merge_parity_bad, ^merge_parity_bad} : '0;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      wait_event <= 1'b0;
+    end else begin
+      wait_event <= joining;
+    end
+  end
 
   // ------------------------------------------------------------------
   // Wait buffer
@@ -711,12 +1007,32 @@ module svct_bank
   always_ff @(posedge clk) begin
     for (int i = 0; i < WAITERS; i++) begin
       if (is_insert && join_slot[i]) begin
-        waiter[i].set      <= fetch_op.set;
-        waiter[i].residual <= fetch_op.residual;
-        waiter[i].bytes    <= fetch_op.bytes;
-        waiter[i].lane     <= merge_source[1:0];
-        waiter[i].handle   <= fetch_op.handle;
-        waiter[i].arrival  <= now;
+        waiter[i].set      <= op_set;
+        waiter[i].residual <= op_residual;
+        waiter[i].bytes    <= merge_bytes;
+        waiter[i].parity   <= merge_place_parity;
+        waiter[i].lane     <= op_lane;
+        waiter[i].handle   <= op_handle;
+      end
+    end
+  end
+
+  // Each waiter counts its own age in core cycles from its join, and the
+  // count stops at its top value. A join starts it at one, because the
+  // compare takes the count one cycle before the decision that uses it.
+  // The carry into the upper byte is registered a cycle ahead, so that
+  // no path holds more than an 8-bit increment.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < WAITERS; i++) begin
+      if (is_insert && join_slot[i]) begin
+        waiter[i].age <= TIME_BITS'(1);
+        age_carry[i]  <= 1'b0;
+      end else if (!(&waiter[i].age[TIME_BITS-1:8] && age_carry[i])) begin
+        waiter[i].age[7:0] <= waiter[i].age[7:0] + 1'b1;
+        age_carry[i]       <= waiter[i].age[7:0] == 8'hfe;
+        if (age_carry[i]) begin
+          waiter[i].age[TIME_BITS-1:8] <= waiter[i].age[TIME_BITS-1:8] + 1'b1;
+        end
       end
     end
   end
@@ -733,40 +1049,52 @@ module svct_bank
     end
   end
 
-  // a release in a write-back, or a timeout of the oldest waiter
-  assign leave = releasing ? claim : timeout_go ? oldest : '0;
+  // a release in a decision, or a timeout in a cycle without one
+  assign expired_now = waiter_expired & waiter_valid;
+  assign timeout_go  = !merge_valid && |expired_now && leave_count + flight_count < COUNT_BITS'(RESULT_DEPTH);
+  assign leave       = releasing ? claim : timeout_go ? expired_now : '0;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       waiter_valid   <= '0;
       waiter_leaving <= '0;
     end else begin
-      waiter_valid   <= (waiter_valid & ~leave) | (joining ? join_slot : '0);
+      waiter_valid   <= (waiter_valid & ~leave) | joined_now;
       waiter_leaving <= (waiter_leaving & ~(leave_pop ? WAITERS'(1) << leave_index : '0)) | leave;
     end
   end
 
-  // Only the oldest waiter can time out, since all share one limit. Its age
-  // is judged in the cycle, because a waiter that has just become the
-  // oldest must not be claimed past its limit. A register holds the
-  // verdict, so that a timeout held back for long cannot see the age wrap.
-  assign oldest = earliest_waiter(waiter_valid, waiter_order);
-
-  always_comb begin
-    oldest_arrival = '0;
-    for (int i = 0; i < WAITERS; i++) begin
-      oldest_arrival = oldest_arrival | (oldest[i] ? waiter[i].arrival : '0);
+  // Only the oldest waiter can reach the limit first, since all share it,
+  // so one compare serves the buffer. The oldest is registered and then
+  // its mark, which the decision in the cycle after uses. The mark stays
+  // until the waiter leaves. A waiter that becomes the oldest is judged
+  // from the third decision after.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      check_slot <= '0;
+    end else begin
+      check_slot <= earliest_waiter(waiter_valid, waiter_order) & ~waiter_expired;
     end
   end
 
-  assign oldest_age     = now - oldest_arrival;
-  assign oldest_expired = |waiter_valid && (waiter_expired || oldest_age >= wait_limit);
+  always_comb begin
+    check_age = '0;
+    for (int i = 0; i < WAITERS; i++) begin
+      check_age = check_age | (check_slot[i] ? waiter[i].age : '0);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      waiter_expired <= 1'b0;
+      waiter_expired <= '0;
     end else begin
-      waiter_expired <= oldest_expired && !(|(leave & oldest));
+      for (int i = 0; i < WAITERS; i++) begin
+        if (is_insert && join_slot[i]) begin
+          waiter_expired[i] <= 1'b0;
+        end else if (check_slot[i] && check_age >= wait_limit) begin
+          waiter_expired[i] <= 1'b1;
+        end
+      end
     end
   end
 
@@ -774,52 +1102,78 @@ module svct_bank
   // Result FIFO
   // ------------------------------------------------------------------
 
-  // The FIFO is two pairs of entries, one for the operations' own results
-  // and one for waiters that leave, so that each entry has one source. A
+  // The FIFO is two sets of entries, one for the operations' own results
+  // and one for waiters that leave, so that each entry has one source.
+  // Each holds the results of the operations that can be in flight. A
   // lane takes its verdicts in any order.
   assign leave_push           = releasing || timeout_go;
   assign leave_result.timeout = timeout_go;
 
   always_comb begin
     leave_result.index = '0;
+    leave_result.lane  = '0;
     for (int i = 0; i < WAITERS; i++) begin
       leave_result.index = leave_result.index | (leave[i] ? WAITER_BITS'(i) : '0);
+      leave_result.lane  = leave_result.lane | (leave[i] ? waiter[i].lane : '0);
     end
   end
 
-  assign primary_write = primary_read ^ primary_held[primary_read];
-  assign leave_write   = leave_read ^ leave_held[leave_read];
+  // The entries in use follow the read position, so the next one to
+  // write lies as many positions further on.
+  always_comb begin
+    primary_write = primary_read;
+    leave_write   = leave_read;
+    for (int i = 0; i < RESULT_DEPTH; i++) begin
+      if (primary_held[i]) begin
+        primary_write = next_position(primary_write);
+      end
+      if (leave_held[i]) begin
+        leave_write = next_position(leave_write);
+      end
+    end
+  end
 
-  // The next free entry of each pair is written in every cycle, and the
+  // The next free entry of each FIFO is written in every cycle, and the
   // late push decisions only mark it held.
   always_ff @(posedge clk) begin
-    if (!(&primary_held)) begin
-      primary_queue[primary_write] <= primary_result;
-    end
-    if (!(&leave_held)) begin
-      leave_queue[leave_write] <= leave_result;
+    for (int i = 0; i < RESULT_DEPTH; i++) begin
+      if (primary_write[i] && !primary_held[i]) begin
+        primary_queue[i] <= primary_result;
+      end
+      if (leave_write[i] && !leave_held[i]) begin
+        leave_queue[i] <= leave_result;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       primary_held <= '0;
-      primary_read <= 1'b0;
+      primary_read <= RESULT_DEPTH'(1);
       leave_held   <= '0;
-      leave_read   <= 1'b0;
+      leave_read   <= RESULT_DEPTH'(1);
     end else begin
-      primary_held <= (primary_held & ~(primary_pop ? 2'(1) << primary_read : 2'(0)))
-                    | (primary_push ? 2'(1) << primary_write : 2'(0));
-      primary_read <= primary_read ^ primary_pop;
-      leave_held   <= (leave_held & ~(leave_pop ? 2'(1) << leave_read : 2'(0)))
-                    | (leave_push ? 2'(1) << leave_write : 2'(0));
-      leave_read   <= leave_read ^ leave_pop;
+      primary_held <= (primary_held & ~(primary_pop ? primary_read : '0)) | (primary_push ? primary_write : '0);
+      leave_held   <= (leave_held & ~(leave_pop ? leave_read : '0)) | (leave_push ? leave_write : '0);
+      if (primary_pop) begin
+        primary_read <= next_position(primary_read);
+      end
+      if (leave_pop) begin
+        leave_read <= next_position(leave_read);
+      end
     end
   end
 
   // own results first
-  assign primary_head = primary_queue[primary_read];
-  assign leave_head   = leave_queue[leave_read];
+  always_comb begin
+    primary_head = '0;
+    leave_head   = '0;
+    for (int i = 0; i < RESULT_DEPTH; i++) begin
+      primary_head = primary_head | (primary_read[i] ? primary_queue[i] : '0);
+      leave_head   = leave_head | (leave_read[i] ? leave_queue[i] : '0);
+    end
+  end
+
   assign leave_index  = leave_head.index;
   assign result_valid = |primary_held || |leave_held;
   assign primary_pop  = result_pop && |primary_held;
@@ -829,12 +1183,12 @@ module svct_bank
   always_comb begin
     if (|primary_held) begin
       result.lane       = primary_head.lane;
-      result.handle     = primary_head.completion ? HANDLE_BITS'(primary_head.slot)
-                                                  : request_entry[primary_head.lane].handle;
+      result.handle     = primary_head.completion ? HANDLE_BITS'(primary_head.tag)
+                                                  : request_entry[primary_head.tag[REQUEST_BITS-1:0]].handle;
       result.completion = primary_head.completion;
       result.cause      = primary_head.cause;
     end else begin
-      result.lane       = waiter[leave_index].lane;
+      result.lane       = leave_head.lane;
       result.handle     = waiter[leave_index].handle;
       result.completion = 1'b0;
       result.cause      = leave_head.timeout ? CAUSE_TIMEOUT : CAUSE_NONE;
@@ -846,17 +1200,32 @@ module svct_bank
   // Memory port
   // ------------------------------------------------------------------
 
-  // A merge with no operation writes zeros, which is the sweep's word.
-  assign sram_enable  = sweep_busy || merge_valid || issue;
-  assign sram_write   = sweep_busy || merge_valid;
-  assign sram_address = sweep_busy ? sweep_address : fetch_op.set;
+  // The merged word is registered before it is written, so the macro's
+  // data pins are driven straight from flops. Without an operation in the
+  // merge stage the merged word is zero, which is what the sweep writes.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= merge_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_word <= merged_word;
+    write_set  <= op_set;
+  end
+
+  assign sram_enable  = sweep_busy || write_valid || pick_valid;
+  assign sram_write   = sweep_busy || write_valid;
+  assign sram_address = sweep_busy ? sweep_address : write_valid ? write_set : pick_set;
 
   svct_sram_256x64 u_sram (
     .clk        (clk),
     .enable     (sram_enable),
     .write      (sram_write),
     .address    (sram_address),
-    .write_data (merged_word),
+    .write_data (write_word),
     .read_data  (sram_read_data)
   );
 

@@ -10,6 +10,7 @@ module svct_ingress
 (
   input  logic                               clk,
   input  logic                               core_reset,
+  input  logic                               core_reset_early,
   input  logic                               sweep_busy,
 
   // header lane
@@ -26,8 +27,8 @@ module svct_ingress
   input  logic [PORT_BITS-1:0]               upstream,
 
   // tag store
-  input  logic [NUM_BANKS-1:0]               insert_room,
-  input  logic [NUM_BANKS-1:0]               complete_room,
+  input  logic [NUM_BANKS-1:0]               insert_credit,
+  input  logic [NUM_BANKS-1:0]               complete_credit,
   output logic                               op_valid,
   output store_op_t                          op,
   output logic [BANK_BITS-1:0]               op_bank,
@@ -48,6 +49,20 @@ module svct_ingress
   output logic                               accepted,
   output logic                               overlap_event
 );
+
+  // ------------------------------------------------------------------
+  // Sizes
+  // ------------------------------------------------------------------
+
+  // Entries of every bank's queues that belong to this lane. svct_bank
+  // sizes its queues with the same two values.
+  localparam int LANE_INSERT_CREDITS   = 1;
+  localparam int LANE_COMPLETE_CREDITS = 2;
+
+  localparam int INSERT_COUNT_BITS     = $clog2(LANE_INSERT_CREDITS + 1);
+  localparam int COMPLETE_COUNT_BITS   = $clog2(LANE_COMPLETE_CREDITS + 1);
+  localparam int ASIDE_PLACES          = 3;
+  localparam int ASIDE_PAIRS           = ASIDE_PLACES * (ASIDE_PLACES - 1) / 2;
 
   // ------------------------------------------------------------------
   // Header classes
@@ -81,8 +96,37 @@ module svct_ingress
       return CLASS_UNSUPPORTED;
   endfunction
 
+  // low index bits of the key fold, which name the bank
+  function automatic logic [BANK_BITS-1:0] bank_of(input logic [7:0] bus, input logic [7:0] devfn,
+                                                   input logic [BANK_BITS-1:0] tag);
+    return tag ^ bus[3:0] ^ bus[7:4] ^ devfn[3:0] ^ devfn[7:4];
+  endfunction
+
+  // Arrival order of the set-aside places, one bit a pair, set when the
+  // lower-numbered place of the pair came first
+  function automatic int pair_index(input int first, input int second);
+    return first * ASIDE_PLACES - first * (first + 1) / 2 + second - first - 1;
+  endfunction
+
+  function automatic logic [ASIDE_PLACES-1:0] earliest(
+    input logic [ASIDE_PLACES-1:0] candidate,
+    input logic [ASIDE_PAIRS-1:0]  order
+  );
+    logic [ASIDE_PLACES-1:0] pick;
+    for (int i = 0; i < ASIDE_PLACES; i++) begin
+      pick[i] = candidate[i];
+      for (int j = 0; j < ASIDE_PLACES; j++) begin
+        if (j < i && candidate[j] && order[pair_index(j, i)])
+          pick[i] = 1'b0;
+        if (j > i && candidate[j] && !order[pair_index(i, j)])
+          pick[i] = 1'b0;
+      end
+    end
+    return pick;
+  endfunction
+
   // ------------------------------------------------------------------
-  // Lane register and skid
+  // Lane register
   // ------------------------------------------------------------------
 
   typedef struct packed {
@@ -90,64 +134,51 @@ module svct_ingress
     logic [PORT_BITS-1:0]   port;
     logic [HANDLE_BITS-1:0] handle;
     header_class_t          class_code;
+    logic [BANK_BITS-1:0]   bank;
   } lane_entry_t;
 
   logic          ready_q;
   logic          np_ready_q;
   lane_entry_t   pin_entry;
   logic          accept;
+  logic          e0_valid;
+  lane_entry_t   e0;
+  logic          e0_open;
+  logic          e0_advance;
+  logic          e1_advance;
 
   assign pin_entry.tlp        = hdr_tlp;
   assign pin_entry.port       = hdr_port;
   assign pin_entry.handle     = hdr_handle;
   assign pin_entry.class_code = classify(hdr_tlp[7:0]);
 
+  // The bank is taken from the pins for both layouts, so that the credit
+  // of a header's bank is known as soon as it enters the lane register.
+  logic [BANK_BITS-1:0] pin_request_bank;
+  logic [BANK_BITS-1:0] pin_completion_bank;
+
+  assign pin_request_bank    = bank_of(hdr_tlp[F_REQ_RID_LO +: 8], hdr_tlp[F_REQ_RID_LO+8 +: 8],
+                                       hdr_tlp[F_REQ_TAG_LO +: BANK_BITS]);
+  assign pin_completion_bank = bank_of(hdr_tlp[F_CPL_RID_LO +: 8], hdr_tlp[F_CPL_RID_LO+8 +: 8],
+                                       hdr_tlp[F_CPL_TAG_LO +: BANK_BITS]);
+  assign pin_entry.bank      = pin_entry.class_code == CLASS_COMPLETION ? pin_completion_bank : pin_request_bank;
+
   assign accept = hdr_valid && ready_q && (np_ready_q || pin_entry.class_code != CLASS_REQUEST);
 
-  logic          e0_valid;
-  lane_entry_t   e0;
-  logic          skid_valid;
-  lane_entry_t   skid;
-
-  logic          e0_valid_next;
-  lane_entry_t   e0_next;
-  logic          skid_valid_next;
-
-  logic          e1_valid;
-  logic          e1_advance;
-  logic          e0_open;
-
-  assign e0_open = !e0_valid || e1_advance;
-
-  // The lane register takes the skid entry first to keep lane order.
-  assign e0_next = skid_valid ? skid : pin_entry;
-
-  always_comb begin
-    e0_valid_next   = e0_valid;
-    skid_valid_next = skid_valid;
-    if (e0_open) begin
-      e0_valid_next   = skid_valid || accept;
-      skid_valid_next = skid_valid && accept;
-    end else begin
-      skid_valid_next = skid_valid || accept;
-    end
-  end
+  // The ready flop is low whenever the lane register could be held, so a
+  // header that transfers always finds it open.
+  assign e0_open = !e0_valid || e0_advance;
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
-      e0_valid   <= 1'b0;
-      skid_valid <= 1'b0;
-    end else begin
-      e0_valid   <= e0_valid_next;
-      skid_valid <= skid_valid_next;
-    end
+    if (core_reset)
+      e0_valid <= 1'b0;
+    else if (e0_open)
+      e0_valid <= accept;
   end
 
   always_ff @(posedge clk) begin
     if (e0_open)
-      e0 <= e0_next;
-    if (accept)
-      skid <= pin_entry;
+      e0 <= pin_entry;
   end
 
   always_ff @(posedge clk) begin
@@ -242,7 +273,7 @@ module svct_ingress
       e0_kind = OP_RETIRE;
   end
 
-  // key fold, index, bank and set
+  // key fold, index and set
   logic [7:0] bus_reversed;
 
   always_comb begin
@@ -286,7 +317,7 @@ module svct_ingress
   logic [CPL_SLOTS-1:0] slot_busy_next;
   logic [SLOT_BITS-1:0] free_slot;
   logic                 slot_allocate;
-  logic [3:0]           free_count;
+  logic                 slot_free;
 
   always_comb begin
     free_slot = '0;
@@ -295,21 +326,15 @@ module svct_ingress
         free_slot = SLOT_BITS'(s);
   end
 
-  assign slot_allocate = e0_valid && e1_advance && e0_completion;
+  // A completion waits in the lane register while every slot is taken.
+  assign slot_free     = !(&slot_busy);
+  assign e0_advance    = e1_advance && (slot_free || !e0_completion);
+  assign slot_allocate = e0_valid && e0_advance && e0_completion;
 
   always_comb begin
     slot_busy_next = slot_busy & ~slot_release;
     if (slot_allocate)
       slot_busy_next[free_slot] = 1'b1;
-  end
-
-  // Slots released in this cycle are counted free only in the next, which
-  // keeps the result crossbar off the path to the ready flops.
-  always_comb begin
-    free_count = '0;
-    for (int s = 0; s < CPL_SLOTS; s++)
-      free_count = free_count + 4'(!slot_busy[s]);
-    free_count = free_count - 4'(slot_allocate);
   end
 
   always_ff @(posedge clk) begin
@@ -330,30 +355,36 @@ module svct_ingress
   // Decode register
   // ------------------------------------------------------------------
 
-  header_class_t          e1_class;
-  logic [HANDLE_BITS-1:0] e1_handle;
-  op_kind_t               e1_kind;
-  logic [SLOT_BITS-1:0]   e1_slot;
-  logic [BANK_BITS-1:0]   e1_bank;
-  logic [SET_BITS-1:0]    e1_set;
+  // A completion that found its credit in the lane register was sent from
+  // there and passes the decode register only for its egress.
+  logic                     e1_valid;
+  header_class_t            e1_class;
+  logic                     e1_sent;
+  logic [HANDLE_BITS-1:0]   e1_handle;
+  op_kind_t                 e1_kind;
+  logic [SLOT_BITS-1:0]     e1_slot;
+  logic [BANK_BITS-1:0]     e1_bank;
+  logic [SET_BITS-1:0]      e1_set;
   logic [RESIDUAL_BITS-1:0] e1_residual;
-  logic [BYTES_BITS-1:0]  e1_bytes;
-  logic [12:0]            e1_carried;
+  logic [BYTES_BITS-1:0]    e1_bytes;
+  logic [12:0]              e1_carried;
+  logic                     early_go;
 
   always_ff @(posedge clk) begin
     if (core_reset)
       e1_valid <= 1'b0;
     else if (e1_advance)
-      e1_valid <= e0_valid;
+      e1_valid <= e0_valid && e0_advance;
   end
 
   always_ff @(posedge clk) begin
     if (e1_advance) begin
       e1_class    <= e0.class_code;
+      e1_sent     <= early_go;
       e1_handle   <= e0.handle;
       e1_kind     <= e0_kind;
       e1_slot     <= free_slot;
-      e1_bank     <= index[BANK_BITS-1:0];
+      e1_bank     <= e0.bank;
       e1_set      <= index[INDEX_BITS-1:BANK_BITS];
       e1_residual <= {key_bus, key_devfn, key_tag[13:12]};
       e1_bytes    <= e0_completion ? byte_count : insert_bytes;
@@ -369,61 +400,237 @@ module svct_ingress
   end
 
   // ------------------------------------------------------------------
-  // Issue and set-aside
+  // Credits
   // ------------------------------------------------------------------
 
-  store_op_t            e1_op;
-  logic                 e1_completion;
-  logic                 e1_request;
-  logic                 e1_complete_issue;
-  logic                 e1_insert_issue;
-  logic                 e1_set_aside;
+  // A credit is spent at the edge at which the operation register loads,
+  // so the issue choice reads the counts straight from flops.
+  logic [NUM_BANKS-1:0][INSERT_COUNT_BITS-1:0]   insert_count;
+  logic [NUM_BANKS-1:0][COMPLETE_COUNT_BITS-1:0] complete_count;
+  logic [NUM_BANKS-1:0]                          insert_free;
+  logic [NUM_BANKS-1:0]                          complete_free;
+  logic [NUM_BANKS-1:0]                          insert_spend;
+  logic [NUM_BANKS-1:0]                          complete_spend;
 
-  logic                 aside_valid;
-  logic                 aside_valid_next;
-  store_op_t            aside_op;
-  logic [BANK_BITS-1:0] aside_bank;
-  logic                 aside_issue;
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      insert_free[b]   = insert_count[b] != '0;
+      complete_free[b] = complete_count[b] != '0;
+    end
+  end
 
-  assign e1_op.kind     = e1_kind;
-  assign e1_op.lane     = LANE_BITS'(LANE);
-  assign e1_op.handle   = e1_handle;
-  assign e1_op.slot     = e1_slot;
-  assign e1_op.set      = e1_set;
-  assign e1_op.residual = e1_residual;
-  assign e1_op.bytes    = e1_bytes;
-  assign e1_op.carried  = e1_carried;
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      if (core_reset) begin
+        insert_count[b]   <= INSERT_COUNT_BITS'(LANE_INSERT_CREDITS);
+        complete_count[b] <= COMPLETE_COUNT_BITS'(LANE_COMPLETE_CREDITS);
+      end else begin
+        if (insert_credit[b] && !insert_spend[b])
+          insert_count[b] <= insert_count[b] + 1'b1;
+        else if (insert_spend[b] && !insert_credit[b])
+          insert_count[b] <= insert_count[b] - 1'b1;
+        if (complete_credit[b] && !complete_spend[b])
+          complete_count[b] <= complete_count[b] + 1'b1;
+        else if (complete_spend[b] && !complete_credit[b])
+          complete_count[b] <= complete_count[b] - 1'b1;
+      end
+    end
+  end
 
-  assign e1_completion     = e1_valid && e1_class == CLASS_COMPLETION;
-  assign e1_request        = e1_valid && e1_class == CLASS_REQUEST && source_ok;
-  assign e1_complete_issue = e1_completion && complete_room[e1_bank];
-  assign e1_insert_issue   = e1_request && insert_room[e1_bank];
-  assign e1_set_aside      = e1_request && !insert_room[e1_bank];
-  assign e1_advance        = !e1_completion || complete_room[e1_bank];
+  // ------------------------------------------------------------------
+  // Issue choice
+  // ------------------------------------------------------------------
 
-  // A completion in the decode register takes the lane's operation slot
-  // before the set-aside request, so completions never wait on requests.
-  assign aside_issue = aside_valid && insert_room[aside_bank] && !e1_complete_issue && !e1_insert_issue;
+  typedef struct packed {
+    logic [HANDLE_BITS-1:0]   handle;
+    logic [SET_BITS-1:0]      set;
+    logic [RESIDUAL_BITS-1:0] residual;
+    logic [BYTES_BITS-1:0]    bytes;
+    logic [BANK_BITS-1:0]     bank;
+  } aside_t;
 
-  assign op_valid = e1_complete_issue || e1_insert_issue || aside_issue;
-  assign op       = aside_issue ? aside_op : e1_op;
-  assign op_bank  = aside_issue ? aside_bank : e1_bank;
+  aside_t                   aside [ASIDE_PLACES];
+  logic [ASIDE_PLACES-1:0]  aside_valid;
+  logic [ASIDE_PAIRS-1:0]   aside_order;
+  logic [ASIDE_PLACES-1:0]  aside_ready;
+  logic [ASIDE_PLACES-1:0]  aside_pick;
+  logic [ASIDE_PLACES-1:0]  aside_place;
+  aside_t                   aside_chosen;
 
-  assign aside_valid_next = (aside_valid && !aside_issue) || e1_set_aside;
+  logic                     e1_completion;
+  logic                     e1_waiting;
+  logic                     e1_request;
+  logic                     e1_request_class;
+  logic                     insert_claim;
+  logic                     complete_go;
+  logic                     insert_go;
+  logic                     aside_go;
+  logic                     aside_write;
+  logic                     e1_set_aside;
+
+  always_comb begin
+    for (int i = 0; i < ASIDE_PLACES; i++)
+      aside_ready[i] = aside_valid[i] && insert_free[aside[i].bank];
+  end
+
+  assign aside_pick = earliest(aside_ready, aside_order);
+
+  always_comb begin
+    aside_chosen = '0;
+    for (int i = 0; i < ASIDE_PLACES; i++)
+      if (aside_pick[i])
+        aside_chosen = aside_chosen | aside[i];
+  end
+
+  // Order of issue: a completion waiting in the decode register, a
+  // completion in the lane register, the oldest ready set-aside request,
+  // and the request in the decode register. A completion needs no source
+  // check, so one whose credit is free goes from the lane register a cycle
+  // early. A request that does not go at once is set aside, so only a
+  // completion without a credit holds the lane.
+  //
+  // The source check ends late in the cycle, so a request in the decode
+  // register claims the operation register whether it passes or not, and
+  // the check only decides whether the operation is valid and the place
+  // taken. The register stays empty for that cycle when a request fails.
+  assign e1_completion    = e1_valid && e1_class == CLASS_COMPLETION;
+  assign e1_waiting       = e1_completion && !e1_sent;
+  assign e1_request_class = e1_valid && e1_class == CLASS_REQUEST;
+  assign e1_request       = e1_request_class && source_ok;
+  assign e1_advance       = !e1_waiting || complete_free[e1_bank];
+
+  assign complete_go   = e1_waiting && complete_free[e1_bank];
+  assign early_go      = e0_valid && e0_completion && e0_advance && complete_free[e0.bank] && !complete_go;
+  assign aside_go      = |aside_ready && !complete_go && !early_go;
+  assign insert_claim  = e1_request_class && insert_free[e1_bank] && !(|aside_ready) && !complete_go && !early_go;
+  assign insert_go     = insert_claim && source_ok;
+  assign aside_write   = e1_request_class;
+  assign e1_set_aside  = e1_request && !insert_claim;
+
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      insert_spend[b]   = (insert_go && e1_bank == BANK_BITS'(b))
+                          || (aside_go && aside_chosen.bank == BANK_BITS'(b));
+      complete_spend[b] = (complete_go && e1_bank == BANK_BITS'(b))
+                          || (early_go && e0.bank == BANK_BITS'(b));
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Set-aside requests
+  // ------------------------------------------------------------------
+
+  // The flow control keeps a place free for every request in the lane,
+  // so a place left by this cycle's issue is not needed here.
+  always_comb begin
+    aside_place = '0;
+    for (int i = ASIDE_PLACES - 1; i >= 0; i--)
+      if (!aside_valid[i])
+        aside_place = ASIDE_PLACES'(1) << i;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ASIDE_PLACES; i++) begin
+      if (core_reset)
+        aside_valid[i] <= 1'b0;
+      else if (e1_set_aside && aside_place[i])
+        aside_valid[i] <= 1'b1;
+      else if (aside_go && aside_pick[i])
+        aside_valid[i] <= 1'b0;
+    end
+  end
+
+  // The first free place is written whenever the decode register holds a
+  // request, and taken only when the request is set aside.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ASIDE_PLACES; i++) begin
+      if (aside_write && aside_place[i]) begin
+        aside[i].handle   <= e1_handle;
+        aside[i].set      <= e1_set;
+        aside[i].residual <= e1_residual;
+        aside[i].bytes    <= e1_bytes;
+        aside[i].bank     <= e1_bank;
+      end
+    end
+  end
+
+  // A new request is later than every place already taken.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ASIDE_PLACES; i++) begin
+      for (int j = i + 1; j < ASIDE_PLACES; j++) begin
+        if (aside_write && aside_place[j])
+          aside_order[pair_index(i, j)] <= 1'b1;
+        else if (aside_write && aside_place[i])
+          aside_order[pair_index(i, j)] <= 1'b0;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Operation register
+  // ------------------------------------------------------------------
+
+  op_kind_t                 op_kind;
+  logic [HANDLE_BITS-1:0]   op_handle;
+  logic [SLOT_BITS-1:0]     op_slot;
+  logic [SET_BITS-1:0]      op_set;
+  logic [RESIDUAL_BITS-1:0] op_residual;
+  logic [BYTES_BITS-1:0]    op_bytes;
+  logic [12:0]              op_carried;
 
   always_ff @(posedge clk) begin
     if (core_reset)
-      aside_valid <= 1'b0;
+      op_valid <= 1'b0;
     else
-      aside_valid <= aside_valid_next;
+      op_valid <= complete_go || insert_go || early_go || aside_go;
   end
 
+  // The fields load in every cycle and count only with op_valid, so the
+  // late issue choice meets just a multiplexer in front of each flop.
   always_ff @(posedge clk) begin
-    if (e1_set_aside) begin
-      aside_op   <= e1_op;
-      aside_bank <= e1_bank;
+    if (early_go) begin
+      op_kind     <= e0_kind;
+      op_handle   <= e0.handle;
+      op_set      <= index[INDEX_BITS-1:BANK_BITS];
+      op_residual <= {key_bus, key_devfn, key_tag[13:12]};
+      op_bytes    <= byte_count;
+      op_bank     <= e0.bank;
+    end else if (aside_go) begin
+      op_kind     <= OP_INSERT;
+      op_handle   <= aside_chosen.handle;
+      op_set      <= aside_chosen.set;
+      op_residual <= aside_chosen.residual;
+      op_bytes    <= aside_chosen.bytes;
+      op_bank     <= aside_chosen.bank;
+    end else begin
+      op_kind     <= e1_kind;
+      op_handle   <= e1_handle;
+      op_set      <= e1_set;
+      op_residual <= e1_residual;
+      op_bytes    <= e1_bytes;
+      op_bank     <= e1_bank;
     end
   end
+
+  // slot and carried count matter to completions only
+  always_ff @(posedge clk) begin
+    if (early_go) begin
+      op_slot    <= free_slot;
+      op_carried <= carried;
+    end else begin
+      op_slot    <= e1_slot;
+      op_carried <= e1_carried;
+    end
+  end
+
+  assign op.kind     = op_kind;
+  assign op.lane     = LANE_BITS'(LANE);
+  assign op.handle   = op_handle;
+  assign op.slot     = op_slot;
+  assign op.set      = op_set;
+  assign op.residual = op_residual;
+  assign op.bytes    = op_bytes;
+  assign op.carried  = op_carried;
 
   // ------------------------------------------------------------------
   // Verdicts given by the lane
@@ -441,56 +648,85 @@ module svct_ingress
       lane_verdict_cause = CAUSE_NONE;
   end
 
-  assign overlap_event = e1_complete_issue && overlap;
+  // once for each completion, as it leaves the decode register
+  assign overlap_event = e1_completion && e1_advance && overlap;
 
   // ------------------------------------------------------------------
   // Flow control
   // ------------------------------------------------------------------
 
-  logic e1_valid_next;
-  logic request_next;
-  logic [1:0] completions_next;
-  logic ready_next;
-  logic np_ready_next;
+  // The next states below are formed for either outcome of the advance
+  // signals and selected by them last, because those signals also enable
+  // some 300 flops and arrive late behind their buffers.
+  header_class_t pin_class;
+  logic          pin_taken;
 
-  assign e1_valid_next = e1_advance ? e0_valid : e1_valid;
+  assign pin_class = pin_entry.class_code;
+  assign pin_taken = hdr_valid && ready_q;
 
-  // The count for the verdict queue assumes a header arrives whenever the
-  // lane is ready, which keeps the header pins off the queue's room path.
-  logic skid_claim;
-  logic e0_claim;
+  // A completion that will find no credit in the next cycle lowers ready.
+  // One that stays in the decode register waits for a returning credit.
+  // One from the lane register waits when it did not go early and its
+  // bank is left without a credit.
+  logic e0_stuck_after;
+  logic e1_stuck_after;
 
-  assign skid_claim = skid_valid || (ready_q && !e0_open);
-  assign e0_claim   = e0_open ? skid_valid || ready_q : e0_valid;
-  assign in_flight  = 2'(skid_claim) + 2'(e0_claim) + 2'(e1_valid_next);
+  assign e0_stuck_after = e0_valid && e0_completion && slot_free && !complete_credit[e0.bank]
+                          && (!complete_free[e0.bank]
+                              || (complete_count[e0.bank] == COMPLETE_COUNT_BITS'(1) && complete_go && e1_bank == e0.bank));
+  assign e1_stuck_after = e1_advance ? e0_stuck_after : !complete_credit[e1_bank];
 
-  header_class_t skid_class_next;
-  header_class_t e0_class_next;
+  // A completion left in the lane register needs a slot at the next edge.
+  // One that arrives then is held there if it finds none, and ready falls
+  // in time for it. Slots released in this cycle count as free.
+  logic [3:0] slots_left;
+  logic       slot_ok_open;
+  logic       slot_ok_held;
+  logic       slot_ok;
 
-  assign skid_class_next = accept ? pin_entry.class_code : skid.class_code;
-  assign e0_class_next   = e0_open ? e0_next.class_code : e0.class_code;
+  always_comb begin
+    slots_left = '0;
+    for (int s = 0; s < CPL_SLOTS; s++)
+      slots_left = slots_left + 4'(!slot_busy[s] || slot_release[s]);
+  end
 
-  // A held decode register holds a completion, never a request.
-  assign request_next = (e1_advance && e0_valid && e0.class_code == CLASS_REQUEST)
-                     || (skid_valid_next && skid_class_next == CLASS_REQUEST)
-                     || (e0_valid_next && e0_class_next == CLASS_REQUEST);
+  assign slot_ok_open = slots_left > 4'(e0_valid && e0_completion) || !(pin_taken && pin_class == CLASS_COMPLETION);
+  assign slot_ok_held = slots_left != 4'd0 || !e0_completion;
+  assign slot_ok      = e0_open ? slot_ok_open : slot_ok_held;
 
-  assign completions_next = 2'(skid_valid_next && skid_class_next == CLASS_COMPLETION)
-                          + 2'(e0_valid_next && e0_class_next == CLASS_COMPLETION);
+  // Headers that may still need a place in the verdict queue, counted from
+  // flops: those in the decode and lane registers but completions, whose
+  // verdicts come from the store, and one more whenever the lane is ready.
+  // This keeps the issue choice off the queue's room path.
+  assign in_flight = 2'(e1_valid && e1_class != CLASS_COMPLETION) + 2'(e0_valid && !e0_completion) + 2'(ready_q);
 
-  // One request at a time is allowed between the pins and the bank queue,
-  // because the lane can set only one aside and the bank's room is known
-  // only at issue.
-  assign ready_next    = !sweep_busy && !skid_valid_next && verdict_room && free_count > 4'(completions_next);
-  assign np_ready_next = ready_next && !aside_valid_next && !request_next;
+  // Every request in the lane may yet be set aside, so one more is taken
+  // only while a place is left for it. The request in the decode register
+  // is counted as set aside whenever its credit is not free or a
+  // completion may go first, even if it fails the source check, and places
+  // that empty now count a cycle late.
+  logic       e1_may_aside;
+  logic [2:0] requests_after;
+  logic       ready_next;
+  logic       np_ready_next;
 
+  assign e1_may_aside   = e1_request_class && !(insert_free[e1_bank] && !(|aside_ready) && !(e0_valid && e0_completion));
+  assign requests_after = 3'(aside_valid[0]) + 3'(aside_valid[1]) + 3'(aside_valid[2]) + 3'(e1_may_aside)
+                          + 3'(e0_valid && e0.class_code == CLASS_REQUEST)
+                          + 3'(pin_taken && np_ready_q && pin_class == CLASS_REQUEST);
+
+  assign ready_next    = !sweep_busy && verdict_room && !e1_stuck_after && slot_ok;
+  assign np_ready_next = ready_next && requests_after < 3'(ASIDE_PLACES);
+
+  // The early reset closes the lane at the edge at which the core enters
+  // reset, so no header is taken into a pipeline that is being cleared.
   always_ff @(posedge clk) begin
     if (core_reset) begin
       ready_q    <= 1'b0;
       np_ready_q <= 1'b0;
     end else begin
-      ready_q    <= ready_next;
-      np_ready_q <= np_ready_next;
+      ready_q    <= ready_next && !core_reset_early;
+      np_ready_q <= np_ready_next && !core_reset_early;
     end
   end
 
@@ -501,12 +737,33 @@ module svct_ingress
   // Checks
   // ------------------------------------------------------------------
 
+`ifndef SYNTHESIS
+  // The state is random until the first reset, so the checks wait for one.
+  bit checks_armed;
+
+  initial
+    checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!core_reset) begin
-      assert (!(accept && skid_valid && !e0_open));
-      assert (!(e1_set_aside && aside_valid));
+    if (core_reset)
+      checks_armed <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && !core_reset) begin
+      assert (!(accept && !e0_open));
+      assert (!e0_valid || e0.bank == index[BANK_BITS-1:0]);
+      assert (!(e1_set_aside && &aside_valid));
       assert (!(slot_allocate && slot_busy[free_slot]));
+      assert (32'(complete_go) + 32'(insert_go) + 32'(early_go) + 32'(aside_go) <= 1);
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        assert (!(insert_credit[b] && !insert_spend[b]
+                  && insert_count[b] == INSERT_COUNT_BITS'(LANE_INSERT_CREDITS)));
+        assert (!(complete_credit[b] && !complete_spend[b]
+                  && complete_count[b] == COMPLETE_COUNT_BITS'(LANE_COMPLETE_CREDITS)));
+      end
     end
   end
+`endif
 
 endmodule

@@ -8,23 +8,32 @@ module svct_regs
   input  logic                               clk,
   input  logic                               axi_clk,
   input  logic                               core_reset,
+  input  logic                               core_reset_early,
   input  logic                               axi_reset,
+  input  logic                               axi_reset_early,
   input  logic                               axi_clk_enable,
 
   // register port
   input  logic                               s_axi_awvalid,
   output logic                               s_axi_awready,
+  /* verilator lint_off UNUSEDSIGNAL */
+  // registers are words, and none holds more than 30 bits
   input  logic [11:0]                        s_axi_awaddr,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                               s_axi_wvalid,
   output logic                               s_axi_wready,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]                        s_axi_wdata,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [3:0]                         s_axi_wstrb,
   output logic                               s_axi_bvalid,
   input  logic                               s_axi_bready,
   output logic [1:0]                         s_axi_bresp,
   input  logic                               s_axi_arvalid,
   output logic                               s_axi_arready,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [11:0]                        s_axi_araddr,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic                               s_axi_rvalid,
   input  logic                               s_axi_rready,
   output logic [31:0]                        s_axi_rdata,
@@ -107,8 +116,8 @@ module svct_regs
   // AXI4-Lite slave
   // ------------------------------------------------------------------
 
-  logic        slave_ready;
-  logic        port_open;
+  logic        write_ready;
+  logic        read_ready;
   logic        bvalid_q;
   logic        rvalid_q;
   logic        write_accept;
@@ -116,30 +125,41 @@ module svct_regs
   logic        bvalid_next;
   logic        rvalid_next;
   logic        read_wait;
+  logic        port_open;
 
   logic        write_pending;
   logic [9:0]  write_word;
-  logic [31:0] write_data;
+  logic [29:0] write_data;
   logic [3:0]  write_strobe;
   logic [9:0]  read_word;
   logic [31:0] read_value;
 
-  assign write_accept = s_axi_awvalid && s_axi_wvalid && s_axi_awready;
-  assign read_accept  = s_axi_arvalid && s_axi_arready;
+  assign write_accept = s_axi_awvalid && s_axi_wvalid && write_ready;
+  assign read_accept  = s_axi_arvalid && read_ready;
   assign bvalid_next  = write_accept || (bvalid_q && !s_axi_bready);
   assign rvalid_next  = read_wait || (rvalid_q && !s_axi_rready);
 
+  // Either reset closes the port at the first AXI edge at or after the
+  // one at which its domain enters reset. The core reset opens it again at
+  // the first AXI edge after the core has left reset, the AXI reset at the
+  // first AXI edge after its own, through the reset branch below.
+  assign port_open = !axi_reset_early && !core_reset_early && !core_reset;
+
+  // The write and the read sides have readies of their own, so a write
+  // and a read offered together are both taken at one edge.
   always_ff @(posedge axi_clk) begin
     if (axi_reset) begin
-      slave_ready   <= 1'b0;
+      write_ready   <= 1'b0;
+      read_ready    <= 1'b0;
       bvalid_q      <= 1'b0;
       rvalid_q      <= 1'b0;
       read_wait     <= 1'b0;
       write_pending <= 1'b0;
     end else begin
-      slave_ready   <= !bvalid_next && !read_accept && !rvalid_next;
-      bvalid_q      <= bvalid_next;
-      rvalid_q      <= rvalid_next;
+      write_ready   <= port_open && !bvalid_next;
+      read_ready    <= port_open && !read_accept && !rvalid_next;
+      bvalid_q      <= bvalid_next && !axi_reset_early;
+      rvalid_q      <= rvalid_next && !axi_reset_early;
       read_wait     <= read_accept;
       write_pending <= write_accept;
     end
@@ -148,13 +168,15 @@ module svct_regs
   always_ff @(posedge axi_clk) begin
     if (write_accept) begin
       write_word   <= s_axi_awaddr[11:2];
-      write_data   <= s_axi_wdata;
+      write_data   <= s_axi_wdata[29:0];
       write_strobe <= s_axi_wstrb;
     end
     if (read_accept)
       read_word <= s_axi_araddr[11:2];
   end
 
+  // A read taken with a write is answered two AXI edges later, after the
+  // write has acted on the core, so its data reflect the write.
   always_ff @(posedge axi_clk) begin
     if (axi_reset)
       s_axi_rdata <= '0;
@@ -162,13 +184,11 @@ module svct_regs
       s_axi_rdata <= read_value;
   end
 
-  assign s_axi_awready = slave_ready && port_open;
-  assign s_axi_wready  = slave_ready && port_open;
-  // A read offered together with a write is held off, so the write goes
-  // first. This is the one path from port to port.
-  assign s_axi_arready = slave_ready && port_open && !(s_axi_awvalid && s_axi_wvalid);
-  assign s_axi_bvalid  = bvalid_q && !axi_reset;
-  assign s_axi_rvalid  = rvalid_q && !axi_reset;
+  assign s_axi_awready = write_ready;
+  assign s_axi_wready  = write_ready;
+  assign s_axi_arready = read_ready;
+  assign s_axi_bvalid  = bvalid_q;
+  assign s_axi_rvalid  = rvalid_q;
   assign s_axi_bresp   = 2'b00;
   assign s_axi_rresp   = 2'b00;
 
@@ -184,20 +204,6 @@ module svct_regs
 
   always_ff @(posedge clk) begin
     axi_edge <= axi_clk_enable;
-  end
-
-  // Both resets close the port from their first cycle. The core reset is
-  // moved to the next AXI edge on entry and on exit, so the readies change
-  // only on AXI edges and the paths from these core flops to the port have
-  // two core cycles.
-  logic core_reset_aligned;
-  logic core_reset_held;
-
-  assign core_reset_aligned = core_reset ? axi_edge || core_reset_held : core_reset_held && !axi_edge;
-  assign port_open          = !axi_reset && !core_reset_aligned;
-
-  always_ff @(posedge clk) begin
-    core_reset_held <= core_reset_aligned;
   end
 
   assign core_write = write_pending && axi_edge;
@@ -348,21 +354,43 @@ module svct_regs
     end
   end
 
+  // Each lane's transfer is matched against every cause at once and the
+  // matches are added per counter, which keeps a lane-by-lane chain out of
+  // the counters' next state.
+  logic [NUM_LANES-1:0] forwarded;
+  logic [NUM_LANES-1:0] dropped [1:7];
+
+  always_comb begin
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      forwarded[lane] = transfer[lane] && transfer_cause[lane] == CAUSE_NONE;
+      for (int c = 1; c <= 7; c++)
+        dropped[c][lane] = transfer[lane] && transfer_cause[lane] == 3'(c);
+    end
+  end
+
   always_comb begin
     for (int k = 0; k < NUM_COUNTERS; k++)
       increment[k] = '0;
-    for (int lane = 0; lane < NUM_LANES; lane++) begin
-      increment[C_ACCEPTED] = increment[C_ACCEPTED] + 5'(accepted[lane]);
-      if (transfer[lane]) begin
-        if (transfer_cause[lane] == CAUSE_NONE)
-          increment[C_FORWARDED] = increment[C_FORWARDED] + 5'd1;
-        else
-          increment[C_DROP + int'(transfer_cause[lane]) - 1] = increment[C_DROP + int'(transfer_cause[lane]) - 1] + 5'd1;
-      end
-    end
+    increment[C_ACCEPTED]  = 5'($countones(accepted));
+    increment[C_FORWARDED] = 5'($countones(forwarded));
+    for (int c = 1; c <= 7; c++)
+      increment[C_DROP + c - 1] = 5'($countones(dropped[c]));
     increment[C_WAITS]        = wait_count;
     increment[C_PARITY]       = parity_count;
     increment[C_LOG_OVERFLOW] = 5'(overflow_count);
+  end
+
+  // The low byte adds the increment while the upper bits are incremented
+  // beside it, and its carry picks one of the two, which keeps the carry
+  // out of a 32-bit chain.
+  logic [8:0]  counter_low [NUM_COUNTERS];
+  logic [23:0] counter_high [NUM_COUNTERS];
+
+  always_comb begin
+    for (int k = 0; k < NUM_COUNTERS; k++) begin
+      counter_low[k]  = 9'(counter[k][7:0]) + 9'(increment[k]);
+      counter_high[k] = counter[k][31:8] + 24'd1;
+    end
   end
 
   // A clear and an event in one cycle leave the event counted.
@@ -373,7 +401,7 @@ module svct_regs
       else if (core_write && write_word == counter_word(k) && any_strobe)
         counter[k] <= 32'(increment[k]);
       else
-        counter[k] <= counter[k] + 32'(increment[k]);
+        counter[k] <= {counter_low[k][8] ? counter_high[k] : counter[k][31:8], counter_low[k][7:0]};
     end
   end
 
@@ -381,9 +409,17 @@ module svct_regs
   // Read data
   // ------------------------------------------------------------------
 
-  logic [PORT_BITS-1:0] read_port;
+  // ports 48 to 63 read as 0
+  logic [PORT_BITS-1:0]          read_port;
+  logic [2**PORT_BITS-1:0][15:0] range_by_port;
 
   assign read_port = PORT_BITS'(read_word - WORD_RANGE);
+
+  always_comb begin
+    range_by_port = '0;
+    for (int p = 0; p < NUM_PORTS; p++)
+      range_by_port[p] = {subordinate[p], secondary[p]};
+  end
 
   always_comb begin
     read_value = '0;
@@ -404,7 +440,7 @@ module svct_regs
           if (read_word == counter_word(k))
             read_value = counter[k];
         if (read_word >= WORD_RANGE && read_word < WORD_RANGE + 10'(NUM_PORTS))
-          read_value = {16'd0, subordinate[read_port], secondary[read_port]};
+          read_value = {16'd0, range_by_port[read_port]};
       end
     endcase
   end

@@ -19,35 +19,62 @@ module svct_req_xbar
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [BANK_BITS-1:0]     purge_bank,
   output logic                     purge_taken,
-  output logic [NUM_BANKS-1:0]     insert_room,
-  output logic [NUM_BANKS-1:0]     complete_room,
-  input  logic                     sweep_next,
 
   // banks
+  output store_op_t                bank_op [NUM_LANES],
+  output logic [BYTES_BITS-1:0]    bank_remaining [NUM_LANES],
+  output logic [NUM_LANES-1:0]     bank_full,
   output logic [NUM_LANES-1:0]     bank_insert_valid [NUM_BANKS],
   output logic [NUM_LANES-1:0]     bank_complete_valid [NUM_BANKS],
-  input  logic [NUM_BANKS-1:0]     bank_insert_space,
-  input  logic [NUM_BANKS-1:0]     bank_complete_space,
   output logic [NUM_BANKS-1:0]     bank_purge_request,
   output logic [SET_BITS-1:0]      bank_purge_set,
   output logic [RESIDUAL_BITS-1:0] bank_purge_residual,
   input  logic                     purge_finished
 );
 
+  logic [NUM_LANES-1:0]  repeat_valid;
+  logic [BANK_BITS-1:0]  repeat_bank [NUM_LANES];
+  logic [BYTES_BITS:0]   expected_bytes [NUM_LANES];
+  logic [BYTES_BITS:0]   carried_bytes [NUM_LANES];
+  logic [BYTES_BITS+1:0] consume_difference [NUM_LANES];
   logic                 purge_held;
   logic [BANK_BITS-1:0] purge_held_bank;
 
   // ------------------------------------------------------------------
-  // Queue room, registered
+  // Repeater
   // ------------------------------------------------------------------
 
+  // The lane operation registers and the bank queues lie too far apart
+  // for one cycle, so the operations are registered here first, with no
+  // logic in front of the register.
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      insert_room   <= '0;
-      complete_room <= '0;
+      repeat_valid <= '0;
     end else begin
-      insert_room   <= sweep_next ? '0 : bank_insert_space;
-      complete_room <= sweep_next ? '0 : bank_complete_space;
+      repeat_valid <= lane_op_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < NUM_LANES; l++) begin
+      bank_op[l]     <= lane_op[l];
+      repeat_bank[l] <= lane_op_bank[l];
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Consume arithmetic
+  // ------------------------------------------------------------------
+
+  // The count that a consume leaves, and whether it frees the entry, are
+  // worked out once here for all banks. Both counts stand 4,096 as 0.
+  always_comb begin
+    for (int l = 0; l < NUM_LANES; l++) begin
+      expected_bytes[l]     = {bank_op[l].bytes == '0, bank_op[l].bytes};
+      carried_bytes[l]      = {bank_op[l].carried[BYTES_BITS-1:0] == '0, bank_op[l].carried[BYTES_BITS-1:0]};
+      consume_difference[l] = {1'b0, expected_bytes[l]} - {1'b0, carried_bytes[l]};
+      bank_remaining[l]     = consume_difference[l][BYTES_BITS-1:0];
+      bank_full[l]          = consume_difference[l][BYTES_BITS+1] || consume_difference[l][BYTES_BITS:0] == '0;
     end
   end
 
@@ -58,10 +85,10 @@ module svct_req_xbar
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
       for (int l = 0; l < NUM_LANES; l++) begin
-        bank_insert_valid[b][l]   = lane_op_valid[l] && lane_op_bank[l] == BANK_BITS'(b)
-                                    && lane_op[l].kind == OP_INSERT;
-        bank_complete_valid[b][l] = lane_op_valid[l] && lane_op_bank[l] == BANK_BITS'(b)
-                                    && lane_op[l].kind != OP_INSERT;
+        bank_insert_valid[b][l]   = repeat_valid[l] && repeat_bank[l] == BANK_BITS'(b)
+                                    && bank_op[l].kind == OP_INSERT;
+        bank_complete_valid[b][l] = repeat_valid[l] && repeat_bank[l] == BANK_BITS'(b)
+                                    && bank_op[l].kind != OP_INSERT;
       end
     end
   end

@@ -25,6 +25,17 @@ module svct_rsp_xbar
   logic [NUM_BANKS-1:0]   grant [NUM_LANES];
   logic [NUM_LANES-1:0]   transfer;
 
+  // Each bit is set when a bit below it is set. The ORs form a tree,
+  // where an increment would ripple through all sixteen banks.
+  function automatic logic [NUM_BANKS-1:0] lower_set(input logic [NUM_BANKS-1:0] bits);
+    logic [NUM_BANKS-1:0] lower;
+    lower = bits << 1;
+    for (int shift = 1; shift < NUM_BANKS; shift = shift * 2) begin
+      lower = lower | (lower << shift);
+    end
+    return lower;
+  endfunction
+
   // ------------------------------------------------------------------
   // Round-robin choice per lane
   // ------------------------------------------------------------------
@@ -37,9 +48,9 @@ module svct_rsp_xbar
       end
       masked[l] = request[l] & above[l];
       if (|masked[l]) begin
-        grant[l] = masked[l] & (~masked[l] + 1'b1);
+        grant[l] = masked[l] & ~lower_set(masked[l]);
       end else begin
-        grant[l] = request[l] & (~request[l] + 1'b1);
+        grant[l] = request[l] & ~lower_set(request[l]);
       end
       result_valid[l] = |request[l];
       transfer[l]     = result_valid[l] && result_ready[l];
@@ -79,7 +90,7 @@ module svct_rsp_xbar
     end else begin
       for (int l = 0; l < NUM_LANES; l++) begin
         if (transfer[l]) begin
-          above[l] <= ~((grant[l] << 1) - 1'b1);
+          above[l] <= lower_set(grant[l]);
         end
       end
     end

@@ -16,8 +16,8 @@ module svct_store
   input  store_op_t            purge_op,
   input  logic [BANK_BITS-1:0] purge_bank,
   output logic                 purge_taken,
-  output logic [NUM_BANKS-1:0] insert_room,
-  output logic [NUM_BANKS-1:0] complete_room,
+  output logic [NUM_BANKS-1:0] insert_credit [NUM_LANES],
+  output logic [NUM_BANKS-1:0] complete_credit [NUM_LANES],
 
   // results
   output logic [NUM_LANES-1:0] result_valid,
@@ -33,10 +33,13 @@ module svct_store
   output logic [4:0]           parity_events
 );
 
+  store_op_t                bank_op [NUM_LANES];
+  logic [BYTES_BITS-1:0]    bank_remaining [NUM_LANES];
+  logic [NUM_LANES-1:0]     bank_full;
   logic [NUM_LANES-1:0]     bank_insert_valid [NUM_BANKS];
   logic [NUM_LANES-1:0]     bank_complete_valid [NUM_BANKS];
-  logic [NUM_BANKS-1:0]     bank_insert_space;
-  logic [NUM_BANKS-1:0]     bank_complete_space;
+  logic [NUM_LANES-1:0]     bank_insert_credit [NUM_BANKS];
+  logic [NUM_LANES-1:0]     bank_complete_credit [NUM_BANKS];
   logic [NUM_BANKS-1:0]     bank_purge_request;
   logic [SET_BITS-1:0]      bank_purge_set;
   logic [RESIDUAL_BITS-1:0] bank_purge_residual;
@@ -46,38 +49,34 @@ module svct_store
   store_result_t            bank_result [NUM_BANKS];
   logic [NUM_BANKS-1:0]     bank_result_pop;
   logic [NUM_BANKS-1:0]     bank_wait_event;
-  logic [NUM_BANKS-1:0]     wait_seen;
   logic [1:0]               bank_parity_events [NUM_BANKS];
   logic [SET_BITS-1:0]      sweep_address;
-  logic                     sweep_next;
-  logic [15:0]              now;
+  logic [15:0]              limit_copy;
   logic [5:0]               wait_sum;
   logic [5:0]               parity_sum;
 
   // ------------------------------------------------------------------
-  // Clear sweep after core reset, and the cycle count
+  // Clear sweep after core reset, and the wait limit
   // ------------------------------------------------------------------
 
   // Every bank clears the same word in the same cycle, so one counter
   // serves them all.
-  assign sweep_next = sweep_busy && sweep_address != SET_BITS'(SWEEP_CYCLES - 1);
-
   always_ff @(posedge clk) begin
     if (core_reset) begin
       sweep_busy    <= 1'b1;
       sweep_address <= '0;
     end else if (sweep_busy) begin
-      sweep_busy    <= sweep_next;
+      sweep_busy    <= sweep_address != SET_BITS'(SWEEP_CYCLES - 1);
       sweep_address <= sweep_address + 1'b1;
     end
   end
 
-  // waiters keep their arrival time in core cycles
+  // the wait limit comes from across the die
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      now <= '0;
+      limit_copy <= '0;
     end else begin
-      now <= now + 1'b1;
+      limit_copy <= wait_limit;
     end
   end
 
@@ -95,13 +94,11 @@ module svct_store
     .purge_op            (purge_op),
     .purge_bank          (purge_bank),
     .purge_taken         (purge_taken),
-    .insert_room         (insert_room),
-    .complete_room       (complete_room),
-    .sweep_next          (sweep_next),
+    .bank_op             (bank_op),
+    .bank_remaining      (bank_remaining),
+    .bank_full           (bank_full),
     .bank_insert_valid   (bank_insert_valid),
     .bank_complete_valid (bank_complete_valid),
-    .bank_insert_space   (bank_insert_space),
-    .bank_complete_space (bank_complete_space),
     .bank_purge_request  (bank_purge_request),
     .bank_purge_set      (bank_purge_set),
     .bank_purge_residual (bank_purge_residual),
@@ -114,28 +111,39 @@ module svct_store
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
     svct_bank u_bank (
-      .clk            (clk),
-      .core_reset     (core_reset),
-      .lane_op        (lane_op),
-      .insert_valid   (bank_insert_valid[b]),
-      .complete_valid (bank_complete_valid[b]),
-      .insert_space   (bank_insert_space[b]),
-      .complete_space (bank_complete_space[b]),
-      .purge_request  (bank_purge_request[b]),
-      .purge_set      (bank_purge_set),
-      .purge_residual (bank_purge_residual),
-      .purge_done     (bank_purge_done[b]),
-      .purge_found    (bank_purge_found[b]),
-      .result_valid   (bank_result_valid[b]),
-      .result         (bank_result[b]),
-      .result_pop     (bank_result_pop[b]),
-      .now            (now),
-      .wait_limit     (wait_limit),
-      .sweep_busy     (sweep_busy),
-      .sweep_address  (sweep_address),
-      .wait_event     (bank_wait_event[b]),
-      .parity_events  (bank_parity_events[b])
+      .clk             (clk),
+      .core_reset      (core_reset),
+      .lane_op         (bank_op),
+      .lane_remaining  (bank_remaining),
+      .lane_full       (bank_full),
+      .insert_valid    (bank_insert_valid[b]),
+      .complete_valid  (bank_complete_valid[b]),
+      .insert_credit   (bank_insert_credit[b]),
+      .complete_credit (bank_complete_credit[b]),
+      .purge_request   (bank_purge_request[b]),
+      .purge_set       (bank_purge_set),
+      .purge_residual  (bank_purge_residual),
+      .purge_done      (bank_purge_done[b]),
+      .purge_found     (bank_purge_found[b]),
+      .result_valid    (bank_result_valid[b]),
+      .result          (bank_result[b]),
+      .result_pop      (bank_result_pop[b]),
+      .wait_limit      (limit_copy),
+      .sweep_busy      (sweep_busy),
+      .sweep_address   (sweep_address),
+      .wait_event      (bank_wait_event[b]),
+      .parity_events   (bank_parity_events[b])
     );
+  end
+
+  // credits leave from the banks' own flops
+  always_comb begin
+    for (int l = 0; l < NUM_LANES; l++) begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        insert_credit[l][b]   = bank_insert_credit[b][l];
+        complete_credit[l][b] = bank_complete_credit[b][l];
+      end
+    end
   end
 
   // ------------------------------------------------------------------
@@ -157,13 +165,13 @@ module svct_store
   // Status and event counts
   // ------------------------------------------------------------------
 
-  // A join is decided late in the write-back, so the banks' joins are
-  // registered before they are added.
+  // A join is decided late in the merge, so each bank registers its own
+  // before they are added.
   always_comb begin
     wait_sum   = '0;
     parity_sum = '0;
     for (int b = 0; b < NUM_BANKS; b++) begin
-      wait_sum   = wait_sum + 6'(wait_seen[b]);
+      wait_sum   = wait_sum + 6'(bank_wait_event[b]);
       parity_sum = parity_sum + 6'(bank_parity_events[b]);
     end
   end
@@ -172,13 +180,11 @@ module svct_store
   // than the output holds, so the count saturates at 31.
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      wait_seen     <= '0;
       wait_events   <= '0;
       parity_events <= '0;
       purge_done    <= 1'b0;
       purge_found   <= 1'b0;
     end else begin
-      wait_seen     <= bank_wait_event;
       wait_events   <= wait_sum[4:0];
       parity_events <= parity_sum[4:0] | {5{parity_sum[5]}};
       purge_done    <= |bank_purge_done;

@@ -7,6 +7,7 @@ module svct_verdict
 (
   input  logic                               clk,
   input  logic                               core_reset,
+  input  logic                               core_reset_early,
 
   // verdicts given by the lane
   input  logic                               lane_valid,
@@ -17,7 +18,10 @@ module svct_verdict
 
   // tag-store results
   input  logic                               result_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
+  // the lane field of a result names this lane
   input  store_result_t                      result,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic                               result_ready,
 
   // completion slots
@@ -46,7 +50,10 @@ module svct_verdict
   output logic                               unexpected_event
 );
 
-  localparam int DEPTH = 16;
+  localparam int DEPTH        = 14;
+  localparam int POINTER_BITS = $clog2(DEPTH);
+  localparam int COUNT_BITS   = POINTER_BITS + 1;
+  localparam int CLAIM_BITS   = COUNT_BITS + 1;
 
   typedef struct packed {
     logic [HANDLE_BITS-1:0] handle;
@@ -60,9 +67,16 @@ module svct_verdict
 
   // Results are registered as they arrive, which keeps the crossbar's
   // choice among sixteen banks off every path inside the lane.
+  typedef struct packed {
+    logic [HANDLE_BITS-1:0] handle;
+    logic [SLOT_BITS-1:0]   slot;
+    logic                   completion;
+    cause_t                 cause;
+  } taken_t;
+
   logic          result_ready_q;
   logic          taken_valid;
-  store_result_t taken;
+  taken_t        taken;
 
   always_ff @(posedge clk) begin
     if (core_reset)
@@ -72,8 +86,12 @@ module svct_verdict
   end
 
   always_ff @(posedge clk) begin
-    if (result_ready_q)
-      taken <= result;
+    if (result_ready_q) begin
+      taken.handle     <= result.handle;
+      taken.slot       <= result.slot;
+      taken.completion <= result.completion;
+      taken.cause      <= result.cause;
+    end
   end
 
   // ------------------------------------------------------------------
@@ -133,12 +151,29 @@ module svct_verdict
     end
   end
 
+  // A logged slot is released a cycle after the log takes its header,
+  // which keeps the log's choice among the lanes off the path to the
+  // lanes' ready flops.
+  logic                 logged;
+  logic [SLOT_BITS-1:0] logged_slot;
+
+  always_ff @(posedge clk) begin
+    if (core_reset)
+      logged <= 1'b0;
+    else
+      logged <= log_valid && log_taken;
+  end
+
+  always_ff @(posedge clk) begin
+    logged_slot <= log_slot;
+  end
+
   always_comb begin
     slot_release = '0;
     if (taken_valid && taken.completion && !unexpected)
       slot_release[taken.slot] = 1'b1;
-    if (log_valid && log_taken)
-      slot_release[log_slot] = 1'b1;
+    if (logged)
+      slot_release[logged_slot] = 1'b1;
   end
 
   // ------------------------------------------------------------------
@@ -146,31 +181,98 @@ module svct_verdict
   // ------------------------------------------------------------------
 
   verdict_t   queue [DEPTH];
-  logic [3:0] write_pointer;
-  logic [3:0] read_pointer;
-  logic [4:0] count;
-  logic [5:0] claimed;
-  logic       link_open;
-  logic       pop;
-  logic       bypass;
-  logic       result_write;
-  logic       vrd_valid_q;
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [COUNT_BITS-1:0]   count;
+  logic [CLAIM_BITS-1:0]   claimed;
+  logic                    vrd_valid_q;
+  logic                    queue_empty;
+  logic                    queue_full;
+  verdict_t                first_entry;
 
-  // A result that finds the queue empty and the link register free goes
-  // past the queue, which keeps a store verdict at seven cycles.
-  assign link_open    = !vrd_valid_q || vrd_ready;
-  assign pop          = count != 5'd0 && link_open;
-  assign bypass       = count == 5'd0 && taken_valid && link_open;
-  assign result_write = taken_valid && !bypass;
+  // queue places in a ring of DEPTH
+  function automatic logic [POINTER_BITS-1:0] step(input logic [POINTER_BITS-1:0] place, input int distance);
+    int next;
+    next = int'(place) + distance;
+    return POINTER_BITS'(next >= DEPTH ? next - DEPTH : next);
+  endfunction
 
-  // A bypassed result is written too but not counted, which keeps the link
-  // ready off the queue's write enables.
+  assign queue_empty = count == '0;
+  assign queue_full  = count == COUNT_BITS'(DEPTH);
+
+  // lane_valid arrives late from the source check, so it only picks the
+  // data of the first free entry. That entry is written in every cycle
+  // with room, and the result is written to the next one as well. A write
+  // that is not counted lands beyond the queue's end and does no harm. A
+  // result that goes past an empty queue into the link register is
+  // written but not counted either, which keeps the link ready off the
+  // write enables.
+  assign first_entry = lane_valid ? lane_entry : result_entry;
+
   always_ff @(posedge clk) begin
-    if (lane_valid)
-      queue[write_pointer] <= lane_entry;
-    if (taken_valid)
-      queue[write_pointer + 4'(lane_valid)] <= result_entry;
+    if (!queue_full)
+      queue[write_pointer] <= first_entry;
+    if (taken_valid && count < COUNT_BITS'(DEPTH - 1))
+      queue[step(write_pointer, 1)] <= result_entry;
   end
+
+  // Headers in the lane may each need an entry, so they are counted as
+  // taken. The bound leaves out this cycle's pop and counts a result
+  // whenever one may arrive, which keeps the link and the crossbar off the
+  // path to the ready flops.
+  assign claimed      = CLAIM_BITS'(count) + CLAIM_BITS'(taken_valid) + CLAIM_BITS'(result_ready_q) + CLAIM_BITS'(in_flight);
+  assign verdict_room = claimed <= CLAIM_BITS'(DEPTH - 2);
+
+  always_ff @(posedge clk) begin
+    if (core_reset)
+      result_ready_q <= 1'b0;
+    else
+      result_ready_q <= claimed <= CLAIM_BITS'(DEPTH - 1);
+  end
+
+  assign result_ready = result_ready_q;
+
+  // ------------------------------------------------------------------
+  // Next state with the link open and with it held
+  // ------------------------------------------------------------------
+
+  // vrd_ready and lane_valid arrive late, so every register that they
+  // steer has its next values ready and they only select one. The link is
+  // open when its register is empty or its verdict transfers.
+  logic                    link_open;
+  logic [POINTER_BITS-1:0] write_open;
+  logic [POINTER_BITS-1:0] write_held;
+  logic [COUNT_BITS-1:0]   count_open;
+  logic [COUNT_BITS-1:0]   count_held;
+  logic [POINTER_BITS-1:0] write_pointer_next;
+  logic [COUNT_BITS-1:0]   count_next;
+  logic                    load_open;
+  verdict_t                next_verdict;
+
+  assign link_open  = !vrd_valid_q || vrd_ready;
+
+  assign write_open = step(write_pointer, int'(taken_valid && !queue_empty));
+  assign write_held = step(write_pointer, int'(taken_valid));
+  assign count_open = count + COUNT_BITS'(taken_valid && !queue_empty) - COUNT_BITS'(!queue_empty);
+  assign count_held = count + COUNT_BITS'(taken_valid);
+
+  always_comb begin
+    case ({link_open, lane_valid})
+      2'b00:   write_pointer_next = write_held;
+      2'b01:   write_pointer_next = step(write_held, 1);
+      2'b10:   write_pointer_next = write_open;
+      default: write_pointer_next = step(write_open, 1);
+    endcase
+    case ({link_open, lane_valid})
+      2'b00:   count_next = count_held;
+      2'b01:   count_next = count_held + COUNT_BITS'(1);
+      2'b10:   count_next = count_open;
+      default: count_next = count_open + COUNT_BITS'(1);
+    endcase
+  end
+
+  assign load_open    = !queue_empty || taken_valid;
+  assign next_verdict = queue_empty ? result_entry : queue[read_pointer];
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -178,43 +280,24 @@ module svct_verdict
       read_pointer  <= '0;
       count         <= '0;
     end else begin
-      write_pointer <= write_pointer + 4'(lane_valid) + 4'(result_write);
-      read_pointer  <= read_pointer + 4'(pop);
-      count         <= count + 5'(lane_valid) + 5'(result_write) - 5'(pop);
+      write_pointer <= write_pointer_next;
+      count         <= count_next;
+      if (link_open)
+        read_pointer <= step(read_pointer, int'(!queue_empty));
     end
   end
-
-  // Headers still in the lane may each need an entry, so they are counted
-  // as taken. The bound leaves out this cycle's pop and counts a result
-  // whenever one may arrive, which keeps the link and the crossbar off the
-  // path to the ready flops.
-  assign claimed      = 6'(count) + 6'(lane_valid) + 6'(taken_valid) + 6'(result_ready_q) + 6'(in_flight);
-  assign verdict_room = claimed <= 6'(DEPTH - 2);
-
-  always_ff @(posedge clk) begin
-    if (core_reset)
-      result_ready_q <= 1'b0;
-    else
-      result_ready_q <= claimed <= 6'(DEPTH - 1);
-  end
-
-  assign result_ready = result_ready_q;
 
   // ------------------------------------------------------------------
   // Link register
   // ------------------------------------------------------------------
 
-  verdict_t next_verdict;
-
-  assign next_verdict = pop ? queue[read_pointer] : result_entry;
-
+  // The early reset empties the link at the edge at which the core enters
+  // reset, so no verdict is offered from a pipeline that is being cleared.
   always_ff @(posedge clk) begin
-    if (core_reset)
+    if (core_reset || core_reset_early)
       vrd_valid_q <= 1'b0;
-    else if (pop || bypass)
-      vrd_valid_q <= 1'b1;
-    else if (vrd_ready)
-      vrd_valid_q <= 1'b0;
+    else if (link_open)
+      vrd_valid_q <= load_open;
   end
 
   always_ff @(posedge clk) begin
@@ -223,7 +306,7 @@ module svct_verdict
       vrd_fwd    <= 1'b0;
       vrd_egress <= '0;
       vrd_cause  <= '0;
-    end else if (pop || bypass) begin
+    end else if (link_open && load_open) begin
       vrd_handle <= next_verdict.handle;
       vrd_fwd    <= next_verdict.cause == CAUSE_NONE;
       vrd_egress <= next_verdict.egress;
@@ -252,11 +335,26 @@ module svct_verdict
   // Checks
   // ------------------------------------------------------------------
 
+`ifndef SYNTHESIS
+  // The state is random until the first reset, so the checks wait for one.
+  bit checks_armed;
+
+  initial
+    checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!core_reset) begin
-      assert (count <= 5'(DEPTH));
+    if (core_reset)
+      checks_armed <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && !core_reset) begin
+      assert (count <= COUNT_BITS'(DEPTH));
+      assert (!(queue_full && (lane_valid || taken_valid)));
+      assert (!(count == COUNT_BITS'(DEPTH - 1) && lane_valid && taken_valid));
       assert (!(unexpected && log_pending[taken.slot]));
     end
   end
+`endif
 
 endmodule
