@@ -8,18 +8,27 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SDC_FUNC  := constraints/svct_func.sdc
 SDC_SHIFT := constraints/svct_shift.sdc
 FLOW      := flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl flow/place.tcl
+LEF_FILES  = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+             $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+             $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+             $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+             $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+GDS_FILES  = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+             $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
 include tools/tools.mk
 -include tb/tb.mk
 -include model/model.mk
+-include checks/checks.mk
+-include tools/equiv.mk
 
 export FLOW_DIR    := $(CURDIR)/flow
 export RESULTS_DIR := $(CURDIR)/$(BUILD)
 
-.PHONY: all synth floorplan place timing picture ci-flow clean-flow FORCE
+.PHONY: all synth floorplan place timing cts route eco final gds views picture signoff ci-flow clean-flow FORCE
 .DEFAULT_GOAL := all
 
-all: place timing picture
+all: gds views picture
 
 # ----------------------------------------------------------------------
 # Content stamps
@@ -42,6 +51,18 @@ $(BUILD)/floorplan/inputs.sum: $(BUILD)/synth/$(DESIGN).v FORCE
 $(BUILD)/place/inputs.sum: $(BUILD)/floorplan/$(DESIGN).odb FORCE
 	$(call stamp,$< $(SDC_FUNC) $(FLOW) tools/tools.mk)
 
+$(BUILD)/cts/inputs.sum: $(BUILD)/place/$(DESIGN).odb FORCE
+	$(call stamp,$< $(SDC_FUNC) flow/setup.tcl flow/cts.tcl tools/tools.mk)
+
+$(BUILD)/route/inputs.sum: $(BUILD)/cts/$(DESIGN).odb FORCE
+	$(call stamp,$< $(SDC_FUNC) flow/setup.tcl flow/route.tcl tools/tools.mk)
+
+$(BUILD)/eco/inputs.sum: $(BUILD)/route/$(DESIGN).odb FORCE
+	$(call stamp,$< $(SDC_FUNC) flow/setup.tcl flow/eco.tcl tools/tools.mk)
+
+$(BUILD)/final/inputs.sum: $(BUILD)/eco/$(DESIGN).odb FORCE
+	$(call stamp,$< $(SDC_FUNC) flow/setup.tcl flow/final.tcl tools/tools.mk)
+
 # ----------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------
@@ -59,6 +80,59 @@ $(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/floorplan/inputs.sum
 
 $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sum
 	SDC_FILE=$(SDC_FUNC) $(call run_layout,flow/place.tcl,$(@D)/place.log)
+
+# ----------------------------------------------------------------------
+# Clock tree, routing, ECO and fill
+# ----------------------------------------------------------------------
+
+cts: $(BUILD)/cts/$(DESIGN).odb
+route: $(BUILD)/route/$(DESIGN).odb
+eco: $(BUILD)/eco/$(DESIGN).odb
+final: $(BUILD)/final/$(DESIGN).odb
+
+$(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sum
+	SDC_FILE=$(SDC_FUNC) $(call run_layout,flow/cts.tcl,$(@D)/cts.log)
+	grep -h "^cts func" $(@D)/cts.log
+
+$(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sum
+	SDC_FILE=$(SDC_FUNC) $(call run_layout,flow/route.tcl,$(@D)/route.log)
+	grep -h "^route" $(@D)/route.log
+
+$(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sum
+	SDC_FILE=$(SDC_FUNC) $(call run_layout,flow/eco.tcl,$(@D)/eco.log)
+	grep -h "^eco" $(@D)/eco.log
+
+$(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sum
+	SDC_FILE=$(SDC_FUNC) $(call run_layout,flow/final.tcl,$(@D)/final.log)
+	grep -h "^final" $(@D)/final.log
+
+# ----------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------
+
+# The DEF and the drawn cells are merged in KLayout. The SRAMs have no
+# layout and stay empty cells.
+gds: $(BUILD)/final/$(DESIGN).gds
+
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb flow/gds.py
+	python3 flow/gds.py $(BUILD)/final/$(DESIGN).def $@ --top $(DESIGN) \
+	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    $(addprefix --lef ,$(LEF_FILES)) $(addprefix --cells ,$(GDS_FILES)) \
+	    > $(@D)/gds.log 2>&1 || { tail -5 $(@D)/gds.log; exit 1; }
+	tail -1 $(@D)/gds.log
+
+# ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+
+# Netlist, LEF abstract, SPEF and a Liberty view of each corner, one
+# corner a session.
+views: $(BUILD)/views/$(DESIGN)_ss.lib $(BUILD)/views/$(DESIGN)_ff.lib
+
+$(BUILD)/views/$(DESIGN)_%.lib: $(BUILD)/final/$(DESIGN).odb flow/views.tcl $(SDC_FUNC)
+	@mkdir -p $(@D)
+	VIEW_CORNER=$* SDC_FILE=$(SDC_FUNC) $(call run_layout,flow/views.tcl,$(@D)/views_$*.log)
+	grep -h "^views" $(@D)/views_$*.log
 
 # ----------------------------------------------------------------------
 # Timing of the placed design in both modes
@@ -82,11 +156,24 @@ $(BUILD)/place/shift/setup.rpt: $(BUILD)/place/$(DESIGN).odb $(SDC_SHIFT) flow/r
 
 picture: doc/layout.png
 
-doc/layout.png: $(BUILD)/place/$(DESIGN).odb flow/image.tcl
-	DEF_FILE=$(BUILD)/place/$(DESIGN).def IMAGE=$(CURDIR)/$(BUILD)/place/layout.png \
+doc/layout.png: $(BUILD)/final/$(DESIGN).odb flow/image.tcl
+	DEF_FILE=$(BUILD)/final/$(DESIGN).def IMAGE=$(CURDIR)/$(BUILD)/final/layout.png \
 	    QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit flow/image.tcl \
-	    > $(BUILD)/place/image.log 2>&1
-	convert $(BUILD)/place/layout.png -resize 1000x -colors 64 $@
+	    > $(BUILD)/final/image.log 2>&1
+	convert $(BUILD)/final/layout.png -resize 1000x -colors 32 $@
+
+# ----------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------
+
+# The sign-off command, then the project's own checks of what it does not
+# measure. Every part runs, and the target fails at the end if any failed.
+# The command takes much memory, so nothing else heavy should run beside it.
+signoff: gds picture
+	@failed=0; \
+	signoff run signoff/$(DESIGN).toml -j 4 || failed=1; \
+	$(MAKE) --no-print-directory check-scan check-xprop || failed=1; \
+	[ $$failed -eq 0 ]
 
 # ----------------------------------------------------------------------
 # CI

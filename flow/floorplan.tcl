@@ -13,11 +13,15 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 file mkdir $results/floorplan
 
+# Scan flops go in first, so that the outline is sized with their area.
+swap_scan_flops
+
 # ----------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------
 
-# Standard cells and macros fill 46% of a 2:1 core, as synthesized.
+# Standard cells, with their scan flops, and macros fill 46% of a 2:1
+# core.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -188,10 +192,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0
 
 # ----------------------------------------------------------------------
-# Scan flops and power grid
+# Power grid
 # ----------------------------------------------------------------------
 
-swap_scan_flops
 source $::env(FLOW_DIR)/pdn.tcl
 
 report_design_area

@@ -1,0 +1,160 @@
+# ----------------------------------------------------------------------
+# eco.tcl : last hold, slew and setup repairs on the routed design
+# ----------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/setup.tcl
+
+set ::clock_tree_built 1
+load_stage route
+
+set block [ord::get_db_block]
+file mkdir $results/eco
+
+# ----------------------------------------------------------------------
+# Procedures
+# ----------------------------------------------------------------------
+
+# The constraints follow the extraction, because the register nearest the
+# mean clock arrival, which the port budgets count from, is chosen by the
+# timing at hand, as sign-off does. Scan enable stays free, as after the
+# clock tree.
+proc extract {name} {
+    global platform results
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $results/eco/$name.spef
+    read_spef $results/eco/$name.spef
+    read_sdc $::env(SDC_FILE)
+    unset_case_analysis [get_ports scan_en]
+}
+
+proc slew_violations {} {
+    with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
+    regexp -all {\(VIOLATED\)} $text
+}
+
+proc report_figures {label} {
+    foreach corner {ss ff} {
+        puts [format "eco %s %s: setup wns %.1f tns %.1f, hold wns %.1f" $label $corner \
+            [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
+            [sta::worst_slack -min -scene $corner]]
+    }
+    puts "eco $label: [slew_violations] slew and capacitance violations"
+}
+
+# Master, place and orientation of every instance, and the pins of every
+# net, so that the nets that the repairs touch can be found afterwards.
+proc snapshot {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] \
+            [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        dict set nets [$net getName] [lsort [lmap iterm [$net getITerms] {
+            list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+        }]]
+    }
+    list $cells $nets
+}
+
+# ----------------------------------------------------------------------
+# Violations on extracted wires
+# ----------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract before
+report_figures before
+
+set setup_wns [sta::worst_slack -max]
+set hold_wns  [sta::worst_slack -min]
+set slews     [slew_violations]
+
+if {$setup_wns >= 0 && $hold_wns >= 0 && $slews == 0} {
+    puts "eco: nothing to mend"
+    save_stage eco
+    exit 0
+}
+
+# ----------------------------------------------------------------------
+# Repairs
+# ----------------------------------------------------------------------
+
+# Fill leaves the rows to the repairs and comes back before routing.
+remove_fillers
+lassign [snapshot] cells_before nets_before
+
+# The repairs keep the logic as it is: sizes and buffers only, with no
+# rebuilt cones or swapped pins, so that equivalence stays quick to prove.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement
+
+# ----------------------------------------------------------------------
+# Routing of the touched nets
+# ----------------------------------------------------------------------
+
+# Detailed routing reroutes a net only where its wire is gone, so every
+# net whose cells were added, resized or moved, or whose pins changed,
+# loses its wire first.
+lassign [snapshot] cells_after nets_after
+set touched {}
+dict for {name cell} $cells_after {
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $cell} {
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] 1
+            }
+        }
+    }
+}
+dict for {name pins} $nets_after {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+        dict set touched $name 1
+    }
+}
+
+set cleared 0
+foreach name [dict keys $touched] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr cleared
+    }
+}
+puts "eco: [dict size $touched] nets touched, $cleared wires cleared"
+
+global_route -end_incremental
+filler_placement {
+    DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
+    DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
+    FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+    DECAPx10_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL
+    DECAPx2_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}
+detailed_route \
+    -output_drc $results/eco/drc.rpt \
+    -bottom_routing_layer M2 \
+    -top_routing_layer M7 \
+    -verbose 1
+
+set antennas [check_antennas -report_file $results/eco/antenna.rpt]
+puts "eco: $antennas antenna violations"
+
+save_stage eco
+
+# ----------------------------------------------------------------------
+# Figures after the repairs
+# ----------------------------------------------------------------------
+
+extract after
+report_figures after
+report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fanout} \
+    > $results/eco/setup.rpt
+report_checks -path_delay min -group_path_count 20 > $results/eco/hold.rpt

@@ -1,0 +1,81 @@
+==========================================
+Run route-2: scan enable timed in the layout
+==========================================
+
+.. sectnum::
+
+Cause
+=====
+
+In run route-1 the sign-off electrical check found the scan enable tree far
+over the slew limit in both modes::
+
+    fail slew/func/SS: 201 pins over; worst rebuffer1037/A 0.2609 ns (at most 0.1)
+    fail slew/shift/FF: 86 pins over; worst rebuffer1037/A 0.1568 ns (at most 0.1)
+
+Both mode constraints hold ``scan_en`` by case analysis. The layout's timer
+then carries no slew on that tree, so the flow reported no violation, and
+the setup repair after the clock tree removed buffers from it that it took
+for idle.
+
+Fix
+===
+
+From the clock tree on, the flow reads the functional constraints and then
+lifts the case analysis on ``scan_en``. The tree is timed like any other
+net and held to the slew limit, and the shift paths into SI get hold
+repair in the same pass. The constraints keep their case analysis, which
+sign-off applies in each mode. The netlist is that of route-1 and place-4,
+and all other settings are those of route-1.
+
+Result
+======
+
+The figures of each stage are given in the following table, at SS for
+setup and at FF for hold, functional mode, beside those of route-1.
+
+=======================  ======================  ======================
+Stage                    route-1                 route-2
+=======================  ======================  ======================
+clock tree, estimate     -19.3 / -222 / 9.9 ps   -16.9 / -123 / 10.0 ps
+global route             -22.6 / -1,124 / 10.2   -24.9 / -1,393 / 10.0
+routed, extracted        -16.1 / -166 / 5.3      -18.9 / -235 / 8.5
+after the ECO            -14.3 / -144 / 10.9     -15.7 / -168 / 10.8
+slew violations, flow    0                       0
+=======================  ======================  ======================
+
+Each cell gives WNS, TNS and hold. The repair after the clock tree found 19
+slew violations on the scan enable tree and added 46 buffers there. The
+extracted routed design has the scan enable pin of the worst flop of
+route-1 at 43 ps.
+
+The other figures of the final layout are given in the following table.
+
+==============================  ===========================================
+Figure                          Value
+==============================  ===========================================
+clock tree                      868 buffers, 271 to 283 ps, 11.3 ps skew
+clock arrival, clk              27,838 registers within 16.8 ps (SS) and
+                                12.1 ps (FF) of the mean
+clock arrival, axi_clk          94 registers within 2.1 ps of the mean
+gcell edges over capacity       17 over the adjusted, none over the real
+router violations               1 (the clock pin)
+antenna violations              0
+cell area, utilization          35,745 um2, 55%
+fill cells                      176,304
+SLVT cells                      22.5% of 165,367
+hold buffers                    1.83% of the cell area
+scan chains                     32, longest 873, none broken
+==============================  ===========================================
+
+The worst setup paths are those of route-1, from ``read_source`` of a bank
+to the ``wd_in`` pins of its own SRAM, through 31 cells. The clock arrival
+figures are the mean and spread of the midway latency at every register,
+as the port budgets count them.
+
+Not checked
+===========
+
+The clock pin is still placed off the die edge and off the M5 grid, which
+leaves the one router marker. The sign-off run on this layout is recorded
+as run signoff-1.
