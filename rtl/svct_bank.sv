@@ -188,13 +188,18 @@ module svct_bank
     return total;
   endfunction
 
+  // added as a tree of pairs, which keeps the count shallow
   function automatic logic [AHEAD_BITS-1:0] count_ones(input logic [COMPLETE_DEPTH-1:0] bits);
-    logic [AHEAD_BITS-1:0] total;
-    total = '0;
+    logic [AHEAD_BITS-1:0] partial [COMPLETE_DEPTH];
     for (int i = 0; i < COMPLETE_DEPTH; i++) begin
-      total = total + AHEAD_BITS'(bits[i]);
+      partial[i] = AHEAD_BITS'(bits[i]);
     end
-    return total;
+    for (int step = 1; step < COMPLETE_DEPTH; step = step * 2) begin
+      for (int i = 0; i + step < COMPLETE_DEPTH; i = i + 2 * step) begin
+        partial[i] = partial[i] + partial[i+step];
+      end
+    end
+    return partial[0];
   endfunction
 
   // ------------------------------------------------------------------
