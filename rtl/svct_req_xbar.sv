@@ -37,8 +37,8 @@ module svct_req_xbar
   logic [BYTES_BITS:0]   expected_bytes [NUM_LANES];
   logic [BYTES_BITS:0]   carried_bytes [NUM_LANES];
   logic [BYTES_BITS+1:0] consume_difference [NUM_LANES];
-  logic                 purge_held;
-  logic [BANK_BITS-1:0] purge_held_bank;
+  logic                  purge_held;
+  logic [BANK_BITS-1:0]  purge_held_bank;
 
   // ------------------------------------------------------------------
   // Repeater
