@@ -261,18 +261,23 @@ Port schedule and reservations
 ------------------------------
 
 The SRAM has one port, so a read may start only at an edge at which no
-write-back falls. Operations therefore run in pairs: the first reads at *t*,
-the second at *t+1*, the first writes back at *t+2* and the second at *t+3*,
-and the next pair reads at *t+4*. The same-set forward is needed from the
-first operation of a pair to the second.
+write falls. The bank reads in groups of up to three operations, one a
+cycle, at *t*, *t+1* and *t+2*. Each operation is compared one edge after
+its read, decided one edge later, and written from a register one edge
+after its decision, so the group writes at *t+3*, *t+4* and *t+5*, and the
+next group reads at *t+6*. The rate stays at one operation every two
+cycles. The second operation of a group takes the first one's merged word
+by the one-cycle same-set forward. The third takes the first one's word
+from the write register when it shares that set, and the second one's by
+the forward.
 
-The wait buffer is updated at the compare edge, one edge before the
-write-back, so the next operation sees a waiter that joined or left in the
-operation ahead. A read starts only when the result FIFO can take two
-results for the new operation and for every operation already in flight,
-and an insert is read only when the wait buffer has a free place for it and
-for every insert in flight that may still join. Without these reservations,
-two operations in flight overflow the FIFO or the wait buffer.
+The wait buffer and the result FIFO are updated at the decision edge, one
+edge before the write, so the next operation sees a waiter that joined or
+left in the operation ahead. A read starts only when the result FIFO can
+take two results for the new operation and for every operation already in
+flight, and an insert is read only when the wait buffer has a free place for
+it and for every insert in flight that may still join. Without these
+reservations, operations in flight overflow the FIFO or the wait buffer.
 
 A waiter that reaches the wait limit is dropped by a timeout operation of
 its own, which takes an operation slot and gives one result. A release skips
@@ -287,7 +292,8 @@ Protocol models
 
 The rules of this section were model-checked in Murphi before the bank was
 built, with a model of the messages and a cycle-by-cycle model of one bank
-(``make model``). Both check that a way and a waiter hold each key at most
+(``make model``). The bank model checks the schedule of pairs that the
+bank first had, not the groups of three above. Both check that a way and a waiter hold each key at most
 once, that byte counts stay consistent, that the oldest eligible waiter of a
 set is released first, that every request gets exactly one verdict, and
 that the store can always drain. They run at two sets of two ways with up to
