@@ -8,8 +8,10 @@
 
 -- Keys 0 to 2 share set 0 and key 3 sits alone in set 1, so one waiter
 -- fills the wait buffer. The queue depth equals the lane count, so a queue
--- can take one operation from every lane in one cycle. Byte counts are in
--- abstract units.
+-- can take one operation from every lane in one cycle. An entry holds one
+-- byte unit, so every completion with data is its last one. Split
+-- completions are left to the message model, because with two units the
+-- three-stage pipeline runs past the time limit.
 const
   NUM_SETS     : 2;
   NUM_WAYS     : 2;
@@ -17,9 +19,8 @@ const
   NUM_KEYS     : 4;
   SET0_KEYS    : 3;
   QUEUE_DEPTH  : 2;
-  RESULT_DEPTH : 4;
-  MAX_RESULTS  : 2;
-  MAX_BYTES    : 2;
+  RESULT_DEPTH : 3;
+  MAX_BYTES    : 1;
   MAX_COPIES   : 2;
 
   -- reservations that start a read only when every operation in flight
@@ -38,8 +39,6 @@ type
   qslot_t   : 0..QUEUE_DEPTH-1;
   qcount_t  : 0..QUEUE_DEPTH;
   rcount_t  : 0..RESULT_DEPTH;
-  nres_t    : 0..MAX_RESULTS;
-  ires_t    : 0..MAX_RESULTS-1;
   copies_t  : 0..MAX_COPIES;
 
   entry_t : record
@@ -66,7 +65,7 @@ type
     legal : boolean;
   end;
 
-  -- WAITS is the compare's own outcome and never leaves the bank
+  -- WAITS is the decision's own outcome and never leaves the bank
   verdict_t : enum { FORWARD, DUPLICATE, TIMEOUT, UNEXPECTED, WAITS };
 
   read_stage_t : record
@@ -74,18 +73,17 @@ type
     op    : op_t;
   end;
 
-  -- released and freed are kept for the reference store and the checks
+  compare_stage_t : record
+    valid : boolean;
+    op    : op_t;
+    word  : word_t;
+  end;
+
+  -- write register
   write_stage_t : record
-    valid       : boolean;
-    op          : op_t;
-    word        : word_t;
-    freed       : boolean;
-    released    : boolean;
-    release_key : key_t;
-    num_results : nres_t;
-    keys        : array [ires_t] of key_t;
-    requests    : array [ires_t] of boolean;
-    verdicts    : array [ires_t] of verdict_t;
+    valid : boolean;
+    set   : set_t;
+    word  : word_t;
   end;
 
   arbiter_t : enum { IDLE, PICK_EXPIRE, PICK_COMPLETION, PICK_REQUEST };
@@ -102,15 +100,17 @@ var
   cpl_queue       : array [qslot_t] of op_t;
   num_cpl         : qcount_t;
   read_stage      : read_stage_t;
+  compare_stage   : compare_stage_t;
   write_stage     : write_stage_t;
   waiters         : array [wslot_t] of waiter_t;
   num_waiters     : wcount_t;
 
   -- Results are checked as they enter the result FIFO, and the crossbar
-  -- may take them in any order, so only their number is kept.
-  num_results     : rcount_t;
+  -- may take them in any order, so only the fill of each kind is kept.
+  num_own         : rcount_t;
+  num_leave       : rcount_t;
 
-  -- abstract store, updated at write-back
+  -- abstract store, updated in decision order
   reference       : array [set_t] of word_t;
 
   -- requesters and completers
@@ -142,15 +142,32 @@ begin
   return exists i : wslot_t do i < num_waiters & waiters[i].key = k end;
 end;
 
--- A word waiting for write-back is the newest copy of its set.
-function newest_holds(k : key_t) : boolean;
+function in_flight() : 0..2;
+var
+  n : 0..2;
 begin
-  if write_stage.valid & write_stage.op.kind != EXPIRE then
-    if set_of(write_stage.op.key) = set_of(k) then
-      return holds(write_stage.word, k);
-    end;
+  n := 0;
+  if read_stage.valid then
+    n := n + 1;
   end;
-  return holds(sram[set_of(k)], k);
+  if compare_stage.valid then
+    n := n + 1;
+  end;
+  return n;
+end;
+
+function inserts_in_flight() : 0..2;
+var
+  n : 0..2;
+begin
+  n := 0;
+  if read_stage.valid & read_stage.op.kind = INSERT then
+    n := n + 1;
+  end;
+  if compare_stage.valid & compare_stage.op.kind = INSERT then
+    n := n + 1;
+  end;
+  return n;
 end;
 
 procedure clear_entry(var e : entry_t);
@@ -161,7 +178,7 @@ begin
 end;
 
 -- ----------------------------------------------------------------------
--- Requester and completer checks at write-back
+-- Requester and completer checks
 -- ----------------------------------------------------------------------
 
 procedure request_verdict(k : key_t; v : verdict_t);
@@ -223,10 +240,26 @@ begin
 end;
 
 -- ----------------------------------------------------------------------
+-- Result FIFO
+-- ----------------------------------------------------------------------
+
+procedure push_own();
+begin
+  assert num_own < RESULT_DEPTH "result FIFO overflow (own results)";
+  num_own := num_own + 1;
+end;
+
+procedure push_leave();
+begin
+  assert num_leave < RESULT_DEPTH "result FIFO overflow (leaving waiters)";
+  num_leave := num_leave + 1;
+end;
+
+-- ----------------------------------------------------------------------
 -- Operation on one word
 -- ----------------------------------------------------------------------
 
--- Both the compare stage and the reference store use this merge. The
+-- Both the decision stage and the reference store use this merge. The
 -- released key comes from the wait buffer, which the caller owns.
 procedure merge(o : op_t; var w : word_t; var freed : boolean; var verdict : verdict_t;
                 release_key : key_t; released : boolean);
@@ -312,51 +345,52 @@ begin
   undefine waiters[num_waiters];
 end;
 
-procedure add_result(var stage : write_stage_t; k : key_t; request : boolean; v : verdict_t);
-begin
-  stage.keys[stage.num_results]     := k;
-  stage.requests[stage.num_results] := request;
-  stage.verdicts[stage.num_results] := v;
-  stage.num_results := stage.num_results + 1;
-end;
-
 -- ----------------------------------------------------------------------
--- Compare stage
+-- Decision stage
 -- ----------------------------------------------------------------------
 
--- The compare sees the wait buffer as the operation ahead left it one edge
--- earlier, and takes that operation's merged word when it hit the same set.
-procedure compare(o : op_t; used : word_t; var next : write_stage_t);
+-- The decision sees the wait buffer as the decision one edge earlier left
+-- it. Results enter the result FIFO here, one edge before the write.
+procedure decide(o : op_t; used : word_t; var next : write_stage_t);
 var
-  found   : boolean;
-  pick    : wslot_t;
-  probe   : word_t;
-  freed   : boolean;
-  verdict : verdict_t;
-  k       : key_t;
+  found    : boolean;
+  pick     : wslot_t;
+  probe    : word_t;
+  freed    : boolean;
+  verdict  : verdict_t;
+  k        : key_t;
+  s        : set_t;
+  expected : word_t;
+  ref_freed   : boolean;
+  ref_verdict : verdict_t;
 begin
   undefine next;
-  next.valid       := true;
-  next.op          := o;
-  next.freed       := false;
-  next.released    := false;
-  next.num_results := 0;
+  next.valid := false;
 
   if o.kind = EXPIRE then
     if num_waiters > 0 then
       if waiters[0].expired then
         k := waiters[0].key;
         remove_waiter(0);
-        add_result(next, k, true, TIMEOUT);
+        push_leave();
+        request_verdict(k, TIMEOUT);
       end;
     end;
     return;
   end;
 
+  -- stale word
+  s := set_of(o.key);
+  assert used = reference[s] "decision used a stale word";
+
+  next.valid := true;
+  next.set   := s;
+  next.word  := used;
+
   -- duplicate check against the waiters
   if o.kind = INSERT & waiting(o.key) then
-    next.word := used;
-    add_result(next, o.key, true, DUPLICATE);
+    push_own();
+    request_verdict(o.key, DUPLICATE);
     return;
   end;
 
@@ -369,7 +403,7 @@ begin
   if freed then
     for i : wslot_t do
       if !found & i < num_waiters then
-        if set_of(waiters[i].key) = set_of(o.key) & !waiters[i].expired then
+        if set_of(waiters[i].key) = s & !waiters[i].expired then
           found := true;
           pick  := i;
         end;
@@ -377,67 +411,38 @@ begin
     end;
   end;
 
-  next.word := used;
   if found then
     k := waiters[pick].key;
     remove_waiter(pick);
-    next.released    := true;
-    next.release_key := k;
     merge(o, next.word, freed, verdict, k, true);
   else
     merge(o, next.word, freed, verdict, 0, false);
   end;
-  next.freed := freed;
 
+  -- abstract store update
+  expected := reference[s];
+  merge(o, expected, ref_freed, ref_verdict, k, found);
+  reference[s] := expected;
+  assert next.word = expected "merged word differs from the reference store";
+  assert freed = ref_freed "freed way differs from the reference store";
+
+  -- own result, or a join
   if o.kind = INSERT & verdict = WAITS then
     assert num_waiters < WAIT_DEPTH "wait buffer overflow";
     waiters[num_waiters].key     := o.key;
     waiters[num_waiters].expired := false;
     num_waiters := num_waiters + 1;
   elsif o.kind = INSERT then
-    add_result(next, o.key, true, verdict);
+    push_own();
+    request_verdict(o.key, verdict);
   else
-    add_result(next, o.key, false, verdict);
+    push_own();
+    completion_verdict(o, verdict, freed);
   end;
 
   if found then
-    add_result(next, k, true, FORWARD);
-  end;
-end;
-
--- ----------------------------------------------------------------------
--- Write-back
--- ----------------------------------------------------------------------
-
-procedure write_back();
-var
-  s        : set_t;
-  expected : word_t;
-  freed    : boolean;
-  verdict  : verdict_t;
-begin
-  if write_stage.op.kind != EXPIRE then
-    s := set_of(write_stage.op.key);
-    sram[s] := write_stage.word;
-
-    expected := reference[s];
-    merge(write_stage.op, expected, freed, verdict, write_stage.release_key, write_stage.released);
-    reference[s] := expected;
-    assert sram[s] = reference[s] "write-back differs from the reference store";
-    assert freed = write_stage.freed "freed way differs from the reference store";
-  end;
-
-  for i : ires_t do
-    if i < write_stage.num_results then
-      assert num_results < RESULT_DEPTH "result FIFO overflow";
-      num_results := num_results + 1;
-
-      if write_stage.requests[i] then
-        request_verdict(write_stage.keys[i], write_stage.verdicts[i]);
-      else
-        completion_verdict(write_stage.op, write_stage.verdicts[i], write_stage.freed);
-      end;
-    end;
+    push_leave();
+    request_verdict(k, FORWARD);
   end;
 end;
 
@@ -445,39 +450,41 @@ end;
 -- Arbiter
 -- ----------------------------------------------------------------------
 
--- The SRAM has one port, so a read cannot start while a write-back is due
--- at the same edge.
+-- The SRAM has one port, and the write register writes at the third edge
+-- after the read, so a read cannot start while the register is full.
 function port_free() : boolean;
 begin
   return !write_stage.valid;
 end;
 
+-- Each operation gives at most one result of each kind.
 function results_fit() : boolean;
 var
-  need : 0..RESULT_DEPTH * 4;
+  ahead : 0..2;
 begin
-  need := num_results + MAX_RESULTS;
-  if RESERVE_RESULTS & read_stage.valid then
-    need := need + MAX_RESULTS;
+  ahead := 0;
+  if RESERVE_RESULTS then
+    ahead := in_flight();
   end;
-  return need <= RESULT_DEPTH;
+  return num_own + ahead < RESULT_DEPTH & num_leave + ahead < RESULT_DEPTH;
 end;
 
 function waiter_fits() : boolean;
 var
-  need : 0..WAIT_DEPTH + 2;
+  ahead : 0..2;
 begin
-  need := num_waiters + 1;
-  if RESERVE_WAITERS & read_stage.valid & read_stage.op.kind = INSERT then
-    need := need + 1;
+  ahead := 0;
+  if RESERVE_WAITERS then
+    ahead := inserts_in_flight();
   end;
-  return need <= WAIT_DEPTH;
+  return num_waiters + ahead < WAIT_DEPTH;
 end;
 
 function can_expire() : boolean;
 begin
   return num_waiters > 0 & waiters[0].expired
-    & !(read_stage.valid & read_stage.op.kind = EXPIRE);
+    & !(read_stage.valid & read_stage.op.kind = EXPIRE)
+    & !(compare_stage.valid & compare_stage.op.kind = EXPIRE);
 end;
 
 function can_pick(a : arbiter_t) : boolean;
@@ -513,13 +520,16 @@ begin
   undefine cpl_queue;
   undefine waiters;
   undefine read_stage;
+  undefine compare_stage;
   undefine write_stage;
   num_req     := 0;
   num_cpl     := 0;
   num_waiters := 0;
-  num_results := 0;
-  read_stage.valid  := false;
-  write_stage.valid := false;
+  num_own     := 0;
+  num_leave   := 0;
+  read_stage.valid    := false;
+  compare_stage.valid := false;
+  write_stage.valid   := false;
   for k : key_t do
     unanswered[k] := 0;
     open[k]       := false;
@@ -533,49 +543,57 @@ end;
 -- Clock edge
 -- ----------------------------------------------------------------------
 
-ruleset pick : arbiter_t; pop : boolean; expire : boolean do
+ruleset pick : arbiter_t; pop_own : boolean; pop_leave : boolean; expire : boolean do
   rule "clock edge"
     can_pick(pick)
-    & (pop -> num_results > 0)
+    & (pop_own -> num_own > 0)
+    & (pop_leave -> num_leave > 0)
     & (expire -> exists i : wslot_t do i < num_waiters & !waiters[i].expired end)
   ==>
   var
-    used : word_t;
-    s    : set_t;
-    next : write_stage_t;
-    o    : op_t;
-    done : boolean;
+    next_write   : write_stage_t;
+    next_compare : compare_stage_t;
+    s            : set_t;
+    o            : op_t;
+    done         : boolean;
   begin
-    -- compare, with the same-set forward
-    undefine next;
-    next.valid := false;
-    used := sram[0];
+    -- decision
+    undefine next_write;
+    next_write.valid := false;
+    if compare_stage.valid then
+      decide(compare_stage.op, compare_stage.word, next_write);
+    end;
+
+    -- compare, with the one-cycle forward from the decision and the
+    -- forward from the write register
+    undefine next_compare;
+    next_compare.valid := false;
     if read_stage.valid then
+      next_compare.valid := true;
+      next_compare.op    := read_stage.op;
       if read_stage.op.kind != EXPIRE then
         s := set_of(read_stage.op.key);
-        used := sram[s];
-        if write_stage.valid & write_stage.op.kind != EXPIRE then
-          if set_of(write_stage.op.key) = s then
-            used := write_stage.word;
-          end;
+        if next_write.valid & next_write.set = s then
+          next_compare.word := next_write.word;
+        elsif write_stage.valid & write_stage.set = s then
+          next_compare.word := write_stage.word;
+        else
+          next_compare.word := sram[s];
         end;
       end;
-      compare(read_stage.op, used, next);
     end;
 
-    -- write-back
+    -- write
     if write_stage.valid then
-      write_back();
-    end;
-
-    -- stale word check
-    if read_stage.valid & read_stage.op.kind != EXPIRE then
-      assert used = reference[s] "compare used a stale word";
+      sram[write_stage.set] := write_stage.word;
     end;
 
     -- result FIFO to the verdict queues
-    if pop then
-      num_results := num_results - 1;
+    if pop_own then
+      num_own := num_own - 1;
+    end;
+    if pop_leave then
+      num_leave := num_leave - 1;
     end;
 
     -- oldest waiter still counting reaches the wait limit
@@ -592,7 +610,8 @@ ruleset pick : arbiter_t; pop : boolean; expire : boolean do
     end;
 
     -- advance
-    write_stage := next;
+    write_stage   := next_write;
+    compare_stage := next_compare;
     undefine read_stage;
     read_stage.valid := false;
 
@@ -732,12 +751,14 @@ end;
 -- Ownership
 -- ----------------------------------------------------------------------
 
+-- Verdicts leave at the decision, so ownership is judged on the newest
+-- copy of each set. The write register holds that copy until it writes.
 invariant "one entry per key"
   forall s : set_t do
     forall w : way_t do
       forall v : way_t do
-        (w != v & sram[s][w].valid & sram[s][v].valid)
-          -> sram[s][w].key != sram[s][v].key
+        (w != v & reference[s][w].valid & reference[s][v].valid)
+          -> reference[s][w].key != reference[s][v].key
       end
     end
   end;
@@ -745,22 +766,26 @@ invariant "one entry per key"
 invariant "entry in the set of its key"
   forall s : set_t do
     forall w : way_t do
-      sram[s][w].valid -> set_of(sram[s][w].key) = s
+      reference[s][w].valid -> set_of(reference[s][w].key) = s
     end
   end;
 
 invariant "no key both stored and waiting"
   forall k : key_t do
-    !(newest_holds(k) & waiting(k))
+    !(holds(reference[set_of(k)], k) & waiting(k))
   end;
 
 invariant "stored exactly while open"
   forall k : key_t do
-    holds(sram[set_of(k)], k) = open[k]
+    holds(reference[set_of(k)], k) = open[k]
   end;
 
-invariant "reference store matches the SRAM"
-  sram = reference;
+invariant "reference store matches the SRAM and write register"
+  forall s : set_t do
+    (write_stage.valid & write_stage.set = s)
+      ? write_stage.word = reference[s]
+      : sram[s] = reference[s]
+  end;
 
 -- ----------------------------------------------------------------------
 -- Data
@@ -769,8 +794,8 @@ invariant "reference store matches the SRAM"
 invariant "remaining bytes match the completions taken"
   forall s : set_t do
     forall w : way_t do
-      sram[s][w].valid ->
-        sram[s][w].bytes + taken[sram[s][w].key] = MAX_BYTES
+      reference[s][w].valid ->
+        reference[s][w].bytes + taken[reference[s][w].key] = MAX_BYTES
     end
   end;
 
@@ -779,6 +804,6 @@ invariant "remaining bytes match the completions taken"
 -- ----------------------------------------------------------------------
 
 liveness "bank drains"
-  num_req = 0 & num_cpl = 0 & !read_stage.valid & !write_stage.valid
-  & num_waiters = 0 & num_results = 0
+  num_req = 0 & num_cpl = 0 & !read_stage.valid & !compare_stage.valid
+  & !write_stage.valid & num_waiters = 0 & num_own = 0 & num_leave = 0
   & forall k : key_t do unanswered[k] = 0 & !open[k] end;
