@@ -32,14 +32,39 @@ ends one edge before each rise. The register port is driven and sampled at
 those edges only. A check in every run fails when an AXI output of the
 block changes at a core edge that is not an AXI edge.
 
-The testbench keeps its own copy of each reset synchronizer, so it knows in
-which cycles each domain is in reset. No output is judged before both
-resets have acted, which lets the runs start from a random state. From the
-first cycle of a core reset until the sweep ends, ``hdrN_ready``,
-``hdrN_np_ready`` and ``vrdN_valid`` must be low. The AXI readies must be
-low at every AXI edge of an AXI reset, and at every AXI edge that ends an
-AXI cycle spent wholly in core reset. During an AXI reset no response may be
-pending.
+Resets
+======
+
+The testbench keeps a copy of each reset pin as the design's synchronizers
+sample it. A domain enters and leaves reset at the third edge of its own
+clock that samples its pin, and the port handshake flops close at the edge
+at which it enters. No output is judged before both resets have acted, so
+the runs can start from a random state. One more AXI edge is counted at the
+start, because the gated AXI clock may or may not give an edge at core
+edge 0.
+
+The handshake outputs are checked against the following table. An output
+that closes at an edge may still complete a transfer at that edge.
+
+=====================================  ==================================================
+Signals                                Closed
+=====================================  ==================================================
+``hdrN_ready``, ``hdrN_np_ready``,     from the core edge at which the core enters reset
+``vrdN_valid``                         to the end of the sweep, 256 cycles after the core
+                                       leaves reset
+AXI readies, core reset                from the first AXI edge at or after the core edge
+                                       at which the core enters reset to the first AXI
+                                       edge after it leaves
+AXI readies, ``s_axi_bvalid``,         from the AXI edge at which the AXI domain enters
+``s_axi_rvalid``, AXI reset            reset to the AXI edge after it leaves
+=====================================  ==================================================
+
+The first header offered when ``hdrN_ready`` rises after the sweep must be
+accepted. A transfer offered from inside a reset must be taken one AXI
+cycle after the readies rise again. For the AXI reset the specification
+says that the readies rise at the first AXI edge after the reset ends. For
+the core reset it says that the port accepts again from the first AXI edge
+after the reset ends, and the testbench reads it the same way.
 
 Reference model
 ===============
@@ -53,8 +78,8 @@ log FIFO. Register writes reach it at the edge at which they are accepted.
 Requests change the model's store when their verdict transfers, and
 completions when they are accepted. The model's count of entries in a set
 therefore never exceeds the design's, and a third entry in a set is
-reported as a fault of the design. Where the specification leaves an order
-free, the model accepts every allowed outcome, as the following table
+reported as a fault of the design. Where the specification leaves an
+outcome free, the model accepts every allowed one, as the following table
 gives.
 
 ===================================  ===============================================
@@ -64,22 +89,36 @@ request that can find its set full   forward, or set-full timeout once it has wa
                                      ``WAIT_LIMIT`` cycles and its set had two other
                                      entries or contenders in its lifetime
 second request for a key in flight   duplicate tag, or also forward and timeout once
-                                     the first copy could have timed out
+on the same lane                     the first copy could have timed out
+requests for one key in flight on    either copy inserted and the other a duplicate
+two lanes                            tag, because the earlier one may be set aside
+                                     for want of a credit while the later one passes
 request meeting a retire of its key  duplicate tag or forward
 header near a write to the range     outcome of the whole old or the whole new table
 table or upstream port
 ``CNT_WAITS``                        between the set-full timeouts and the requests
                                      that met a full set
+AXI transfer at the AXI edge after   accepted or not, because the readies are AXI
+the core enters reset between two    flops and cannot close before that edge
+AXI edges
 ===================================  ===============================================
 
+The specification does not order the log entries of unexpected
+completions that are in flight together, and the design can log them out
+of order when their results return from different banks. The model logs
+them in the order of acceptance, so the runs that read the log back keep
+one such completion in flight at a time.
+
 The runs then hold the design to the single outcome that they arrange,
-for example a waiter that must be released and not dropped.
+for example a waiter that must be released and not dropped. A write and a
+read offered together on an idle register port are not free. Both must be
+taken at the same AXI edge, and the read must return the written value.
 
 Runs
 ====
 
 The twelve runs are listed in the following table. Together they take
-about 3 s on the full-size RTL.
+about 5 s on the full-size RTL.
 
 =========  ===================================================================  ===================  ======================
 Run        Content                                                              Answers              Figures
@@ -88,7 +127,8 @@ workload   all four lanes offered a header every cycle, 256-byte payloads,      
            more than half for the tag store, 20% of the reads answered by
            two completions and 20% by four, the host and four endpoints
            counting their tags up and many requesters with random tags,
-           about 1,024 requests outstanding
+           about 1,024 requests outstanding, and the cycles in which
+           ``hdrN_ready`` and ``hdrN_np_ready`` are low
 latency    one header at a time on an idle block: posted, dropped before the    R6, R10              ``latency_posted``,
            store, request, completion and miss on every lane, then four                              ``latency_request``,
            sequential tags on four lanes at once                                                     ``latency_completion``
@@ -96,7 +136,9 @@ setfull    two requests meeting a wait buffer with one free place, 64           
            waiters of lane 0 behind 16 full sets, requests blocked on every     wait buffer
            lane, posted headers and completions passing, release of the         reservation
            oldest waiter, 32 trials of a release landing from 12 cycles before
-           to 19 cycles after the wait limit
+           to 19 cycles after the wait limit, then in every bank: waiters
+           joining the places of timed-out ones, three inserts meeting two
+           free places, and a join beside a release in another set
 stress     random keys at about 4,096 outstanding with a wait limit of 100      R7
            cycles, showing waits, timeouts and a low ``hdrN_np_ready``
 types      every request type of the class table with its completions, byte     R2
@@ -105,30 +147,44 @@ types      every request type of the class table with its completions, byte     
            14 unsupported Fmt and Type pairs
 routing    upstream port 5 over buses 1 to 100, overlapping downstream          R1
            ranges, source violations, ports 48 to 63, no route, no upstream
-           port, the ``overlap`` bit
+           port, the ``overlap`` bit, then every port as the upstream port
+           with completions on every lane to it, to its own range and to
+           each port one bit away
 log        misses and wrong byte counts through ``LOG_DATA0`` to
            ``LOG_DATA3``, pops, overflow at 128, parity errors from a flipped
-           bit in the tag SRAM model
+           bit in the tag SRAM model, pops at 16 offsets from a log write
 duplicate  duplicates against a way and against a waiter, a completion and a    re-sent request,
            purge of a waiting key, a purge that releases a waiter, two lanes    stale entry,
-           meeting on one set and on one key, back-to-back operations on one    same-set forward
-           set
+           meeting on one set and on one key, two and three operations on one  same-set forward
+           set in one group
 axi        reset values of every register, unmapped and read-only addresses,    R5, AXI clock phase
            byte strobes, RW1C, exact counts and clears, one pop per write,
-           a write and a read offered together
+           a write and a read taken at one edge, a read beside a held write
+           response with a second write held back
 fanin      two retires in one cycle with the links held, one releasing a        R3, result FIFO
            waiter, 32 waiters of lane 0 released in eight cycles from 16        reservation
            banks, random ``vrdN_ready``, a lane whose link is held off
-resets     a core reset and an AXI reset, each alone in mid-traffic, with an    R9
-           access offered from inside each reset
+resets     a one-cycle core reset while every lane holds requests set aside,    R9
+           two longer core resets and an AXI reset, each alone in
+           mid-traffic with an access offered from inside it, the longer
+           core resets in both phases of the AXI clock
 npready    a full wait buffer in bank 9 blocking requests on every lane while   blocked lane,
-           posted headers and completions flow, a lowered wait limit that       index fold
-           expires its waiters, then 47 endpoints counting their tags up
-           from 0
+           posted headers and completions flow, one request on its credit and   lane credits,
+           three set aside on every lane, a lowered wait limit that expires     index fold
+           its waiters, then 47 endpoints counting their tags up from 0
 =========  ===================================================================  ===================  ======================
 
 The workload measures its figure over 4,000 cycles after a warm-up of
-2,500, and fails below 3.8 headers a cycle against the goal of 4.0.
+2,500, and fails below 3.8 headers a cycle. The goal is 4.0. Every lane
+offers a header in every cycle, and a posted header or a completion while
+``hdrN_np_ready`` is low, so only a low ``hdrN_ready`` loses a cycle. The
+run prints how many lane cycles had ``hdrN_ready`` low, and how many of
+those had 8 completions of the lane without a verdict.
+
+In the npready run every lane takes exactly four of its ten requests for
+the blocked bank, one on its credit and three set aside, and then lowers
+``hdrN_np_ready``. For the next 100 cycles, with requests set aside and only
+posted headers offered, ``hdrN_ready`` must not fall.
 
 Every run ends with an audit over the register port while the block is
 quiet. It reads every counter, ``IRQ_STATUS``, ``STATUS``, ``LOG_COUNT`` and
@@ -153,7 +209,8 @@ Finding or case   Check                            Why it fails without the fix
 R1                ``r1_host_read``,                a host read from the upstream port is dropped as a source violation,
                   ``r1_downstream_first``,         its completion to bus 0 finds no route, a completion to bus 3 leaves
                   ``r1_no_false_overlap``,         for the upstream port, or the upstream range sets ``overlap``
-                  ``r1_overlap_bit``
+                  ``r1_overlap_bit``,
+                  ``routing_sweep``
 R2                ``r2_retired``                   the request is sent again after its completions, and a leaked entry
                                                    drops it as a duplicate tag
 R3                ``fanin_release``,               a lost result leaves a waiter without a verdict, and a doubled one
@@ -169,27 +226,113 @@ R7                ``setfull_completion_pass``,     completions queued behind req
                   ``stress_waits``
 R8                ``setfull_edge_once``            a waiter claimed at its limit gets two verdicts, or the freed way
                                                    is lost and neither waiter is forwarded
-R9                ``r9_axi_reset_keeps``,          an AXI reset clears the ranges, or a reset of the AXI clock phase
-                  ``r9_core_reset_first_access``,  register stops or doubles transfers
-                  ``r9_axi_reset_first_access``
+R9                ``r9_axi_reset_keeps``,          an AXI reset clears the ranges, a reset of the AXI clock phase
+                  ``r9_core_reset_first_access``,  register stops or doubles transfers, or a port takes a transfer
+                  ``r9_axi_reset_first_access``,   while the logic behind it is in reset
+                  ``reset_lane_closed``,
+                  ``reset_axi_closed``
 R10               ``latency_posted``,              a bound is missed by an uncontended header
                   ``latency_request``,
                   ``latency_completion``
 AXI clock phase   ``axi_phase``                    an AXI output changes between edges of the chip's AXI clock
+write and read    ``axi_write_first``,             a read offered with a write waits for it, or returns the old value
+together          ``axi_read_beside_write``
 re-sent request   ``dup_waiter``                   the copy is inserted next to its waiting first copy
 stale entry       ``purge_release``                the waiter behind a purged entry is not released
-blocked lane      ``npready_posted_pass``          a lane with a second blocked request closes ``hdrN_ready``
+blocked lane      ``npready_posted_pass``,         a lane with blocked requests closes ``hdrN_ready``, or takes more
+                  ``npready_set_aside``,           requests than its credit and three places hold
+                  ``npready_ready_held``
 index fold        ``fold_spread``,                 sequential tags of neighbouring buses share sets and wait
                   ``fold_spread_no_wait``
 result FIFO       ``result_reservation``           two operations in flight overflow the result FIFO, and a verdict is
 reservation                                        lost or repeated
-wait buffer       ``wait_reservation``             two inserts in flight both join a wait buffer with one free place,
-reservation                                        so ``CNT_WAITS`` reads 5 too early
-same-set forward  ``forward_same_set``             the second of two operations on one set compares against a stale
-                                                   word, so a duplicate is inserted or a completion is unexpected
+wait buffer       ``wait_reservation``,            two or three inserts in flight join a wait buffer without places
+reservation       ``setfull_three``                for all of them, so ``CNT_WAITS`` reads too high too early
+same-set forward  ``forward_same_set``,            the second or third operation of a group on one set compares
+                  ``forward_third``                against a stale word, so a duplicate is inserted, a completion is
+                                                   unexpected or a request finds a way that is taken
 waiting key       ``waiting_key_unmatched``        a completion or a purge matches a waiter and takes it out of the
                                                    wait buffer
+timeout state     ``setfull_rejoin``               a waiter that takes the place of a timed-out one is dropped at once
+waiter set        ``setfull_beside``               a way freed in one set takes a waiter of another set
+set-aside reset   ``verdict_handle``               a request set aside before a core reset is sent after it
 ================  ===============================  ====================================================================
+
+Results
+=======
+
+Runs and figures
+----------------
+
+The results of the twelve runs on the RTL of the second pass are given in
+the following table. Every run also passes when the RTL starts from random
+and from all-ones states, which the simulator gives to every register and
+memory before the resets act.
+
+=========  ======  ======  ===============================================
+Run        Result  Cycles  Figures and counts
+=========  ======  ======  ===============================================
+workload   pass    8,786   3.90 headers a cycle against a goal of 4.0
+latency    pass    2,790   posted 3, request 9, completion 8 (bounds 5, 9, 9)
+setfull    pass    3,930   at the wait limit, 13 releases and 19 timeouts
+stress     pass    11,274  peak of 4,400 outstanding, 1,129 waits,
+                           1,101 set-full timeouts
+types      pass    2,100
+routing    pass    4,926
+log        pass    5,856
+duplicate  pass    1,382
+axi        pass    4,714
+fanin      pass    3,570
+resets     pass    5,794
+npready    pass    2,766
+=========  ======  ======  ===============================================
+
+Throughput
+----------
+
+In the measured window the four lanes took 15,604 headers in 4,000 cycles,
+66% of them for the tag store, with 1,092 requests outstanding on average.
+``hdrN_np_ready`` was low in 34.5% of the lane cycles and cost no header,
+because each lane then offered a posted header or a completion. It is low
+so often because a lane holds one request entry of each bank, whose credit
+returns only when the bank frees the entry, and because every request
+already accepted counts against the three set-aside places. The whole loss
+comes from ``hdrN_ready``, which was low in 396 of 16,000 lane cycles
+(2.5%). In 188 of them the lane had 8 completions without a verdict, so its
+completion slots could have been full. In the other 208 the slots cannot
+have been full, which leaves a completion waiting for a credit of its bank
+or the verdict queue. The specification allows all three, so the shortfall
+against the goal of 4.0 is a property of the design and not a fault
+against its specification.
+
+Coverage and mutants
+--------------------
+
+The sign-off coverage and mutant checks over all twelve runs gave the
+results in the following table.
+
+====================  =========  ======  ===========================================
+Measure               Result     Bar     Note
+====================  =========  ======  ===========================================
+lines                 100%       90%     1,169 of 1,169
+branches              99.77%     90%     434 of 435
+mutants, all          29 of 30   26      one more proved equivalent
+mutants, control      20 of 20   14
+====================  =========  ======  ===========================================
+
+The branch that is not reached holds a waiter's age at its top value, which
+takes 65,535 cycles of waiting. The surviving mutant sets bit 2 of the
+reset value of ``request_ahead`` in bank 1. That counter is loaded by
+every request that enters its queue entry and is read only for an entry
+that holds a request, so the reset value never reaches an output.
+
+Not checked
+-----------
+
+The runs were made on the RTL only. The gate-level runs of the sign-off
+flow were not part of this pass. Log entries of unexpected completions in
+flight together are not checked for order, and a transfer at the AXI edge
+after a core reset begins between AXI edges is neither offered nor checked.
 
 Running
 =======

@@ -442,12 +442,13 @@ package svct_ref_pkg;
   // ------------------------------------------------------------------
 
   class key_record;
-    bit stored;
-    int remaining;
-    bit corrupt;
-    int unresolved;
-    int unresolved_edge;
-    int freeing;
+    bit         stored;
+    int         remaining;
+    bit         corrupt;
+    int         unresolved;
+    int         unresolved_edge;
+    int         freeing;
+    svct_header copies[$];
 
     function new();
       stored          = 0;
@@ -755,6 +756,7 @@ package svct_ref_pkg;
     function void accept_request(svct_header header, bit both, int edge_number);
       bit        passes_new;
       bit        passes_old;
+      bit        overtaken;
       key_record record;
       add_source_outcome(header, 0, passes_new);
       passes_old = passes_new;
@@ -775,9 +777,17 @@ package svct_ref_pkg;
         return;
       end
 
+      // A copy on another lane may still be set aside for want of a
+      // credit, so the later copy can reach the bank first.
       if (record.unresolved > 0) begin
         header.causes_ok[CAUSE_DUPLICATE] = 1;
-        if (edge_number - record.unresolved_edge + 64 < int'(wait_limit))
+        overtaken = 0;
+        foreach (record.copies[position])
+          if (record.copies[position].lane != header.lane) begin
+            record.copies[position].causes_ok[CAUSE_DUPLICATE] = 1;
+            overtaken = 1;
+          end
+        if (!overtaken && edge_number - record.unresolved_edge + 64 < int'(wait_limit))
           return;
       end
       if (record.freeing > 0)
@@ -790,6 +800,7 @@ package svct_ref_pkg;
       if (record.unresolved == 0)
         record.unresolved_edge = edge_number;
       record.unresolved++;
+      record.copies.push_back(header);
       set_load[header.index]++;
       if (set_entries(header.index) + set_load[header.index] >= WAYS + 1)
         busy_edge[header.index] = edge_number;
@@ -900,6 +911,11 @@ package svct_ref_pkg;
         return "";
       record = record_of(header.key);
       if (header.counted_unresolved) begin
+        for (int position = 0; position < record.copies.size(); position++)
+          if (record.copies[position] == header) begin
+            record.copies.delete(position);
+            break;
+          end
         record.unresolved--;
         set_load[header.index]--;
         if (busy_edge[header.index] >= header.accept_edge)

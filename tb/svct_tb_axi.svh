@@ -12,8 +12,10 @@
   int   write_accept_edge = -1;
   int   read_accept_edge  = -1;
 
+  // Counted at the edge at which the AXI domain enters reset, and seen by
+  // the transfers from the next AXI edge on.
   always @(posedge clk)
-    if (axi_edge_now() && axi_sync_2 && !axi_sync_1)
+    if (axi_edge_now() && axi_history[2] && !axi_history[1])
       axi_resets_seen <= axi_resets_seen + 1;
 
   task automatic axi_edge();
@@ -165,10 +167,7 @@
 
   // Outputs sampled at an edge hold the values of the cycle that ends
   // there. A change between two samples happened at the previous edge,
-  // which must be an edge of the chip's AXI clock. The readies are held
-  // low for a core reset only once it has lasted a whole AXI cycle,
-  // because a reset that starts between AXI edges can only be seen by
-  // the register port at the next one.
+  // which must be an edge of the chip's AXI clock.
   logic [41:0] axi_outputs_last = '0;
   bit          last_edge_axi    = 1'b0;
 
@@ -177,18 +176,26 @@
             s_axi_rresp, err_irq};
   endfunction
 
+  // The readies are AXI flops, so a core reset closes them at the first
+  // AXI edge at or after the core edge at which the core enters reset,
+  // and they stay closed until the first AXI edge after it leaves. At an
+  // AXI edge E that holds while core_rst_n was sampled low at E-4 or E-5.
+  function automatic bit axi_closed_by_core();
+    return !core_history[3] || !core_history[4];
+  endfunction
+
   always @(posedge clk) begin
     if (armed && cycle > 4) begin
       if (!last_edge_axi)
         check(axi_outputs() == axi_outputs_last, "axi_phase",
               $sformatf("AXI outputs changed at edge %0d, which is not an AXI clock edge: %011h to %011h",
                         cycle - 1, axi_outputs_last, axi_outputs()));
-      if (axi_edge_now() && ((!core_sync_2 && !core_sync_3) || !axi_sync_2))
+      if (axi_edge_now() && (axi_closed_by_core() || !axi_history[2]))
         check(!s_axi_awready && !s_axi_wready && !s_axi_arready, "reset_axi_closed",
               $sformatf("AXI readies aw %0d w %0d ar %0d while core %0s and AXI %0s", s_axi_awready,
-                        s_axi_wready, s_axi_arready, core_sync_2 ? "runs" : "in reset",
-                        axi_sync_2 ? "runs" : "in reset"));
-      if (axi_edge_now() && !axi_sync_2)
+                        s_axi_wready, s_axi_arready, axi_closed_by_core() ? "in reset" : "runs",
+                        axi_history[2] ? "runs" : "in reset"));
+      if (axi_edge_now() && !axi_history[2])
         check(!s_axi_bvalid && !s_axi_rvalid, "reset_axi_idle", "AXI response pending during an AXI reset");
     end
     axi_outputs_last <= axi_outputs();

@@ -256,7 +256,76 @@
     configure(REG_UPSTREAM, 32'd63);
     one_header(3, make_write(8'd2, 8'd0, 8), 5, 1'b1, 0, 0, "routing_no_upstream");
 
+    routing_sweep();
     audit("routing");
+  endtask
+
+  // Every port in turn is the upstream port, with port p over buses 4p+1
+  // to 4p+4. On every lane, a completion to the upstream range has no
+  // route, one to a bus outside the switch leaves for the upstream port,
+  // and one to each port that differs from it in one bit leaves for that
+  // port. The requests are inserted under an upstream port two bits away,
+  // from which all of them pass the source check.
+  task automatic routing_sweep();
+    svct_header requests[$];
+    svct_header completions[$];
+    int         egress[$];
+    int         targets[$];
+    int         load [int];
+    int         other;
+    int         bus;
+    key_t       key;
+
+    for (int port = 0; port < PORTS; port++)
+      set_range(port, 4 * port + 1, 4 * port + 4);
+
+    for (int upstream = 0; upstream < PORTS; upstream++) begin
+      other = upstream ^ 3;
+      targets.delete();
+      targets.push_back(-1);
+      targets.push_back(upstream);
+      for (int bit_index = 0; bit_index < 6; bit_index++)
+        if ((upstream ^ (1 << bit_index)) < PORTS)
+          targets.push_back(upstream ^ (1 << bit_index));
+
+      // requests under the other upstream port
+      configure(REG_UPSTREAM, 32'(other));
+      requests.delete();
+      completions.delete();
+      egress.delete();
+      load.delete();
+      foreach (targets[position])
+        for (int lane = 0; lane < LANES; lane++) begin
+          bus = (targets[position] < 0) ? 250 + lane : 4 * targets[position] + 1 + lane;
+          for (int attempt = 0; attempt < 4; attempt++) begin
+            key = make_key(8'(bus), 8'(8 * position + lane + 64 * attempt), 14'(upstream));
+            if (!load.exists(index_of(key)) || load[index_of(key)] < 2)
+              break;
+          end
+          load[index_of(key)] = load.exists(index_of(key)) ? load[index_of(key)] + 1 : 1;
+          requests.push_back(send(lane, make_read(key, 64), (targets[position] < 0) ? other : targets[position]));
+          completions.push_back(new_header(make_data_completion(key, 64, 64, 0), $urandom() % 48));
+          if (targets[position] < 0)
+            egress.push_back(upstream);
+          else if (targets[position] == upstream)
+            egress.push_back(-1);
+          else
+            egress.push_back(targets[position]);
+        end
+      foreach (load[index])
+        check(load[index] <= 2, "routing_sweep_setup", $sformatf("three keys in bank %0d set %0d", index % BANKS,
+                                                                 index / BANKS));
+      foreach (requests[position])
+        expect_verdict(requests[position], 1'b1, 0, 0, "routing_sweep_request");
+
+      // completions under this upstream port
+      configure(REG_UPSTREAM, 32'(upstream));
+      foreach (completions[position])
+        enqueue(position % LANES, completions[position]);
+      foreach (completions[position])
+        expect_verdict(completions[position], egress[position] >= 0, egress[position], CAUSE_NO_ROUTE,
+                       "routing_sweep");
+    end
   endtask
 
   // ------------------------------------------------------------------
@@ -339,6 +408,22 @@
                  "log_parity_freed");
       check_register(REG_IRQ_STATUS, "log_parity_irq");
     end
+
+    // A pop at every offset from 0 to 15 cycles after an unexpected
+    // completion, so that one falls in the cycle of its log write. Both
+    // take effect. Five entries stay below them, so that every pop finds
+    // the same oldest entry in the log and in the model.
+    unexpected_burst(5, 400);
+    for (int offset = 0; offset < 16; offset++) begin
+      void'(send(offset % LANES, make_data_completion(key_in(offset, 60, 3000 + offset), 64, 64, 0), $urandom() % 48));
+      wait_cycles(offset);
+      write_register(REG_LOG_POP, 32'd1);
+      wait_cycles(24);
+    end
+    wait_idle(300, "log_pop_beside_write");
+    check_register(REG_LOG_COUNT, "log_pop_beside_write");
+    while (model.log_entry.size() > 0)
+      pop_log(1'b1, "log_pop_beside_write");
     audit("log");
   endtask
 
@@ -361,6 +446,7 @@
   task automatic run_duplicate();
     svct_header first;
     svct_header second;
+    svct_header third;
     svct_header waiter;
     svct_header copy;
     key_t       key;
@@ -451,6 +537,36 @@
     second = send(1, make_data_completion(model_keys[1], 64, 64, 0), 0);
     expect_verdict(first, 1'b1, 1, 0, "forward_same_set");
     expect_verdict(second, 1'b1, 1, 0, "forward_same_set");
+
+    // A third operation in the group takes the first one's word from the
+    // write register and the second one's by the forward.
+    wait_cycles(6);
+    first  = send(0, make_read(model_keys[0], 64), 1);
+    second = send(1, make_read(model_keys[1], 64), 1);
+    third  = send(2, make_read(model_keys[0], 64), 1);
+    expect_verdict(first, 1'b1, 0, 0, "forward_third");
+    expect_verdict(second, 1'b1, 0, 0, "forward_third");
+    expect_verdict(third, 1'b0, 0, CAUSE_DUPLICATE, "forward_third");
+    check(first.accept_edge == third.accept_edge, "lane_order_setup", "the three requests were not taken together");
+    wait_cycles(6);
+    first  = send(0, make_data_completion(model_keys[0], 64, 64, 0), 0);
+    second = send(1, make_data_completion(model_keys[1], 64, 64, 0), 0);
+    third  = send(2, make_data_completion(model_keys[0], 64, 64, 0), 0);
+    expect_verdict(first, 1'b1, 1, 0, "forward_third");
+    expect_verdict(second, 1'b1, 1, 0, "forward_third");
+    expect_verdict(third, 1'b0, 0, CAUSE_UNEXPECTED, "forward_third");
+    wait_cycles(6);
+    first  = send(0, make_read(model_keys[0], 64), 1);
+    second = send(1, make_read(model_keys[1], 64), 1);
+    third  = send(2, make_read(model_keys[2], 64), 1);
+    expect_verdict(first, 1'b1, 0, 0, "forward_third");
+    expect_verdict(second, 1'b1, 0, 0, "forward_third");
+    wait_cycles(30);
+    check(!third.done, "forward_third", "a third request found a free way in a set that the group had filled");
+    one_header(3, make_data_completion(model_keys[0], 64, 64, 0), 0, 1'b1, 1, 0, "forward_third");
+    expect_verdict(third, 1'b1, 0, 0, "forward_third");
+    one_header(0, make_data_completion(model_keys[1], 64, 64, 0), 0, 1'b1, 1, 0, "forward_third");
+    one_header(1, make_data_completion(model_keys[2], 64, 64, 0), 0, 1'b1, 1, 0, "forward_third");
     set_range(1, 4, 7);
 
     // one key on two lanes in one cycle: the lower lane inserts it
@@ -469,6 +585,105 @@
   // Register port
   // ------------------------------------------------------------------
 
+  // A write and a read of one register. Offered together, both must be
+  // taken at the first AXI edge and the read must return the new value.
+  // With hold_response the write response is left pending, the read is
+  // offered after it, and a second write must wait for the response.
+  task automatic write_and_read(logic [11:0] address, logic [31:0] data, bit hold_response, string name);
+    int          write_edge;
+    int          read_edge;
+    int          first_edge;
+    int          second_edge;
+    int          response_edge;
+    bit          data_done;
+    logic [31:0] read_data;
+
+    write_edge    = -1;
+    read_edge     = -1;
+    second_edge   = -1;
+    response_edge = -1;
+    data_done     = 1'b0;
+    read_data     = '0;
+    axi_edge();
+    s_axi_awvalid <= 1'b1;
+    s_axi_awaddr  <= address;
+    s_axi_wvalid  <= 1'b1;
+    s_axi_wdata   <= data;
+    s_axi_wstrb   <= 4'hF;
+    s_axi_arvalid <= !hold_response;
+    s_axi_araddr  <= address;
+    s_axi_bready  <= !hold_response;
+    s_axi_rready  <= 1'b1;
+    first_edge    = cycle + 2;
+
+    for (int waited = 0; waited < 60 && !(response_edge >= 0 && data_done); waited++) begin
+      axi_edge();
+      if (s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready) begin
+        if (write_edge < 0) begin
+          write_edge = cycle;
+          model.register_write(address, data, 4'hF, cycle);
+          s_axi_awvalid <= 1'b0;
+          s_axi_wvalid  <= 1'b0;
+          if (hold_response) begin
+            s_axi_arvalid <= 1'b1;
+            s_axi_awvalid <= 1'b1;
+            s_axi_wvalid  <= 1'b1;
+          end
+        end
+        else begin
+          second_edge = cycle;
+          model.register_write(address, data, 4'hF, cycle);
+          s_axi_awvalid <= 1'b0;
+          s_axi_wvalid  <= 1'b0;
+        end
+      end
+      if (s_axi_arvalid && s_axi_arready) begin
+        read_edge = cycle;
+        s_axi_arvalid <= 1'b0;
+      end
+      if (s_axi_bvalid && s_axi_bready && response_edge < 0)
+        response_edge = cycle;
+      if (s_axi_rvalid && s_axi_rready) begin
+        read_data = s_axi_rdata;
+        data_done = 1'b1;
+        s_axi_bready <= 1'b1;
+      end
+    end
+    s_axi_bready <= 1'b1;
+    s_axi_rready <= 1'b0;
+    if (hold_response)
+      for (int waited = 0; waited < 20 && second_edge < 0; waited++) begin
+        axi_edge();
+        if (s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready) begin
+          second_edge = cycle;
+          model.register_write(address, data, 4'hF, cycle);
+          s_axi_awvalid <= 1'b0;
+          s_axi_wvalid  <= 1'b0;
+        end
+      end
+    for (int waited = 0; waited < 20 && !s_axi_bvalid; waited++)
+      axi_edge();
+    axi_edge();
+    s_axi_awvalid <= 1'b0;
+    s_axi_wvalid  <= 1'b0;
+    s_axi_bready  <= 1'b0;
+    model.register_write_done(address, cycle);
+
+    check(write_edge == first_edge && response_edge >= 0 && data_done, name,
+          $sformatf("write offered for edge %0d taken at edge %0d, response at edge %0d", first_edge, write_edge,
+                    response_edge));
+    if (!hold_response)
+      check(read_edge == write_edge, name, $sformatf("write taken at edge %0d, read at edge %0d", write_edge,
+                                                     read_edge));
+    else
+      check(read_edge == write_edge + 2 && read_edge < response_edge && second_edge > response_edge, name,
+            $sformatf("write at edge %0d, read at edge %0d, response at edge %0d, second write at edge %0d",
+                      write_edge, read_edge, response_edge, second_edge));
+    check(read_data == data, name, $sformatf("read of %03h after the write returned %08h, expected %08h", address,
+                                             read_data, data));
+  endtask
+
+
   localparam logic [11:0] unmapped_addresses [11] = '{
     12'h01C, 12'h020, 12'h03C, 12'h058, 12'h07C, 12'h088, 12'h0B4, 12'h0FC, 12'h1C0, 12'h200, 12'hFFC
   };
@@ -476,11 +691,6 @@
   task automatic run_axi();
     logic [31:0] data;
     svct_header  header;
-    int          write_edge;
-    int          read_edge;
-    bit          response_done;
-    bit          data_done;
-    logic [31:0] read_data;
     int          count;
 
     watchdog_cycles = 30000;
@@ -622,47 +832,12 @@
       expect_register(REG_LOG_COUNT, 32'(count - 1), "r5_pop_once");
     end
 
-    // a write and a read offered together: the write goes first
-    axi_edge();
-    s_axi_awvalid <= 1'b1;
-    s_axi_awaddr  <= REG_WAIT_LIMIT;
-    s_axi_wvalid  <= 1'b1;
-    s_axi_wdata   <= 32'h0000_2222;
-    s_axi_wstrb   <= 4'hF;
-    s_axi_arvalid <= 1'b1;
-    s_axi_araddr  <= REG_WAIT_LIMIT;
-    s_axi_bready  <= 1'b1;
-    s_axi_rready  <= 1'b1;
-    write_edge    = -1;
-    read_edge     = -1;
-    response_done = 1'b0;
-    data_done     = 1'b0;
-    read_data     = '0;
-    for (int waited = 0; waited < 60 && !(response_done && data_done); waited++) begin
-      axi_edge();
-      if (s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready) begin
-        write_edge = cycle;
-        model.register_write(REG_WAIT_LIMIT, 32'h0000_2222, 4'hF, cycle);
-        s_axi_awvalid <= 1'b0;
-        s_axi_wvalid  <= 1'b0;
-      end
-      if (s_axi_arvalid && s_axi_arready) begin
-        read_edge = cycle;
-        s_axi_arvalid <= 1'b0;
-      end
-      if (s_axi_bvalid && s_axi_bready)
-        response_done = 1'b1;
-      if (s_axi_rvalid && s_axi_rready) begin
-        read_data = s_axi_rdata;
-        data_done = 1'b1;
-      end
-    end
-    s_axi_bready <= 1'b0;
-    s_axi_rready <= 1'b0;
-    model.register_write_done(REG_WAIT_LIMIT, cycle);
-    check(write_edge >= 0 && read_edge > write_edge && response_done && data_done, "axi_write_first",
-          $sformatf("write taken at edge %0d, read at edge %0d", write_edge, read_edge));
-    check(read_data == 32'h0000_2222, "axi_write_first", $sformatf("read after the write returned %08h", read_data));
+    // a write and a read offered together
+    write_and_read(REG_WAIT_LIMIT, 32'h0000_2222, 1'b0, "axi_write_first");
+    write_and_read(12'(REG_RANGE0 + 4 * 33), 32'h0000_5A21, 1'b0, "axi_write_first");
+
+    // a read while a write response is held, and a second write held back
+    write_and_read(REG_WAIT_LIMIT, 32'h0000_3333, 1'b1, "axi_read_beside_write");
 
     audit("axi");
   endtask
@@ -676,33 +851,25 @@
     return edge_number + ((edge_number % 2 == 0) ? 2 : 1);
   endfunction
 
-  task automatic run_resets();
+  // Core reset in traffic, with its pin edges placed phase core cycles
+  // after an AXI edge. A read of STATUS is offered from inside the reset.
+  // The readies rise at the first AXI edge after the core leaves reset,
+  // and the read is taken at the AXI edge after that.
+  task automatic core_reset_in_traffic(int phase);
     logic [31:0] data;
-    longint      accepted_before;
     int          accept_edge;
     int          pin_edge;
     bit          answered;
 
-    start_run(40000);
-    configure_switch();
-    one_header(0, make_data_completion(make_key(8'd12, 8'd9, 14'd1), 64, 64, 0), 0, 1'b0, 0, CAUSE_UNEXPECTED,
-               "resets_setup");
-    generator_on    = 1'b1;
-    request_percent = 25;
-    delay_base      = 300;
-    delay_spread    = 100;
-    wait_cycles(1000);
-
-    // Core reset. A read of STATUS is offered from inside the reset. The
-    // readies rise at the first AXI edge after the core leaves reset, and
-    // the read is taken at the AXI edge after that.
+    axi_edge();
+    wait_cycles(phase);
     core_rst_n <= 1'b0;
     pin_edge = cycle;
     wait_cycles(12);
     axi_edge();
     s_axi_arvalid <= 1'b1;
     s_axi_araddr  <= REG_STATUS;
-    wait_cycles(5);
+    wait_cycles(5 + phase);
     core_rst_n <= 1'b1;
     $display("resets: core_rst_n low after edge %0d and high after edge %0d, core in reset after edge %0d",
              pin_edge, cycle, core_enter_edge);
@@ -730,7 +897,7 @@
     s_axi_rready <= 1'b0;
     check(answered && data[0], "r9_core_reset_sweep_status", $sformatf("STATUS reads %08h during the sweep", data));
 
-    // the core reset cleared configuration, counters and log
+    // configuration, counters and log cleared
     check_register(REG_UPSTREAM, "r9_core_reset_clears");
     check_register(REG_WAIT_LIMIT, "r9_core_reset_clears");
     check_register(12'(REG_RANGE0 + 4 * 5), "r9_core_reset_clears");
@@ -745,6 +912,70 @@
             "r9_core_reset_first_header",
             $sformatf("lane %0d opened at edge %0d, first header taken at edge %0d", lane, ready_rise_edge[lane],
                       first_accept_edge[lane]));
+  endtask
+
+  // Core reset with the pin low for one cycle, so that the core is in
+  // reset at one edge only. Requests set aside before it must be lost.
+  task automatic core_reset_pulse();
+    int pin_edge;
+
+    core_rst_n <= 1'b0;
+    pin_edge = cycle;
+    @(posedge clk);
+    core_rst_n <= 1'b1;
+    wait_cycles(8);
+    $display("resets: core_rst_n low after edge %0d for one cycle, core in reset after edge %0d", pin_edge,
+             core_enter_edge);
+    check_register(REG_UPSTREAM, "r9_core_reset_clears");
+    check_register(REG_CNT_ACCEPTED, "r9_core_reset_clears");
+    configure_switch();
+    while (cycle < core_leave_edge + SWEEP_CYCLES + 30)
+      @(posedge clk);
+    for (int lane = 0; lane < LANES; lane++)
+      check(ready_rise_edge[lane] >= 0 && first_accept_edge[lane] == ready_rise_edge[lane],
+            "r9_core_reset_first_header",
+            $sformatf("lane %0d opened at edge %0d, first header taken at edge %0d", lane, ready_rise_edge[lane],
+                      first_accept_edge[lane]));
+  endtask
+
+  task automatic run_resets();
+    longint      accepted_before;
+    int          accept_edge;
+    int          pin_edge;
+    bit          answered;
+
+    start_run(40000);
+    configure_switch();
+    one_header(0, make_data_completion(make_key(8'd12, 8'd9, 14'd1), 64, 64, 0), 0, 1'b0, 0, CAUSE_UNEXPECTED,
+               "resets_setup");
+
+    // Bank 9 is blocked by a full set and a full wait buffer, so that
+    // every lane holds requests set aside when the first core reset comes.
+    for (int number = 0; number < 2; number++)
+      void'(read_request(number, key_in(9, 50, number)));
+    wait_idle(300, "resets_setup");
+    for (int number = 0; number < 4; number++)
+      void'(read_request(number, key_in(9, 50, 40 + number)));
+    wait_cycles(60);
+    for (int lane = 0; lane < LANES; lane++)
+      for (int number = 0; number < 4; number++)
+        void'(read_request(lane, key_in(9, 100 + 10 * lane + number, 60 + 10 * lane + number)));
+
+    generator_on    = 1'b1;
+    request_percent = 25;
+    delay_base      = 300;
+    delay_spread    = 100;
+    wait_cycles(1000);
+
+    // a one-cycle core reset while every lane holds requests set aside,
+    // then both phases of a longer one against the AXI clock
+    core_reset_pulse();
+    wait_cycles(600);
+    core_reset_in_traffic(0);
+    wait_cycles(600);
+    one_header(1, make_data_completion(make_key(8'd12, 8'd9, 14'd2), 64, 64, 0), 0, 1'b0, 0, CAUSE_UNEXPECTED,
+               "resets_setup");
+    core_reset_in_traffic(1);
     wait_cycles(800);
 
     // AXI reset with a read response pending: traffic runs on, the

@@ -33,6 +33,8 @@
   longint      store_total      = 0;
   int          np_low_cycles    [LANES] = '{default: 0};
   int          ready_low_cycles [LANES] = '{default: 0};
+  int          ready_low_slots  [LANES] = '{default: 0};
+  int          completions_open [LANES] = '{default: 0};
   int          posted_accepted  [LANES] = '{default: 0};
 
   // Completions of generated requests wait in the pool until their due
@@ -58,61 +60,55 @@
   // Reset tracking
   // ------------------------------------------------------------------
 
-  // Copies of the design's reset synchronizers tell which cycles the
-  // block spends in reset, so that outputs are judged only after reset
-  // has acted, even from a random start.
-  logic core_sync_1       = 1'b0;
-  logic core_sync_2       = 1'b0;
-  logic core_sync_3       = 1'b0;
-  logic axi_sync_1        = 1'b0;
-  logic axi_sync_2        = 1'b0;
-  int   core_low_edges    = 0;
-  int   axi_low_edges     = 0;
-  bit   armed             = 1'b0;
-  bit   core_in_reset     = 1'b1;
-  bit   axi_in_reset      = 1'b1;
-  int   core_enter_edge   = -1;
-  int   core_leave_edge   = -1;
-  int   axi_enter_edge    = -1;
-  int   axi_leave_edge    = -1;
-  int   ready_rise_edge   [LANES] = '{default: -1};
-  int   first_accept_edge [LANES] = '{default: -1};
+  // Copies of the reset pins as the design's synchronizers sample them.
+  // At a core edge, core_history[k] is core_rst_n as sampled k + 1 core
+  // edges earlier. At an AXI edge, axi_history[k] is axi_rst_n as sampled
+  // k + 1 AXI edges earlier. A domain enters and leaves reset at the third
+  // edge that samples its pin, and its handshake flops close at that edge.
+  logic [4:0] core_history      = '0;
+  logic [2:0] axi_history       = '0;
+  int         core_low_edges    = 0;
+  int         axi_low_edges     = 0;
+  bit         armed             = 1'b0;
+  bit         core_in_reset     = 1'b1;
+  int         core_enter_edge   = -1;
+  int         core_leave_edge   = -1;
+  int         axi_enter_edge    = -1;
+  int         axi_leave_edge    = -1;
+  int         ready_rise_edge   [LANES] = '{default: -1};
+  int         first_accept_edge [LANES] = '{default: -1};
 
+  // A random start may give the gated AXI clock an edge at edge 0 or
+  // not, so one more low AXI edge is counted before outputs are judged.
   function automatic void reset_watch();
-    core_in_reset = !core_sync_2;
-    if (axi_edge_now())
-      axi_in_reset = !axi_sync_2;
+    core_in_reset = !core_history[2];
 
     if (!core_rst_n)
       core_low_edges++;
     if (!axi_rst_n && axi_edge_now())
       axi_low_edges++;
-    if (!armed && core_low_edges >= 4 && axi_low_edges >= 3)
+    if (!armed && core_low_edges >= 4 && axi_low_edges >= 5)
       armed = 1'b1;
 
-    if (core_sync_2 && !core_sync_1)
+    if (core_history[2] && !core_history[1])
       core_enter_edge = cycle;
-    if (!core_sync_2 && core_sync_1) begin
+    if (!core_history[2] && core_history[1]) begin
       core_leave_edge = cycle;
       foreach (ready_rise_edge[lane]) begin
         ready_rise_edge[lane]   = -1;
         first_accept_edge[lane] = -1;
       end
     end
-    if (axi_edge_now() && axi_sync_2 && !axi_sync_1)
+    if (axi_edge_now() && axi_history[2] && !axi_history[1])
       axi_enter_edge = cycle;
-    if (axi_edge_now() && !axi_sync_2 && axi_sync_1)
+    if (axi_edge_now() && !axi_history[2] && axi_history[1])
       axi_leave_edge = cycle;
   endfunction
 
   always @(posedge clk) begin
-    core_sync_1 <= core_rst_n;
-    core_sync_2 <= core_sync_1;
-    core_sync_3 <= core_sync_2;
-    if (axi_edge_now()) begin
-      axi_sync_1 <= axi_rst_n;
-      axi_sync_2 <= axi_sync_1;
-    end
+    core_history <= {core_history[3:0], core_rst_n};
+    if (axi_edge_now())
+      axi_history <= {axi_history[1:0], axi_rst_n};
   end
 
   function automatic bit sweep_running();
@@ -143,8 +139,9 @@
     for (int lane = 0; lane < LANES; lane++) begin
       for (int handle = 0; handle < 4096; handle++)
         in_flight[lane][handle] = null;
-      in_flight_count[lane] = 0;
-      link_held[lane]       = 1'b0;
+      in_flight_count[lane]  = 0;
+      completions_open[lane] = 0;
+      link_held[lane]        = 1'b0;
     end
     completion_pool.delete();
     follow_pool.delete();
@@ -207,6 +204,8 @@
       check(text == "", "verdict", text);
       in_flight[lane][vrd_handle[lane]] = null;
       in_flight_count[lane]--;
+      if (header.kind == HDR_COMPLETION)
+        completions_open[lane]--;
 
       if (measure_latency) begin
         latency = header.presented_edge - header.accept_edge;
@@ -246,6 +245,8 @@
       void'(other_queue[lane].pop_front());
     if (header.kind == HDR_POSTED)
       posted_accepted[lane]++;
+    if (header.kind == HDR_COMPLETION)
+      completions_open[lane]++;
     if (header.kind == HDR_REQUEST || header.kind == HDR_COMPLETION)
       store_total++;
     accepted_total++;
@@ -273,6 +274,8 @@
         np_low_cycles[lane]++;
       if (!hdr_ready[lane])
         ready_low_cycles[lane]++;
+      if (!hdr_ready[lane] && completions_open[lane] >= 8)
+        ready_low_slots[lane]++;
     end
   endfunction
 

@@ -99,6 +99,9 @@
     longint     store_start;
     longint     outstanding_sum;
     int         window;
+    int         np_low;
+    int         ready_low;
+    int         slots_low;
     real        rate;
 
     start_run(40000);
@@ -113,8 +116,11 @@
     wait_cycles(2500);
 
     window          = 4000;
-    foreach (np_low_cycles[lane])
-      np_low_cycles[lane] = 0;
+    foreach (np_low_cycles[lane]) begin
+      np_low_cycles[lane]    = 0;
+      ready_low_cycles[lane] = 0;
+      ready_low_slots[lane]  = 0;
+    end
     accepted_start  = accepted_total;
     store_start     = store_total;
     outstanding_sum = 0;
@@ -122,13 +128,27 @@
       @(posedge clk);
       outstanding_sum += longint'(busy_keys.num());
     end
-    rate = real'(accepted_total - accepted_start) / real'(window);
+    rate      = real'(accepted_total - accepted_start) / real'(window);
+    np_low    = 0;
+    ready_low = 0;
+    slots_low = 0;
+    foreach (np_low_cycles[lane]) begin
+      np_low    += np_low_cycles[lane];
+      ready_low += ready_low_cycles[lane];
+      slots_low += ready_low_slots[lane];
+    end
+
+    // Every lane offers a header in every cycle, and a posted header or a
+    // completion whenever np_ready is low, so only a low hdr_ready loses
+    // a cycle.
     $display("workload: %0d headers in %0d cycles, %0.1f%% for the tag store, %0.0f requests outstanding",
              accepted_total - accepted_start, window,
              100.0 * real'(store_total - store_start) / real'(accepted_total - accepted_start),
              real'(outstanding_sum) / real'(window));
-    $display("workload: np_ready low in %0.1f%% of lane cycles", 100.0 * real'(np_low_cycles[0] + np_low_cycles[1] +
-             np_low_cycles[2] + np_low_cycles[3]) / real'(4 * window));
+    $display("workload: hdr_ready low in %0d of %0d lane cycles (%0.2f%%), %0d of them with 8 completions open",
+             ready_low, 4 * window, 100.0 * real'(ready_low) / real'(4 * window), slots_low);
+    $display("workload: np_ready low in %0d of %0d lane cycles (%0.1f%%)", np_low, 4 * window,
+             100.0 * real'(np_low) / real'(4 * window));
     print_figure("headers_per_cycle", rate);
     check(rate >= 3.8, "workload_rate", $sformatf("%0.2f headers a cycle against a goal of 4.0", rate));
     check(2 * (store_total - store_start) >= accepted_total - accepted_start, "workload_mix",
@@ -460,7 +480,130 @@
       everything.push_back(second_waiter[trial]);
     end
     complete_all(everything, 3000, "setfull_edge_stored");
+
+    setfull_rejoin();
+    setfull_three_inserts();
+    setfull_join_beside_release();
     audit("setfull");
+  endtask
+
+  // Two entries in one set of every bank
+  task automatic fill_sets(int set, int number, ref svct_header entries[$], input string name);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      entries.push_back(read_request(1 + bank % 3, key_in(bank, set, number + 2 * bank)));
+      entries.push_back(read_request(1 + (bank + 1) % 3, key_in(bank, set, number + 2 * bank + 1)));
+    end
+    wait_idle(500, name);
+    expect_forwarded(entries, name);
+  endtask
+
+  // Waiters that join the places of ones that timed out start a new age.
+  // In every bank some waiters time out, and requests that arrive
+  // together then join their places in consecutive cycles: two after two
+  // timeouts, and three beside a fresh waiter after four.
+  task automatic setfull_rejoin();
+    svct_header entries[$];
+    svct_header expired[$];
+    svct_header joined[$];
+
+    for (int round = 0; round < 2; round++) begin
+      entries.delete();
+      expired.delete();
+      joined.delete();
+      set_wait_limit(40);
+      fill_sets(170 + round, 1000 + 200 * round, entries, "setfull_rejoin");
+      for (int bank = 0; bank < BANKS; bank++)
+        for (int lane = 0; lane < LANES; lane += (round == 0) ? 3 : 1)
+          expired.push_back(read_request(lane, key_in(bank, 170 + round, 1040 + 200 * round + 16 * lane + bank)));
+      wait_idle(600, "setfull_rejoin");
+      foreach (expired[position])
+        check(expired[position].done && !expired[position].fwd && expired[position].cause == CAUSE_TIMEOUT,
+              "setfull_rejoin", $sformatf("waiter not timed out at a limit of 40: %s",
+                                          expired[position].describe()));
+
+      set_wait_limit(60000);
+      if (round == 1) begin
+        for (int bank = 0; bank < BANKS; bank++)
+          joined.push_back(read_request(0, key_in(bank, 171, 1400 + bank)));
+        wait_cycles(40);
+      end
+      for (int bank = 0; bank < BANKS; bank++)
+        for (int lane = round; lane < LANES; lane += (round == 0) ? 3 : 1)
+          joined.push_back(read_request(lane, key_in(bank, 170 + round, 1120 + 200 * round + 16 * lane + bank)));
+      wait_cycles(150);
+      check(count_done(joined) == 0, "setfull_rejoin",
+            $sformatf("%0d of %0d waiters in the places of timed-out ones left early", count_done(joined),
+                      joined.size()));
+      complete_all({entries, joined}, 2000, "setfull_rejoin");
+    end
+  endtask
+
+  // With two waiters in a bank, three inserts for full sets arrive
+  // together. Two join and fill the buffer, and the third stays queued
+  // until a waiter leaves.
+  task automatic setfull_three_inserts();
+    svct_header entries[$];
+    svct_header waiters[$];
+    svct_header arrivals[$];
+    svct_header released[$];
+
+    fill_sets(180, 1200, entries, "setfull_three");
+    write_register(REG_CNT_WAITS, 32'd0);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      waiters.push_back(read_request(0, key_in(bank, 180, 1240 + bank)));
+      waiters.push_back(read_request(3, key_in(bank, 180, 1260 + bank)));
+    end
+    wait_cycles(100);
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int lane = 0; lane < 3; lane++)
+        arrivals.push_back(read_request(lane, key_in(bank, 180, 1280 + 3 * bank + lane)));
+    wait_cycles(120);
+    check(count_done(waiters) + count_done(arrivals) == 0, "setfull_three",
+          "a request left a full set with no way freed");
+    expect_register(REG_CNT_WAITS, 32'd64, "setfull_three");
+
+    // one entry of every set retires and releases the oldest waiter
+    for (int bank = 0; bank < BANKS; bank++) begin
+      released.push_back(read_completion(bank % LANES, entries[2 * bank].key));
+      entries[2 * bank].completion_sent = 1'b1;
+    end
+    wait_cycles(120);
+    expect_forwarded(released, "setfull_three");
+    for (int bank = 0; bank < BANKS; bank++)
+      check(waiters[2 * bank].done && waiters[2 * bank].fwd, "setfull_three",
+            $sformatf("oldest waiter of bank %0d not released: %s", bank, waiters[2 * bank].describe()));
+    expect_register(REG_CNT_WAITS, 32'd80, "setfull_three");
+    complete_all({entries, waiters, arrivals}, 3000, "setfull_three");
+  endtask
+
+  // A request joins and the next operation of its bank, read one cycle
+  // later, frees a way of another set. That way must not take the new
+  // waiter. The completion is accepted 1, 2 and 3 cycles after the
+  // request, so that the two reach the bank together or one apart.
+  task automatic setfull_join_beside_release();
+    svct_header entries[$];
+    svct_header singles[$];
+    svct_header waiters[$];
+    svct_header releases[$];
+
+    fill_sets(190, 1400, entries, "setfull_beside");
+    for (int offset = 1; offset <= 3; offset++) begin
+      singles.delete();
+      releases.delete();
+      for (int bank = 0; bank < BANKS; bank++)
+        singles.push_back(read_request(bank % LANES, key_in(bank, 190 + offset, 1440 + 16 * offset + bank)));
+      wait_all(singles, 300, "setfull_beside");
+      for (int bank = 0; bank < BANKS; bank++)
+        waiters.push_back(read_request(0, key_in(bank, 190, 1520 + 16 * offset + bank)));
+      wait_cycles(offset);
+      for (int bank = 0; bank < BANKS; bank++)
+        releases.push_back(read_completion(1, singles[bank].key));
+      wait_cycles(80);
+      expect_forwarded(releases, "setfull_beside");
+      check(count_done(waiters) == 0, "setfull_beside",
+            $sformatf("%0d waiters left a full set for a way freed in another set", count_done(waiters)));
+    end
+    complete_all({entries, waiters}, 3000, "setfull_beside");
   endtask
 
   // ------------------------------------------------------------------
@@ -573,6 +716,8 @@
     svct_header header;
     int         start_posted [LANES];
     int         start_np_low [LANES];
+    int         start_ready_low [LANES];
+    int         taken;
     key_t       key;
 
     start_run(40000);
@@ -613,6 +758,24 @@
     end
     expect_forwarded(completions, "npready_completion_pass");
     check(count_done(blocked) == 0, "npready_blocked", "a request passed a full wait buffer");
+
+    // Each lane holds one request in the bank's queue on its credit and
+    // sets three aside. With posted headers alone hdr_ready stays high.
+    for (int lane = 0; lane < LANES; lane++) begin
+      taken = 0;
+      for (int number = 0; number < 10; number++)
+        if (blocked[10 * lane + number].accepted)
+          taken++;
+      check(taken == 4, "npready_set_aside",
+            $sformatf("lane %0d took %0d requests for the blocked bank, expected one on its credit and three set aside",
+                      lane, taken));
+      start_ready_low[lane] = ready_low_cycles[lane];
+    end
+    wait_cycles(100);
+    for (int lane = 0; lane < LANES; lane++)
+      check(ready_low_cycles[lane] == start_ready_low[lane], "npready_ready_held",
+            $sformatf("lane %0d hdr_ready low in %0d of 100 cycles with requests set aside and only posted headers",
+                      lane, ready_low_cycles[lane] - start_ready_low[lane]));
     generator_on = 1'b0;
     wait_cycles(10);
 

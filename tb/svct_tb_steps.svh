@@ -26,6 +26,23 @@
     check(header.done, name, $sformatf("no verdict within %0d cycles for %s", limit, header.describe()));
   endtask
 
+  task automatic wait_all(svct_header headers[$], int limit, string name);
+    int waited;
+    int pending;
+    waited = 0;
+    do begin
+      pending = 0;
+      foreach (headers[position])
+        if (!headers[position].done)
+          pending++;
+      if (pending > 0)
+        @(posedge clk);
+      waited++;
+    end while (pending > 0 && waited < limit);
+    check(pending == 0, name, $sformatf("%0d of %0d headers without a verdict after %0d cycles", pending,
+                                        headers.size(), limit));
+  endtask
+
   task automatic wait_idle(int limit, string name);
     int waited;
     waited = 0;
