@@ -27,6 +27,7 @@ place-3   a87dd46+, 2026-12-21  placement   -176.6 ps  -24,840 ps  -3.4 ps   0  
 place-4   a87dd46+, 2026-12-21  placement   -203.3 ps  -55,190 ps  -5.8 ps   0         n/a    35,080 um2
 route-1   27e18e6+, 2026-12-21  GDS         -14.3 ps   -144 ps     10.9 ps   0         1      35,837 um2
 route-2   27e18e6+, 2026-12-21  GDS         -15.7 ps   -168 ps     10.8 ps   0         1      35,745 um2
+route-3   a1eb729, 2026-12-21   GDS         +66.9 ps   0 ps        7.4 ps    0         2      38,728 um2
 ========  ====================  ==========  =========  ==========  ========  ========  =====  ===========
 
 The commit ``a87dd46+`` is that commit with the RTL of its working tree,
@@ -47,3 +48,6 @@ Records
   adjustments, fill and port budget reference settled.
 * route-2: scan enable timed in the layout, after sign-off found its tree
   over the slew limit.
+* route-3: the second RTL pass, with lane credits and the repeater
+  register, from synthesis to GDS and views; sign-off slack and electrical
+  checks pass.
