@@ -73,9 +73,30 @@ to the ``wd_in`` pins of its own SRAM, through 31 cells. The clock arrival
 figures are the mean and spread of the midway latency at every register,
 as the port budgets count them.
 
+A whole sign-off run on this layout ended after two hours, when the
+kernel stopped the sign-off command for lack of memory while other sign-off
+runs shared the machine. It left no report, but its drop analysis had
+finished. The feed points were 28 VDD and 21 VSS bumps at a pitch of 50 um,
+with three points on the M9 strap under each, and the workload gave
+121.8 mW, of which 57.0 mW are in the SRAMs::
+
+    VDD  Average IR drop  : 2.12e-02 V
+         Worstcase IR drop: 6.33e-02 V
+         Percentage drop  : 10.04 %
+    VSS  Average IR drop  : 3.02e-02 V
+         Worstcase IR drop: 7.53e-02 V
+         Percentage drop  : 11.96 %
+
+The worst drop lies at the supply pins of the tag banks in the middle of
+both rows (banks 3, 4, 11 and 12, 57 to 63 mV on VDD), and the logic
+between the rows sees 40 to 56 mV. Even the average drop of VSS, 30 mV,
+is 4.8% of the supply, so the grid below M9, not only the feed, misses
+the limit of 3%. The VSS bumps now stand in the rows of the VDD ones, 25 um
+beside them, which gives both rails the same count.
+
 Not checked
 ===========
 
 The clock pin is still placed off the die edge and off the M5 grid, which
-leaves the one router marker. The sign-off run on this layout is recorded
-as run signoff-1.
+leaves the one router marker. DRC, LVS, the clock audit and the other
+checks of the stopped run gave no verdict.
