@@ -160,9 +160,9 @@ report_clock_skew -hold
 repair_design
 repair_timing -setup -setup_margin 5
 
-# Hold is padded 10 ps beyond its 5 ps uncertainty, because extracted
-# wires and sign-off's own parasitics read some paths up to 6 ps shorter
-# than these estimates.
+# Hold is padded 10 ps beyond its uncertainty, because the routed wires
+# and the port reference chosen again on them took up to 5 ps from the
+# hold slack of the first layouts.
 repair_timing -hold -hold_margin 10
 
 detailed_placement

@@ -30,11 +30,11 @@ proc marker_count {report} {
 # ----------------------------------------------------------------------
 
 # Placement routed with 13% of M2, 18% of M3 and 25% of M4 in use and no
-# overflow. M2 keeps 70% of its tracks for the wires that reach the cell
-# pins below it, M3 80% and the upper layers 90%. Tighter adjustments
-# only crowd the edges near the header and verdict pins. The M7
-# reservation is an obstruction in the database and needs no adjustment
-# of its own.
+# overflow. Global routing may take 70% of M2, 80% of M3 and 90% of the
+# layers above, and leaves the rest to the pin access of detailed routing.
+# Larger cuts put gcell edges at the header and verdict pins over their
+# capacity. The M7 reservation is an obstruction in the database and
+# needs no adjustment of its own.
 set_global_routing_layer_adjustment M2 0.30
 set_global_routing_layer_adjustment M3 0.20
 set_global_routing_layer_adjustment M4-M7 0.10
