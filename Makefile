@@ -151,6 +151,18 @@ $(BUILD)/place/shift/setup.rpt: $(BUILD)/place/$(DESIGN).odb $(SDC_SHIFT) flow/r
 	grep "setup wns" $(@D)/report.log
 
 # ----------------------------------------------------------------------
+# Supply feed points of sign-off
+# ----------------------------------------------------------------------
+
+# Generated from the floorplan's M9 straps and committed; check-power-sources
+# fails when they no longer match.
+POWER_SOURCES := signoff/$(DESIGN).power.toml
+
+.PHONY: power-sources
+power-sources: $(BUILD)/floorplan/$(DESIGN).odb flow/bumps.py
+	python3 flow/bumps.py $(BUILD)/floorplan/$(DESIGN).def $(POWER_SOURCES)
+
+# ----------------------------------------------------------------------
 # Picture
 # ----------------------------------------------------------------------
 

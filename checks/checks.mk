@@ -8,7 +8,7 @@ CHECK_DIR   := build/ci
 SIGNOFF_CFG := signoff/$(DESIGN).toml
 LEF_ARGS     = $(addprefix --lef ,$(LEF_FILES))
 
-.PHONY: ci-bench ci-early ci-check check-routing check-scan check-xprop
+.PHONY: ci-bench ci-early ci-check check-routing check-scan check-xprop check-power-sources
 
 # ----------------------------------------------------------------------
 # Bench and mutants
@@ -58,7 +58,19 @@ ci-check: place check-selftest-layout
 	python3 checks/layout_targets.py $(BUILD)/place/$(DESIGN).def $(LEF_ARGS) \
 	    --checks outline,pins,macros,m7,scan,mix || failed=1; \
 	$(MAKE) --no-print-directory check-routing || failed=1; \
+	$(MAKE) --no-print-directory check-power-sources || failed=1; \
 	[ $$failed -eq 0 ]
+
+# The committed feed points of sign-off must be those that the floorplan's
+# M9 straps give now.
+check-power-sources: $(BUILD)/floorplan/$(DESIGN).odb
+	@mkdir -p $(CHECK_DIR)
+	@python3 flow/bumps.py $(BUILD)/floorplan/$(DESIGN).def $(CHECK_DIR)/power.toml
+	@if cmp -s $(CHECK_DIR)/power.toml $(POWER_SOURCES); then \
+	    echo "power sources  pass $(POWER_SOURCES) matches the floorplan"; \
+	else \
+	    echo "power sources  FAIL $(POWER_SOURCES) differs from the floorplan's straps (make power-sources)"; exit 1; \
+	fi
 
 # ----------------------------------------------------------------------
 # Netlist of the placed design
@@ -139,6 +151,7 @@ check-selftest-layout:
 	$(call expect_failure,$(SELFTEST_DIR)/pins.log,^pin sides +FAIL,python3 checks/layout_targets.py $(BAD_DEF) $(LEF_ARGS) --checks pins)
 	$(call expect_failure,$(SELFTEST_DIR)/macros.log,^macros +FAIL,python3 checks/layout_targets.py $(BAD_DEF) $(LEF_ARGS) --checks macros)
 	$(call expect_failure,$(SELFTEST_DIR)/routing.log,^routing layers FAIL,$(MAKE) --no-print-directory check-routing ROUTING_FILES=tests/cases/routing_layers_m8.tcl)
+	$(call expect_failure,$(SELFTEST_DIR)/bumps.log,lands on no M9 strap,python3 flow/bumps.py tests/cases/power_sparse_straps.def $(SELFTEST_DIR)/bumps.toml)
 
 BAD_NETLIST := tests/cases/scan_broken_chain.v
 

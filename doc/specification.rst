@@ -499,9 +499,15 @@ Signals route on M2 to M7, with M1 left to cell pins and rails. One track
 in three of M7 is blocked for the top's routes, as stripes of 32 tracks in
 every 96 across the whole block. The power grid uses M1 and M2 rails, M5
 and M6 straps, and M8 and M9 straps, with the block's supply pins on M9.
-The macros join the grid through M5 straps over their M4 pins. Static IR
-drop is computed with 3 mW added to each tag bank and 1 mW to each log
-macro, fed at points on M9 at the chip's bump pitch.
+M5 and M6 straps run in pairs every 5.4 um. M8 and M9 carry nothing else,
+so their straps are 1.6 um wide with a pair every 5.4 um, each M8 pair in
+the gap between two M6 pairs, where stacked cuts join it to M5. The macros
+join the grid through M5 straps over their M4 pins, which reach both M6
+and M8. Static IR drop is computed with 3 mW added to each tag bank and
+1 mW to each log macro, fed as the chip's bumps feed the block: a bump
+every 50 um both ways on each rail, in rows that alternate VDD and VSS
+every 25 um, each a 16 um pad that lands on the M9 straps of its rail
+under it.
 
 Timing budget
 =============

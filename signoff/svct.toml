@@ -2,7 +2,7 @@
 # svct.toml : sign-off configuration of the block
 # ----------------------------------------------------------------------
 
-include = "signoff/svct.limits.toml"
+include = ["signoff/svct.limits.toml", "signoff/svct.power.toml"]
 design  = "design.json"
 
 # The clock and constraint audits search the paths of each of the 870
@@ -88,73 +88,7 @@ reason = "scan shift loads every flop from its scan input, so the resets reach n
 # Power
 # ----------------------------------------------------------------------
 
-# Each rail is fed as the chip's bumps will feed it: a bump every 50 um
-# both ways, in rows that alternate VDD and VSS every 25 um. Each bump
-# lands on the nearest M9 strap of its rail, at three points along its
-# 16 um pad. The points follow the die of 391.0 x 197.6 um and must move
-# with it.
-[power]
-sources.VDD = [
-    ["M9",  30.96,  19.0], ["M9",  30.96,  25.0], ["M9",  30.96,  31.0],
-    ["M9",  74.16,  19.0], ["M9",  74.16,  25.0], ["M9",  74.16,  31.0],
-    ["M9", 117.36,  19.0], ["M9", 117.36,  25.0], ["M9", 117.36,  31.0],
-    ["M9", 182.16,  19.0], ["M9", 182.16,  25.0], ["M9", 182.16,  31.0],
-    ["M9", 225.36,  19.0], ["M9", 225.36,  25.0], ["M9", 225.36,  31.0],
-    ["M9", 268.56,  19.0], ["M9", 268.56,  25.0], ["M9", 268.56,  31.0],
-    ["M9", 333.36,  19.0], ["M9", 333.36,  25.0], ["M9", 333.36,  31.0],
-    ["M9", 376.56,  19.0], ["M9", 376.56,  25.0], ["M9", 376.56,  31.0],
-    ["M9",  30.96,  69.0], ["M9",  30.96,  75.0], ["M9",  30.96,  81.0],
-    ["M9",  74.16,  69.0], ["M9",  74.16,  75.0], ["M9",  74.16,  81.0],
-    ["M9", 117.36,  69.0], ["M9", 117.36,  75.0], ["M9", 117.36,  81.0],
-    ["M9", 182.16,  69.0], ["M9", 182.16,  75.0], ["M9", 182.16,  81.0],
-    ["M9", 225.36,  69.0], ["M9", 225.36,  75.0], ["M9", 225.36,  81.0],
-    ["M9", 268.56,  69.0], ["M9", 268.56,  75.0], ["M9", 268.56,  81.0],
-    ["M9", 333.36,  69.0], ["M9", 333.36,  75.0], ["M9", 333.36,  81.0],
-    ["M9", 376.56,  69.0], ["M9", 376.56,  75.0], ["M9", 376.56,  81.0],
-    ["M9",  30.96, 119.0], ["M9",  30.96, 125.0], ["M9",  30.96, 131.0],
-    ["M9",  74.16, 119.0], ["M9",  74.16, 125.0], ["M9",  74.16, 131.0],
-    ["M9", 117.36, 119.0], ["M9", 117.36, 125.0], ["M9", 117.36, 131.0],
-    ["M9", 182.16, 119.0], ["M9", 182.16, 125.0], ["M9", 182.16, 131.0],
-    ["M9", 225.36, 119.0], ["M9", 225.36, 125.0], ["M9", 225.36, 131.0],
-    ["M9", 268.56, 119.0], ["M9", 268.56, 125.0], ["M9", 268.56, 131.0],
-    ["M9", 333.36, 119.0], ["M9", 333.36, 125.0], ["M9", 333.36, 131.0],
-    ["M9", 376.56, 119.0], ["M9", 376.56, 125.0], ["M9", 376.56, 131.0],
-    ["M9",  30.96, 169.0], ["M9",  30.96, 175.0], ["M9",  30.96, 181.0],
-    ["M9",  74.16, 169.0], ["M9",  74.16, 175.0], ["M9",  74.16, 181.0],
-    ["M9", 117.36, 169.0], ["M9", 117.36, 175.0], ["M9", 117.36, 181.0],
-    ["M9", 182.16, 169.0], ["M9", 182.16, 175.0], ["M9", 182.16, 181.0],
-    ["M9", 225.36, 169.0], ["M9", 225.36, 175.0], ["M9", 225.36, 181.0],
-    ["M9", 268.56, 169.0], ["M9", 268.56, 175.0], ["M9", 268.56, 181.0],
-    ["M9", 333.36, 169.0], ["M9", 333.36, 175.0], ["M9", 333.36, 181.0],
-    ["M9", 376.56, 169.0], ["M9", 376.56, 175.0], ["M9", 376.56, 181.0],
-]
-sources.VSS = [
-    ["M9",  49.36,  19.0], ["M9",  49.36,  25.0], ["M9",  49.36,  31.0],
-    ["M9",  92.56,  19.0], ["M9",  92.56,  25.0], ["M9",  92.56,  31.0],
-    ["M9", 157.36,  19.0], ["M9", 157.36,  25.0], ["M9", 157.36,  31.0],
-    ["M9", 200.56,  19.0], ["M9", 200.56,  25.0], ["M9", 200.56,  31.0],
-    ["M9", 243.76,  19.0], ["M9", 243.76,  25.0], ["M9", 243.76,  31.0],
-    ["M9", 308.56,  19.0], ["M9", 308.56,  25.0], ["M9", 308.56,  31.0],
-    ["M9", 351.76,  19.0], ["M9", 351.76,  25.0], ["M9", 351.76,  31.0],
-    ["M9",  49.36,  69.0], ["M9",  49.36,  75.0], ["M9",  49.36,  81.0],
-    ["M9",  92.56,  69.0], ["M9",  92.56,  75.0], ["M9",  92.56,  81.0],
-    ["M9", 157.36,  69.0], ["M9", 157.36,  75.0], ["M9", 157.36,  81.0],
-    ["M9", 200.56,  69.0], ["M9", 200.56,  75.0], ["M9", 200.56,  81.0],
-    ["M9", 243.76,  69.0], ["M9", 243.76,  75.0], ["M9", 243.76,  81.0],
-    ["M9", 308.56,  69.0], ["M9", 308.56,  75.0], ["M9", 308.56,  81.0],
-    ["M9", 351.76,  69.0], ["M9", 351.76,  75.0], ["M9", 351.76,  81.0],
-    ["M9",  49.36, 119.0], ["M9",  49.36, 125.0], ["M9",  49.36, 131.0],
-    ["M9",  92.56, 119.0], ["M9",  92.56, 125.0], ["M9",  92.56, 131.0],
-    ["M9", 157.36, 119.0], ["M9", 157.36, 125.0], ["M9", 157.36, 131.0],
-    ["M9", 200.56, 119.0], ["M9", 200.56, 125.0], ["M9", 200.56, 131.0],
-    ["M9", 243.76, 119.0], ["M9", 243.76, 125.0], ["M9", 243.76, 131.0],
-    ["M9", 308.56, 119.0], ["M9", 308.56, 125.0], ["M9", 308.56, 131.0],
-    ["M9", 351.76, 119.0], ["M9", 351.76, 125.0], ["M9", 351.76, 131.0],
-    ["M9",  49.36, 169.0], ["M9",  49.36, 175.0], ["M9",  49.36, 181.0],
-    ["M9",  92.56, 169.0], ["M9",  92.56, 175.0], ["M9",  92.56, 181.0],
-    ["M9", 157.36, 169.0], ["M9", 157.36, 175.0], ["M9", 157.36, 181.0],
-    ["M9", 200.56, 169.0], ["M9", 200.56, 175.0], ["M9", 200.56, 181.0],
-    ["M9", 243.76, 169.0], ["M9", 243.76, 175.0], ["M9", 243.76, 181.0],
-    ["M9", 308.56, 169.0], ["M9", 308.56, 175.0], ["M9", 308.56, 181.0],
-    ["M9", 351.76, 169.0], ["M9", 351.76, 175.0], ["M9", 351.76, 181.0],
-]
+# Each rail is fed as the chip's bumps will feed it. The feed points are
+# generated from the floorplan's M9 straps by flow/bumps.py into
+# signoff/svct.power.toml, which is included above and must be made again
+# whenever the die or the straps move (make power-sources).
