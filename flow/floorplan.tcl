@@ -165,8 +165,17 @@ proc port_names {args} {
 }
 
 # The clock enters at the middle of the north edge, between the verdict
-# pins of lanes 1 and 2.
-place_pin -pin_name clk -layer M5 -location [list [expr {$die_w / 2}] $die_h]
+# pins of lanes 1 and 2, on the M5 track nearest the middle and flush with
+# the die edge, where the router can reach it on its preferred grid.
+set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+set m5_x    [lindex [$m5_grid getGridX] 0]
+foreach x [$m5_grid getGridX] {
+    if {abs($x / double($dbu) - $die_w / 2) < abs($m5_x / double($dbu) - $die_w / 2)} {
+        set m5_x $x
+    }
+}
+place_pin -pin_name clk -layer M5 -location [list [expr {$m5_x / double($dbu)}] $die_h] \
+    -force_to_die_boundary
 
 set quarter [expr {$die_w / 4}]
 for {set lane 0} {$lane < 4} {incr lane} {
