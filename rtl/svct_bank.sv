@@ -43,11 +43,8 @@ module svct_bank
   // Sizes and local types
   // ------------------------------------------------------------------
 
-  // Queue entries that each lane owns in this bank. svct_ingress holds
-  // the same two values as its credits.
-  localparam int LANE_INSERT_CREDITS   = 1;
-  localparam int LANE_COMPLETE_CREDITS = 2;
-
+  // Each lane owns LANE_INSERT_CREDITS and LANE_COMPLETE_CREDITS entries
+  // of this bank's queues (svct_pkg).
   localparam int REQUEST_DEPTH  = NUM_LANES * LANE_INSERT_CREDITS;
   localparam int REQUEST_BITS   = $clog2(REQUEST_DEPTH);
   localparam int REQUEST_PAIRS  = REQUEST_DEPTH * (REQUEST_DEPTH - 1) / 2;

@@ -54,11 +54,8 @@ module svct_ingress
   // Sizes
   // ------------------------------------------------------------------
 
-  // Entries of every bank's queues that belong to this lane. svct_bank
-  // sizes its queues with the same two values.
-  localparam int LANE_INSERT_CREDITS   = 1;
-  localparam int LANE_COMPLETE_CREDITS = 2;
-
+  // Entries of every bank's queues that belong to this lane are its
+  // credits, LANE_INSERT_CREDITS and LANE_COMPLETE_CREDITS (svct_pkg).
   localparam int INSERT_COUNT_BITS     = $clog2(LANE_INSERT_CREDITS + 1);
   localparam int COMPLETE_COUNT_BITS   = $clog2(LANE_COMPLETE_CREDITS + 1);
   localparam int ASIDE_PLACES          = 3;
@@ -679,7 +676,7 @@ module svct_ingress
   // A completion left in the lane register needs a slot at the next edge.
   // One that arrives then is held there if it finds none, and ready falls
   // in time for it. Slots released in this cycle count as free.
-  logic [3:0] slots_left;
+  logic [SLOT_BITS:0] slots_left;
   logic       slot_ok_open;
   logic       slot_ok_held;
   logic       slot_ok;
@@ -687,11 +684,11 @@ module svct_ingress
   always_comb begin
     slots_left = '0;
     for (int s = 0; s < CPL_SLOTS; s++)
-      slots_left = slots_left + 4'(!slot_busy[s] || slot_release[s]);
+      slots_left = slots_left + (SLOT_BITS+1)'(!slot_busy[s] || slot_release[s]);
   end
 
-  assign slot_ok_open = slots_left > 4'(e0_valid && e0_completion) || !(pin_taken && pin_class == CLASS_COMPLETION);
-  assign slot_ok_held = slots_left != 4'd0 || !e0_completion;
+  assign slot_ok_open = slots_left > (SLOT_BITS+1)'(e0_valid && e0_completion) || !(pin_taken && pin_class == CLASS_COMPLETION);
+  assign slot_ok_held = slots_left != '0 || !e0_completion;
   assign slot_ok      = e0_open ? slot_ok_open : slot_ok_held;
 
   // Headers that may still need a place in the verdict queue, counted from
