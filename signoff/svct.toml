@@ -10,10 +10,14 @@ design  = "design.json"
 # audit runs for well over the 60 minutes that a tool is given by default.
 patience = 3
 
+# the build folder of the layout to judge (-D build=... for another)
+[vars]
+build = "build/svct"
+
 [files]
-synth = "build/svct/synth/svct.v"
-def   = "build/svct/final/svct.def"
-gds   = "build/svct/final/svct.gds"
+synth = "$build/synth/svct.v"
+def   = "$build/final/svct.def"
+gds   = "$build/final/svct.gds"
 
 # ----------------------------------------------------------------------
 # Modes
