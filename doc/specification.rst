@@ -364,7 +364,7 @@ high, and a non-posted request only when ``hdrN_np_ready`` is high as well.
 The ingress pipeline that finds ``hdrN_np_ready`` low may offer a posted
 header or a completion from behind the request, which PCIe ordering allows.
 Each lane holds credits for the queues of every bank: one request entry and
-three completion entries of each bank are its own. A lane sends an operation
+two completion entries of each bank are its own. A lane sends an operation
 only with a credit, and the bank returns the credit when it frees the entry.
 The operation passes a repeater register in the request crossbar on its way
 to the bank. A lane sets aside up to three requests that find no credit for
@@ -372,22 +372,25 @@ their bank, and sends a set-aside request ahead of a new one once its credit
 returns. It lowers ``hdrN_np_ready`` when the set-aside requests and the
 requests already accepted could fill the three places. Requests therefore
 never lower ``hdrN_ready``. It falls only when the lane's verdict queue
-could not take the verdicts of the headers in flight, when all 12 completion
+could not take the verdicts of the headers in flight, when all 10 completion
 slots of the lane are taken, or while a completion waits for a credit of its
 bank.
 
-Each lane keeps the header of each completion in flight in one of its 12
+Each lane keeps the header of each completion in flight in one of its 10
 completion slots until the store's result returns, so that a miss can be
 logged.
 
-These sizes hold the workload of the verification plan at four headers a
-cycle. With two completion credits, eight slots and a verdict queue of 14
-places, a lane lowered ``hdrN_ready`` in 2.5% of its cycles, about equally
-for a completion without a credit and for full slots, and the workload
-measured 3.90 headers a cycle. A third credit, 12 slots and 20 places each
-removed one of the three causes, and the three together brought the
-workload to 4.00; 8 slots with the rest gave 3.91, and two credits with
-the rest 3.96.
+These sizes are set by the workload of the verification plan against the
+block's size. With eight slots and a verdict queue of 14 places, a lane
+lowered ``hdrN_ready`` in 2.5% of its cycles, about equally for a completion
+without a credit and for full slots, and the workload measured 3.90 headers
+a cycle. Ten slots and 20 places remove the slots and the queue as causes
+and give 3.95, for about 6,300 more cells. The rest is lost while a
+completion waits for one of its bank's two credits. Split completions of
+one request reach the same bank one after another on one lane, so they
+meet this wait most often. A third credit gives 3.99 with ten slots and
+3.99 to 4.00 with twelve, but costs about 18,000 cells, which takes the
+netlist past 150,000 cells, the ceiling of the block's size.
 
 Error log
 =========
