@@ -8,13 +8,15 @@ package svct_ref_pkg;
   // Sizes, codes and register map
   // ------------------------------------------------------------------
 
-  localparam int LANES        = 4;
-  localparam int PORTS        = 48;
-  localparam int BANKS        = 16;
-  localparam int SETS         = 256;
-  localparam int WAYS         = 2;
-  localparam int LOG_DEPTH    = 128;
-  localparam int SWEEP_CYCLES = 256;
+  localparam int LANES            = 4;
+  localparam int PORTS            = 48;
+  localparam int BANKS            = 16;
+  localparam int SETS             = 256;
+  localparam int WAYS             = 2;
+  localparam int COMPLETION_SLOTS = 10;
+  localparam int VERDICT_PLACES   = 20;
+  localparam int LOG_DEPTH        = 128;
+  localparam int SWEEP_CYCLES     = 256;
 
   localparam int CAUSE_NONE        = 0;
   localparam int CAUSE_SOURCE      = 1;

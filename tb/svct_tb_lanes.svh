@@ -269,12 +269,15 @@
       if (transfers(lane))
         take_header(lane);
 
+    // A completion gives up its slot when its result returns, which can be
+    // before its verdict transfers. Cycles counted here could have had
+    // every slot taken, not must.
     for (int lane = 0; lane < LANES; lane++) begin
       if (!hdr_np_ready[lane])
         np_low_cycles[lane]++;
       if (!hdr_ready[lane])
         ready_low_cycles[lane]++;
-      if (!hdr_ready[lane] && completions_open[lane] >= 8)
+      if (!hdr_ready[lane] && completions_open[lane] >= COMPLETION_SLOTS)
         ready_low_slots[lane]++;
     end
   endfunction

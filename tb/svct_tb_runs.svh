@@ -87,7 +87,7 @@
   endtask
 
   function automatic void print_figure(string name, real value);
-    $display("FIGURE %s %0.2f", name, value);
+    $display("FIGURE %s %0.3f", name, value);
   endfunction
 
   // ------------------------------------------------------------------
@@ -145,12 +145,14 @@
              accepted_total - accepted_start, window,
              100.0 * real'(store_total - store_start) / real'(accepted_total - accepted_start),
              real'(outstanding_sum) / real'(window));
-    $display("workload: hdr_ready low in %0d of %0d lane cycles (%0.2f%%), %0d of them with 8 completions open",
-             ready_low, 4 * window, 100.0 * real'(ready_low) / real'(4 * window), slots_low);
+    $display("workload: hdr_ready low in %0d of %0d lane cycles (%0.2f%%)", ready_low, 4 * window,
+             100.0 * real'(ready_low) / real'(4 * window));
+    $display("workload: %0d of them with enough completions in flight to take all %0d completion slots",
+             slots_low, COMPLETION_SLOTS);
     $display("workload: np_ready low in %0d of %0d lane cycles (%0.1f%%)", np_low, 4 * window,
              100.0 * real'(np_low) / real'(4 * window));
     print_figure("headers_per_cycle", rate);
-    check(rate >= 3.8, "workload_rate", $sformatf("%0.2f headers a cycle against a goal of 4.0", rate));
+    check(rate >= 3.8, "workload_rate", $sformatf("%0.3f headers a cycle against a goal of 4.0", rate));
     check(2 * (store_total - store_start) >= accepted_total - accepted_start, "workload_mix",
           "less than half of the headers went to the tag store");
     check(outstanding_sum >= longint'(window) * 900, "workload_mix", "fewer than 900 requests outstanding");
@@ -282,6 +284,15 @@
     total = 0;
     foreach (headers[position])
       if (headers[position].done)
+        total++;
+    return total;
+  endfunction
+
+  function automatic int count_accepted(svct_header headers[$]);
+    int total;
+    total = 0;
+    foreach (headers[position])
+      if (headers[position].accepted)
         total++;
     return total;
   endfunction
@@ -615,7 +626,9 @@
     svct_header entries[$];
     svct_header waiters[$];
     svct_header everything[$];
+    svct_header held[$];
     int         start_low;
+    int         taken;
 
     start_run(40000);
     configure_switch();
@@ -674,6 +687,26 @@
     generator_on = 1'b0;
     wait_idle(500, "fanin_release");
     complete_all(waiters, 2000, "fanin_release");
+
+    // Posted headers take no completion slot and no credit, so with the
+    // link held only the verdict queue may close the lane. It must take
+    // one header a cycle until all 20 places are claimed. How many more it
+    // takes is not specified and is only printed.
+    ready_percent[0] = 0;
+    wait_cycles(2);
+    for (int number = 0; number < 2 * VERDICT_PLACES; number++)
+      held.push_back(send(0, make_write(8'd20, 8'(number), 64), 5));
+    wait_cycles(3 * VERDICT_PLACES);
+    taken = count_accepted(held);
+    $display("fanin: lane 0 took %0d posted headers with its link held", taken);
+    check(taken >= VERDICT_PLACES, "verdict_queue_places",
+          $sformatf("lane 0 closed after %0d posted headers with its link held", taken));
+    if (taken >= VERDICT_PLACES)
+      check(held[VERDICT_PLACES - 1].accept_edge - held[0].accept_edge == VERDICT_PLACES - 1, "verdict_queue_places",
+            $sformatf("hdr0_ready fell before the first %0d posted headers were taken", VERDICT_PLACES));
+    ready_percent[0] = 100;
+    wait_all(held, 300, "verdict_queue_places");
+    expect_forwarded(held, "verdict_queue_places");
 
     // random link back-pressure on every lane under generated traffic
     foreach (ready_percent[lane])
