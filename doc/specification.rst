@@ -310,7 +310,9 @@ Results and verdicts
 
 Each bank puts its results into a result FIFO of its own. The response
 crossbar moves at most one result a cycle into each lane's verdict queue,
-which holds 20 verdicts. A
+which holds 21 verdicts. One place is kept for a result that may arrive at
+the edge at which the lane takes a header, so the queue takes the verdicts
+of 20 headers in flight. A
 bank whose result FIFO cannot take the results of another operation stops
 starting reads, and never holds back a write-back. A waiter reserves no
 verdict-queue slot until it is released.
@@ -384,8 +386,8 @@ These sizes are set by the workload of the verification plan against the
 block's size. With eight slots and a verdict queue of 14 places, a lane
 lowered ``hdrN_ready`` in 2.5% of its cycles, about equally for a completion
 without a credit and for full slots, and the workload measured 3.90 headers
-a cycle. Ten slots and 20 places remove the slots and the queue as causes
-and give 3.95, for about 6,300 more cells. The rest is lost while a
+a cycle. Ten slots and 20 places for headers remove the slots and the
+queue as causes and give 3.94 to 3.95, for about 6,300 more cells. The rest is lost while a
 completion waits for one of its bank's two credits. Split completions of
 one request reach the same bank one after another on one lane, so they
 meet this wait most often. A third credit gives 3.99 with ten slots and

@@ -155,7 +155,7 @@ log        misses and wrong byte counts through ``LOG_DATA0`` to
            bit in the tag SRAM model, pops at 16 offsets from a log write
 duplicate  duplicates against a way and against a waiter, a completion and a    re-sent request,
            purge of a waiting key, a purge that releases a waiter, two lanes    stale entry,
-           meeting on one set and on one key, two and three operations on one  same-set forward
+           meeting on one set and on one key, two and three operations on one   same-set forward
            set in one group
 axi        reset values of every register, unmapped and read-only addresses,    R5, AXI clock phase
            byte strobes, RW1C, exact counts and clears, one pop per write,
@@ -163,7 +163,9 @@ axi        reset values of every register, unmapped and read-only addresses,    
            response with a second write held back
 fanin      two retires in one cycle with the links held, one releasing a        R3, result FIFO
            waiter, 32 waiters of lane 0 released in eight cycles from 16        reservation
-           banks, random ``vrdN_ready``, a lane whose link is held off
+           banks, posted headers on lane 0 with its link held until the
+           verdict queue closes it, random ``vrdN_ready``, a lane whose link
+           is held off
 resets     a one-cycle core reset while every lane holds requests set aside,    R9
            two longer core resets and an AXI reset, each alone in
            mid-traffic with an access offered from inside it, the longer
@@ -179,12 +181,29 @@ The workload measures its figure over 4,000 cycles after a warm-up of
 offers a header in every cycle, and a posted header or a completion while
 ``hdrN_np_ready`` is low, so only a low ``hdrN_ready`` loses a cycle. The
 run prints how many lane cycles had ``hdrN_ready`` low, and how many of
-those had 8 completions of the lane without a verdict.
+those had at least 10 completions of the lane without a verdict, enough to
+take all of its completion slots. A completion frees its slot when its
+result returns, which can be before its verdict transfers, so the slots of
+such a cycle could have been full but need not have been. The rate is
+printed with three decimals, so that a figure just under 4.0 is not shown
+as 4.00.
 
 In the npready run every lane takes exactly four of its ten requests for
 the blocked bank, one on its credit and three set aside, and then lowers
 ``hdrN_np_ready``. For the next 100 cycles, with requests set aside and only
 posted headers offered, ``hdrN_ready`` must not fall.
+
+In the fanin run lane 0 is offered 40 posted headers, one a cycle, while
+its link is held. Posted headers take no completion slot and no credit, so
+only the verdict queue may lower ``hdrN_ready``. With 19 headers in flight
+the 20 places that the queue keeps for headers can still take every
+verdict, so the lane must take the first 20 in consecutive cycles (check
+``verdict_queue_places``).
+The specification does not say how many more a lane may take before it
+closes, so the run prints the count and does not judge it. No directed
+check bounds the completion slots, because the specification gives neither
+the edge at which a result frees its slot nor a way to hold results in the
+store, and without them the slots cannot be filled on purpose.
 
 Every run ends with an audit over the register port while the block is
 quiet. It reads every counter, ``IRQ_STATUS``, ``STATUS``, ``LOG_COUNT`` and
@@ -264,46 +283,74 @@ Results
 Runs and figures
 ----------------
 
-The results of the twelve runs on the RTL of the second pass are given in
-the following table. Every run also passes when the RTL starts from random
-and from all-ones states, which the simulator gives to every register and
-memory before the resets act.
+The results of the twelve runs of ``make bench``, with seed 1, on the RTL
+of the current working tree are given in the following table. That RTL has
+two completion credits of every bank, 10 completion slots and a verdict
+queue of 21 places in each lane. All twelve runs pass.
 
 =========  ======  ======  ===============================================
 Run        Result  Cycles  Figures and counts
 =========  ======  ======  ===============================================
-workload   pass    8,786   3.90 headers a cycle against a goal of 4.0
+workload   pass    9,060   3.944 headers a cycle against a goal of 4.0
 latency    pass    2,790   posted 3, request 9, completion 8 (bounds 5, 9, 9)
-setfull    pass    3,930   at the wait limit, 13 releases and 19 timeouts
-stress     pass    11,274  peak of 4,400 outstanding, 1,129 waits,
-                           1,101 set-full timeouts
+setfull    pass    3,928   at the wait limit, 13 releases and 19 timeouts
+stress     pass    11,296  peak of 4,400 outstanding, 1,141 waits,
+                           1,118 set-full timeouts
 types      pass    2,100
 routing    pass    4,926
 log        pass    5,856
 duplicate  pass    1,382
 axi        pass    4,714
-fanin      pass    3,570
-resets     pass    5,794
-npready    pass    2,766
+fanin      pass    3,696   lane 0 took 20 posted headers with its link held
+resets     pass    5,884
+npready    pass    2,752
 =========  ======  ======  ===============================================
+
+The check ``verdict_queue_places`` was first run on a verdict queue of 20
+places, and failed there with the following lines.
+
+.. code-block:: text
+
+   fanin: lane 0 took 19 posted headers with its link held
+   ERROR edge 1177 verdict_queue_places: lane 0 closed after 19 posted headers with its link held
+
+The lane kept one place for a result of the store that may arrive beside a
+header, and so closed one header early. The queue now has 21 places, one of
+them kept for that result, and the lane takes 20 headers.
 
 Throughput
 ----------
 
-In the measured window the four lanes took 15,604 headers in 4,000 cycles,
-66% of them for the tag store, with 1,092 requests outstanding on average.
-``hdrN_np_ready`` was low in 34.5% of the lane cycles and cost no header,
-because each lane then offered a posted header or a completion. It is low
-so often because a lane holds one request entry of each bank, whose credit
-returns only when the bank frees the entry, and because every request
-already accepted counts against the three set-aside places. The whole loss
-comes from ``hdrN_ready``, which was low in 396 of 16,000 lane cycles
-(2.5%). In 188 of them the lane had 8 completions without a verdict, so its
-completion slots could have been full. In the other 208 the slots cannot
-have been full, which leaves a completion waiting for a credit of its bank
-or the verdict queue. The specification allows all three, so the shortfall
-against the goal of 4.0 is a property of the design and not a fault
-against its specification.
+The workload run printed the following lines.
+
+.. code-block:: text
+
+   workload: 15777 headers in 4000 cycles, 67.3% for the tag store, 1127 requests outstanding
+   workload: hdr_ready low in 223 of 16000 lane cycles (1.39%)
+   workload: 37 of them with enough completions in flight to take all 10 completion slots
+   workload: np_ready low in 3871 of 16000 lane cycles (24.2%)
+   FIGURE headers_per_cycle 3.944
+
+The rate of 3.944 headers a cycle passes the run's threshold of 3.8 but
+misses the goal of 4.0. ``hdrN_np_ready`` was low in 24.2% of the lane
+cycles and cost no header, because each lane then offered a posted header
+or a completion. It is low so often because a lane holds one request entry
+of each bank, whose credit returns only when the bank frees the entry, and
+because every request already accepted counts against the three set-aside
+places.
+
+The whole loss comes from ``hdrN_ready``, which was low in 223 of 16,000
+lane cycles (1.39%), one header for each. In 37 of them the lane had at
+least 10 completions without a verdict, so its completion slots could have
+been full. In the other 186 the slots cannot have been full, which leaves a
+completion waiting for a credit of its bank, or the verdict queue. The
+Autoharp-SVCT Specification, section Lane flow control, gives the reason
+for the shortfall. With 10 slots and 20 places for headers the rest is
+lost while a completion waits for one of the two credits of its bank, most often for
+split completions of one request, which reach one bank one after another
+on one lane. A third credit would remove most of that wait but takes the
+netlist past the ceiling of the block's size, so the design keeps two and
+the workload stays near 3.95.
 
 Coverage and mutants
 --------------------
@@ -330,9 +377,15 @@ Not checked
 -----------
 
 The runs were made on the RTL only. The gate-level runs of the sign-off
-flow were not part of this pass. Log entries of unexpected completions in
-flight together are not checked for order, and a transfer at the AXI edge
-after a core reset begins between AXI edges is neither offered nor checked.
+flow were not part of this pass. The coverage and mutant figures above, and
+the runs from random and all-ones register and memory states, were made on
+the RTL of the second pass, before the completion slots and the verdict
+queue were resized, and were not repeated on the current RTL. The number of
+headers that a lane takes beyond 20 with its link held is printed but not
+judged, and the completion slots have no directed check. Log entries
+of unexpected completions in flight together are not checked for order, and
+a transfer at the AXI edge after a core reset begins between AXI edges is
+neither offered nor checked.
 
 Running
 =======
