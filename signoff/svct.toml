@@ -69,6 +69,20 @@ stage  = "layout"
 reason = "scan flops and chains are put in by the layout flow; scan_en is also the test enable of the AXI clock gate"
 
 # ----------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp*", "s_axi_rresp*"]
+reason = "every register access completes, so the register port answers OKAY to all of them (interface, register port)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "registers are 32-bit words at aligned offsets, so address bits [1:0] select nothing, and no writable field reaches data bits [31:30] (PURGE, the widest, takes [29:0])"
+
+# ----------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------
 
