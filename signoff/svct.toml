@@ -94,14 +94,6 @@ from   = ["core_rst_n", "axi_rst_n"]
 modes  = ["func"]
 reason = "each domain reset passes its own two-flop synchronizer"
 
-# In shift the flops load from their scan inputs, and the chains run through
-# the synchronizer stages like through any other flop.
-[[crossing]]
-scheme = "other"
-from   = ["core_rst_n", "axi_rst_n"]
-modes  = ["shift"]
-reason = "scan shift loads every flop from its scan input, so the resets reach no flop in this mode"
-
 # ----------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------
