@@ -85,6 +85,39 @@ if {$setup_wns >= 0 && $hold_wns >= 0 && $slews == 0} {
 remove_fillers
 lassign [snapshot] cells_before nets_before
 
+# The tree builder sizes its buffers on estimated wires, and repair_design
+# leaves clock nets alone, so a clock net over its slew limit gets the next
+# stronger buffer of the tree's set as its driver.
+set tree_sizes {BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f BUFx24}
+with_output_to_variable text { report_check_types -max_slew -violators }
+set clock_drivers {}
+foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin_name]} {
+        continue
+    }
+    set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            dict set clock_drivers [[$iterm getInst] getName] 1
+        }
+    }
+}
+foreach name [dict keys $clock_drivers] {
+    set inst   [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUFx[0-9]+f?)_(ASAP7_75t_\w+)$} $master -> size flavour]} {
+        continue
+    }
+    set next [lindex $tree_sizes [expr {[lsearch $tree_sizes $size] + 1}]]
+    if {$next ne "" && [lsearch $tree_sizes $size] >= 0} {
+        replace_cell [get_cells $name] ${next}_$flavour
+        puts "eco: clock driver $name from $master to ${next}_$flavour"
+    }
+}
+
 # The repairs keep the logic as it is: sizes and buffers only, with no
 # rebuilt cones or swapped pins, so that equivalence stays quick to prove.
 global_route -start_incremental
