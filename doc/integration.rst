@@ -63,7 +63,7 @@ header lanes open after the sweep, 256 cycles later.
 Scan
 ====
 
-The block has 32 scan chains from ``scan_in[31:0]`` to ``scan_out[31:0]``
+The block has 36 scan chains from ``scan_in[35:0]`` to ``scan_out[35:0]``
 on the west edge, with ``scan_en`` high in shift. Every chain inverts,
 because the scan flops of the kit have only an inverted output. The AXI
 clock gate is opened by ``scan_en``, so every scan flop shifts on ``clk``.

@@ -459,8 +459,9 @@ Modes
 
 The ``func`` mode runs ``clk`` at 888.889 ps and ``axi_clk`` at
 1,777.778 ps. The ``shift`` mode runs ``clk`` at 10 ns with ``scan_en``
-high. Scan uses 32 chains of at most 1,000 flops each, between
-``scan_in[31:0]`` and ``scan_out[31:0]``.
+high. Scan uses 36 chains of at most 1,000 flops each, between
+``scan_in[35:0]`` and ``scan_out[35:0]``. The netlist has about 33,200
+flops, so 36 chains leave each about 920 and some margin for later growth.
 
 Floorplan
 =========

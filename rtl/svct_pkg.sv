@@ -30,7 +30,7 @@ package svct_pkg;
   localparam int LANE_COMPLETE_CREDITS = 2;
 
   localparam int LOG_DEPTH      = 128;
-  localparam int SCAN_CHAINS    = 32;
+  localparam int SCAN_CHAINS    = 36;
   localparam int SWEEP_CYCLES   = 256;
 
   // ------------------------------------------------------------------

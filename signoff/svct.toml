@@ -5,7 +5,7 @@
 include = ["signoff/svct.limits.toml", "signoff/svct.power.toml"]
 design  = "design.json"
 
-# The clock and constraint audits search the paths of each of the 870
+# The clock and constraint audits search the paths of each of the 878
 # ports in turn. On the routed layout one search takes about 5 s, so an
 # audit runs for well over the 60 minutes that a tool is given by default.
 patience = 3

@@ -5,10 +5,10 @@
 module svct (clk, scan_en, scan_in, scan_out);
   input clk;
   input scan_en;
-  input [31:0] scan_in;
-  output [31:0] scan_out;
+  input [35:0] scan_in;
+  output [35:0] scan_out;
 
-  wire [31:0] middle;
+  wire [35:0] middle;
 
   SDFHx1_ASAP7_75t_L \chain0_first  (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[0]), .QN(middle[0]));
   SDFHx1_ASAP7_75t_L \chain0_second (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(middle[0]), .QN(scan_out[0]));
@@ -74,5 +74,13 @@ module svct (clk, scan_en, scan_in, scan_out);
   SDFHx1_ASAP7_75t_L \chain30_second (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(middle[30]), .QN(scan_out[30]));
   SDFHx1_ASAP7_75t_L \chain31_first  (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[31]), .QN(middle[31]));
   SDFHx1_ASAP7_75t_L \chain31_second (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(middle[31]), .QN(scan_out[31]));
+  SDFHx1_ASAP7_75t_L \chain32_first  (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[32]), .QN(middle[32]));
+  SDFHx1_ASAP7_75t_L \chain32_second (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(middle[32]), .QN(scan_out[32]));
+  SDFHx1_ASAP7_75t_L \chain33_first  (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[33]), .QN(middle[33]));
+  SDFHx1_ASAP7_75t_L \chain33_second (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(middle[33]), .QN(scan_out[33]));
+  SDFHx1_ASAP7_75t_L \chain34_first  (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[34]), .QN(middle[34]));
+  SDFHx1_ASAP7_75t_L \chain34_second (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(middle[34]), .QN(scan_out[34]));
+  SDFHx1_ASAP7_75t_L \chain35_first  (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[35]), .QN(middle[35]));
+  SDFHx1_ASAP7_75t_L \chain35_second (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(middle[35]), .QN(scan_out[35]));
 
 endmodule
