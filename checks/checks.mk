@@ -15,7 +15,7 @@ LEF_ARGS     = $(addprefix --lef ,$(LEF_FILES))
 # ----------------------------------------------------------------------
 
 ci-bench:
-	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants -j 4 --out build/signoff/ci-bench
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-bench
 
 # ----------------------------------------------------------------------
 # Early sign-off of the placed design
