@@ -63,9 +63,9 @@ module svct_tb;
   logic [1:0]   s_axi_rresp;
   logic         err_irq;
 
-  logic         scan_en       = 1'b0;
-  logic [31:0]  scan_in       = '0;
-  logic [31:0]  scan_out;
+  logic                             scan_en  = 1'b0;
+  logic [svct_pkg::SCAN_CHAINS-1:0] scan_in  = '0;
+  logic [svct_pkg::SCAN_CHAINS-1:0] scan_out;
 
   // ------------------------------------------------------------------
   // Design
