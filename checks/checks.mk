@@ -102,8 +102,14 @@ endef
 # scan_flops NETLIST
 scan_flops = $$(grep -cE '^\s*SDF' $(1))
 
-$(SCAN_DIR)/scan_shift: $(SCAN_NETLIST) $(CELL_MODELS) checks/scan_shift.sv
-	$(call build_scan,$(SCAN_DIR),$(SCAN_NETLIST))
+# The final netlist lists tap, fill and decap cells, which have no pins and
+# no model, so the simulation reads a copy without them.
+$(SCAN_DIR)/netlist.v: $(SCAN_NETLIST)
+	@mkdir -p $(@D)
+	grep -vE '^\s*(TAPCELL|FILLER|DECAP)\w* +\S+ +\(\);\s*$$' $< > $@
+
+$(SCAN_DIR)/scan_shift: $(SCAN_DIR)/netlist.v $(CELL_MODELS) checks/scan_shift.sv
+	$(call build_scan,$(SCAN_DIR),$(SCAN_DIR)/netlist.v)
 
 check-scan: $(SCAN_DIR)/scan_shift
 	@plain=$$(grep -cE '^\s*(DFF|DHL|DLL)' $(SCAN_NETLIST)); \
