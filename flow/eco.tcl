@@ -32,6 +32,27 @@ proc slew_violations {} {
     regexp -all {\(VIOLATED\)} $text
 }
 
+# Input ports whose net reaches logic, a cell that is neither a buffer, an
+# inverter nor a register. Timing repair can move a port's buffer behind a
+# fork, which leaves the port on a gate.
+proc unbuffered_inputs {} {
+    set names {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set master [[[$iterm getInst] getMaster] getName]
+            if {![regexp {^(BUF|INV|DFF|SDF)} $master] && ![[[$iterm getInst] getMaster] isBlock]} {
+                lappend names [$bterm getName]
+                break
+            }
+        }
+    }
+    return $names
+}
+
 proc report_figures {label} {
     foreach corner {ss ff} {
         puts [format "eco %s %s: setup wns %.1f tns %.1f, hold wns %.1f" $label $corner \
@@ -39,6 +60,7 @@ proc report_figures {label} {
             [sta::worst_slack -min -scene $corner]]
     }
     puts "eco $label: [slew_violations] slew and capacitance violations"
+    puts "eco $label: [llength [unbuffered_inputs]] input ports without a buffer"
 }
 
 # Master, place and orientation of every instance, and the pins of every
@@ -70,8 +92,9 @@ report_figures before
 set setup_wns [sta::worst_slack -max]
 set hold_wns  [sta::worst_slack -min]
 set slews     [slew_violations]
+set ports     [unbuffered_inputs]
 
-if {$setup_wns >= 0 && $hold_wns >= 0 && $slews == 0} {
+if {$setup_wns >= 0 && $hold_wns >= 0 && $slews == 0 && [llength $ports] == 0} {
     puts "eco: nothing to mend"
     save_stage eco
     exit 0
@@ -116,6 +139,13 @@ foreach name [dict keys $clock_drivers] {
         replace_cell [get_cells $name] ${next}_$flavour
         puts "eco: clock driver $name from $master to ${next}_$flavour"
     }
+}
+
+foreach name $ports {
+    set net_name [[[$block findBTerm $name] getNet] getName]
+    insert_buffer -net [get_nets [string map {[ {\[} ] {\]}} $net_name]] \
+        -buffer_cell BUFx2_ASAP7_75t_L -buffer_name port_buffer
+    puts "eco: port $name buffered"
 }
 
 # The repairs keep the logic as it is: sizes and buffers only, with no
