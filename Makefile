@@ -38,7 +38,7 @@ all: gds views picture
 # Its stamp holds their checksums and is rewritten only when these differ.
 define stamp
 	@mkdir -p $(@D)
-	@{ echo "$(TOOL_VERSION)"; sha256sum $(1); } > $@.new
+	@{ echo "$(TOOL_VERSION)"; sha256sum $(1) | sed 's| $(BUILD)/| |'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
