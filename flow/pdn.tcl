@@ -44,8 +44,11 @@ add_pdn_connect -grid core -layers {M5 M6}
 # M6 and M8 run the same way, so M8 lands on M5 through stacked cuts.
 # Stacks under the M7 reservation are left out. The cut pitches keep V6
 # and V8 arrays at the spacing that the rule deck asks for, which the
-# grid generator's defaults miss.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+# grid generator's defaults miss. A stack as tall as the M8 strap leaves
+# M6 and M7 pads of 1.5 um, over the deck's 640 nm for M6 across its
+# direction and short of the V7 end enclosure, so a stack takes at most
+# seven rows of cuts (a 522 nm pad) in the middle of the crossing.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 7
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.228 0.228}
 
 # ----------------------------------------------------------------------
@@ -61,6 +64,6 @@ define_pdn_grid -name sram -macro -cells {fakeram_256x64 fakeram7_128x64} \
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 7
 
 pdngen -failed_via_report $results/floorplan/failed_vias.rpt
