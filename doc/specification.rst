@@ -471,21 +471,22 @@ Outline
 
 The block is a 2:1 rectangle, wide from west to east. Its core is sized so
 that the synthesized standard cells and the 18 macros fill 46% of it at the
-floorplan. The area figures of the current netlist are given in the
-following table (run place-4 of the run table).
+floorplan. The area figures of the frozen netlist are given in the
+following table (run route-8 of the run table).
 
-==========================  ============
-Item                        Area (um2)
-==========================  ============
-16 tag banks (16.72 x 42)   11,236
-2 log macros (16.72 x 21.6) 722
-standard cells, synthesized 17,880
-core at 46%                 64,860
-==========================  ============
+============================  ============
+Item                          Area (um2)
+============================  ============
+16 tag banks (16.72 x 42)     11,236
+2 log macros (16.72 x 21.6)   722
+standard cells, after scan    23,663
+core at 46%                   77,707
+============================  ============
 
-The core is then 361.8 by 180.9 um, with a 2.16 um margin to a die of
-366.1 by 185.2 um. The plan's estimate of 295 by 147 um assumed 50,000 cells
-of about 0.16 um2, against about 114,000 cells of the first full netlist.
+The core is then 394.3 by 197.1 um, with a 2.16 um margin to a die of
+398.6 by 201.4 um (80,281 um2). The plan's estimate of 295 by 147 um
+assumed 50,000 cells of about 0.16 um2, against 147,653 cells of the
+frozen netlist.
 
 Placement of units
 ------------------

@@ -28,6 +28,10 @@ place-4   a87dd46+, 2026-12-21  placement   -203.3 ps  -55,190 ps  -5.8 ps   0  
 route-1   27e18e6+, 2026-12-21  GDS         -14.3 ps   -144 ps     10.9 ps   0         1      35,837 um2
 route-2   27e18e6+, 2026-12-21  GDS         -15.7 ps   -168 ps     10.8 ps   0         1      35,745 um2
 route-3   a1eb729, 2026-12-21   GDS         +66.9 ps   0 ps        7.4 ps    0         2      38,728 um2
+route-4   c0db792, 2026-12-21   GDS         +38.1 ps   0 ps        11.2 ps   0         0      38,677 um2
+route-5   356f542, 2026-12-21   GDS         +26.2 ps   0 ps        8.5 ps    0         0      n/a
+route-7   ca172e6, 2026-12-21   GDS         +39.0 ps   0 ps        10.6 ps   0         0      n/a
+route-8   f097307, 2026-12-21   GDS         +48.8 ps   0 ps        8.6 ps    0         0      40,217 um2
 ========  ====================  ==========  =========  ==========  ========  ========  =====  ===========
 
 The commit ``a87dd46+`` is that commit with the RTL of its working tree,
@@ -51,3 +55,10 @@ Records
 * route-3: the second RTL pass, with lane credits and the repeater
   register, from synthesis to GDS and views; sign-off slack and electrical
   checks pass.
+* route-4: the dense M8 and M9 grid, the generated feed points and the
+  clock pin on its track, on the RTL of route-3.
+* route-5 and route-7: the throughput and verdict-queue changes of the
+  RTL, one over the size ceiling and one with a scan chain over 1,000
+  flops; both are described in the record of route-8.
+* route-8: the frozen RTL, from synthesis to GDS and views, with the whole
+  sign-off run on it.
