@@ -32,6 +32,7 @@ route-4   c0db792, 2026-12-21   GDS         +38.1 ps   0 ps        11.2 ps   0  
 route-5   356f542, 2026-12-21   GDS         +26.2 ps   0 ps        8.5 ps    0         0      n/a
 route-7   ca172e6, 2026-12-21   GDS         +39.0 ps   0 ps        10.6 ps   0         0      n/a
 route-8   f097307, 2026-12-21   GDS         +48.8 ps   0 ps        8.6 ps    0         0      40,217 um2
+route-10  9921dd0, 2026-12-21   GDS         +39.3 ps   0 ps        10.6 ps   0         0      40,213 um2
 ========  ====================  ==========  =========  ==========  ========  ========  =====  ===========
 
 The commit ``a87dd46+`` is that commit with the RTL of its working tree,
@@ -62,3 +63,13 @@ Records
   flops; both are described in the record of route-8.
 * route-8: the frozen RTL, from synthesis to GDS and views, with the whole
   sign-off run on it.
+* route-10: the frozen RTL with the port buffers of the ECO and the shorter
+  grid stacks, rebuilt by ``make`` from a clean checkout, with the whole
+  sign-off run on it (``SIGNOFF OPEN``, the throughput goal only).
+
+Recorded figures
+================
+
+``runs/signoff.csv`` holds the figures of the last whole sign-off run,
+written by ``signoff run signoff/svct.toml --record`` (run route-10), which
+later runs compare with. It is generated and is not edited by hand.
