@@ -151,11 +151,18 @@ endef
 
 check-selftest: check-selftest-layout check-selftest-scan check-selftest-xprop
 
-BAD_DEF := tests/cases/layout_wrong_side.def
+BAD_DEF     := tests/cases/layout_wrong_side.def
+BAD_MIX_DEF := tests/cases/layout_mix_outline.def
 
 check-selftest-layout:
 	$(call expect_failure,$(SELFTEST_DIR)/pins.log,^pin sides +FAIL,python3 checks/layout_targets.py $(BAD_DEF) $(LEF_ARGS) --checks pins)
 	$(call expect_failure,$(SELFTEST_DIR)/macros.log,^macros +FAIL,python3 checks/layout_targets.py $(BAD_DEF) $(LEF_ARGS) --checks macros)
+	$(call expect_failure,$(SELFTEST_DIR)/utilization.log,^utilization +FAIL,python3 checks/layout_targets.py $(BAD_DEF) $(LEF_ARGS) --checks utilization)
+	$(call expect_failure,$(SELFTEST_DIR)/m7.log,^M7 reserve +FAIL,python3 checks/layout_targets.py $(BAD_DEF) $(LEF_ARGS) --checks m7)
+	$(call expect_failure,$(SELFTEST_DIR)/chains.log,^scan chains +FAIL,python3 checks/layout_targets.py $(BAD_DEF) $(LEF_ARGS) --checks scan)
+	$(call expect_failure,$(SELFTEST_DIR)/outline.log,^outline +FAIL,python3 checks/layout_targets.py $(BAD_MIX_DEF) $(LEF_ARGS) --checks outline)
+	$(call expect_failure,$(SELFTEST_DIR)/slvt.log,^SLVT share +FAIL,python3 checks/layout_targets.py $(BAD_MIX_DEF) $(LEF_ARGS) --checks mix)
+	$(call expect_failure,$(SELFTEST_DIR)/hold.log,^hold buffers +FAIL,python3 checks/layout_targets.py $(BAD_MIX_DEF) $(LEF_ARGS) --checks mix)
 	$(call expect_failure,$(SELFTEST_DIR)/routing.log,^routing layers FAIL,$(MAKE) --no-print-directory check-routing ROUTING_FILES=tests/cases/routing_layers_m8.tcl)
 	$(call expect_failure,$(SELFTEST_DIR)/bumps.log,lands on no M9 strap,python3 flow/bumps.py tests/cases/power_sparse_straps.def $(SELFTEST_DIR)/bumps.toml)
 
