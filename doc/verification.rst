@@ -149,7 +149,9 @@ routing    upstream port 5 over buses 1 to 100, overlapping downstream          
            ranges, source violations, ports 48 to 63, no route, no upstream
            port, the ``overlap`` bit, then every port as the upstream port
            with completions on every lane to it, to its own range and to
-           each port one bit away
+           each port one bit away, then 20 completions without a route on
+           every lane at once, for five banks, which take every completion
+           slot
 log        misses and wrong byte counts through ``LOG_DATA0`` to
            ``LOG_DATA3``, pops, overflow at 128, parity errors from a flipped
            bit in the tag SRAM model, pops at 16 offsets from a log write
@@ -200,10 +202,22 @@ the 20 places that the queue keeps for headers can still take every
 verdict, so the lane must take the first 20 in consecutive cycles (check
 ``verdict_queue_places``).
 The specification does not say how many more a lane may take before it
-closes, so the run prints the count and does not judge it. No directed
-check bounds the completion slots, because the specification gives neither
-the edge at which a result frees its slot nor a way to hold results in the
-store, and without them the slots cannot be filled on purpose.
+closes, so the run prints the count and does not judge it.
+
+At the end of the routing run every lane is sent 20 completions whose
+entries are in the store but whose buses no range holds. Their requests came
+from port 40, whose range is then emptied by a register write, and no port
+is upstream. Each completion must be dropped with cause no route
+(``slot_no_route``). All 80 are for five banks, which read 2.5 operations a
+cycle between them while the four lanes offer four, so every lane backs up.
+A completion queued in a bank holds both a credit and a slot, and a lane
+has ten credits for five banks, so when either runs out all ten slots of
+the lane are taken, each by a completion without a route. A slot that
+records the route wrongly then shows in a verdict. The run also checks that
+every lane had at least 10 completions without a verdict at once
+(``slot_burst``). How many completions a lane takes beyond its slots is not
+judged, because the specification does not give the edge at which a result
+frees its slot.
 
 Every run ends with an audit over the register port while the block is
 quiet. It reads every counter, ``IRQ_STATUS``, ``STATUS``, ``LOG_COUNT`` and
@@ -297,7 +311,7 @@ setfull    pass    3,928   at the wait limit, 13 releases and 19 timeouts
 stress     pass    11,296  peak of 4,400 outstanding, 1,141 waits,
                            1,118 set-full timeouts
 types      pass    2,100
-routing    pass    4,926
+routing    pass    5,054   at most 11 completions in flight on each lane
 log        pass    5,856
 duplicate  pass    1,382
 axi        pass    4,714
@@ -368,10 +382,50 @@ mutants, control      20 of 20   14
 ====================  =========  ======  ===========================================
 
 The branch that is not reached holds a waiter's age at its top value, which
-takes 65,535 cycles of waiting. The surviving mutant sets bit 2 of the
-reset value of ``request_ahead`` in bank 1. That counter is loaded by
-every request that enters its queue entry and is read only for an entry
-that holds a request, so the reset value never reaches an output.
+takes 65,535 cycles of waiting.
+
+Surviving mutants
+-----------------
+
+The mutant check of the sign-off run left the two mutants of the following
+table alive.
+
+======  ==============================================  ==================================
+Mutant  Fault                                           Status
+======  ==============================================  ==================================
+19      ``slot_routed`` of slot 9 in lane 2 written     killed by ``slot_no_route`` in the
+        as 1, so a completion without a route is        routing run
+        forwarded
+15      bit 2 of the reset value of ``request_ahead``   equivalent
+        set in bank 1
+======  ==============================================  ==================================
+
+Mutant 19 lived because no run put a completion without a route into the
+last slot of a lane. The routing run now fills every slot of every lane with
+such completions (section Runs). With the fault put into a copy of the RTL
+by hand, all twelve runs passed before that check was added, and the
+routing run now fails with the following lines.
+
+.. code-block:: text
+
+   ERROR edge 4880 verdict: verdict fwd 1 egress 0 cause 0, expected drop 2, for lane 2 handle 744 accepted at edge 4864, header de0f78d980ed09a34000f470108c284a from port 12
+   ERROR edge 4894 verdict: verdict fwd 1 egress 0 cause 0, expected drop 2, for lane 2 handle 754 accepted at edge 4879, header 50384e9600d613a340100c391054a24a from port 19
+   ERROR edge 5454 slot_no_route: no verdict within 200 cycles for lane 2 handle 744 accepted at edge 4864, header de0f78d980ed09a34000f470108c284a from port 12
+   ERROR edge 5654 slot_no_route: no verdict within 200 cycles for lane 2 handle 754 accepted at edge 4879, header 50384e9600d613a340100c391054a24a from port 19
+   routing: at most 11, 11, 11 and 11 completions in flight on lanes 0 to 3
+   ERROR edge 5670 routing_counters: register 084 reads 2727, expected 2725 to 2725
+   5 failures
+   BENCH FAIL
+
+The same fault in any other one of the 40 slots of the four lanes, tried one
+at a time, also fails ``slot_no_route``.
+
+Mutant 15 is equivalent. ``request_ahead`` counts the completions queued
+ahead of the request in one entry of a bank's request queue, and it is
+loaded at the edge at which a request is written into the entry, the only
+edge at which the entry becomes held. It is read only through
+``request_clear``, which counts only for a held entry, so the reset value is
+always overwritten before it is read and cannot reach a port.
 
 Not checked
 -----------
@@ -380,12 +434,13 @@ The runs were made on the RTL only. The gate-level runs of the sign-off
 flow were not part of this pass. The coverage and mutant figures above, and
 the runs from random and all-ones register and memory states, were made on
 the RTL of the second pass, before the completion slots and the verdict
-queue were resized, and were not repeated on the current RTL. The number of
-headers that a lane takes beyond 20 with its link held is printed but not
-judged, and the completion slots have no directed check. Log entries
-of unexpected completions in flight together are not checked for order, and
-a transfer at the AXI edge after a core reset begins between AXI edges is
-neither offered nor checked.
+queue were resized, and were not repeated on the current RTL. The mutant
+check was not run again after ``slot_no_route`` was added, and mutant 19 was
+tried by hand as given above. The number of headers that a lane takes beyond
+20 with its link held, and beyond its slots, is printed but not judged. Log
+entries of unexpected completions in flight together are not checked for
+order, and a transfer at the AXI edge after a core reset begins between AXI
+edges is neither offered nor checked.
 
 Running
 =======

@@ -257,7 +257,56 @@
     one_header(3, make_write(8'd2, 8'd0, 8), 5, 1'b1, 0, 0, "routing_no_upstream");
 
     routing_sweep();
+    routing_slots();
     audit("routing");
+  endtask
+
+  // Every lane sends 20 completions that find their entries but no route,
+  // all for five banks. The banks read fewer than the four lanes send, so
+  // each lane fills its ten completion slots with them.
+  int slot_banks [5] = '{1, 4, 7, 10, 13};
+  int slot_burst     = 20;
+
+  task automatic routing_slots();
+    svct_header requests[$];
+    svct_header completions[$];
+    int         most_open [LANES];
+    key_t       key;
+
+    // requests from port 40 over buses 161 to 164, with no upstream port
+    configure(REG_UPSTREAM, 32'd48);
+    set_range(40, 161, 164);
+    for (int number = 0; number < slot_burst; number++)
+      for (int lane = 0; lane < LANES; lane++) begin
+        key = key_at(slot_banks[number % 5], 200 + 8 * lane + number / 5, 8'(161 + lane), 8'(number), 2'(lane));
+        requests.push_back(send(lane, make_read(key, 64), 40));
+        requests[$].key = key;
+      end
+    foreach (requests[position])
+      expect_verdict(requests[position], 1'b1, 0, 0, "slot_setup");
+
+    // completions after port 40 is emptied
+    configure(12'(REG_RANGE0 + 4 * 40), 32'h0000_00FF);
+    foreach (requests[position])
+      completions.push_back(new_header(make_data_completion(requests[position].key, 64, 64, 0), $urandom() % 48));
+    foreach (most_open[lane])
+      most_open[lane] = 0;
+    foreach (completions[position])
+      enqueue(position % LANES, completions[position]);
+    for (int waited = 0; waited < 400 && count_done(completions) < completions.size(); waited++) begin
+      @(posedge clk);
+      foreach (most_open[lane])
+        if (completions_open[lane] > most_open[lane])
+          most_open[lane] = completions_open[lane];
+    end
+    foreach (completions[position])
+      expect_verdict(completions[position], 1'b0, 0, CAUSE_NO_ROUTE, "slot_no_route");
+
+    $display("routing: at most %0d, %0d, %0d and %0d completions in flight on lanes 0 to 3", most_open[0],
+             most_open[1], most_open[2], most_open[3]);
+    foreach (most_open[lane])
+      check(most_open[lane] >= COMPLETION_SLOTS, "slot_burst",
+            $sformatf("lane %0d had at most %0d completions in flight", lane, most_open[lane]));
   endtask
 
   // Every port in turn is the upstream port, with port p over buses 4p+1
