@@ -369,16 +369,18 @@ the workload stays near 3.95.
 Coverage and mutants
 --------------------
 
-The sign-off coverage and mutant checks over all twelve runs gave the
-results in the following table.
+The sign-off coverage and mutant checks over all twelve runs, run again
+with the routing run's slot burst (``signoff run --only
+lock,design,bench,coverage,mutants`` at commit 3d90eff), gave the results
+in the following table.
 
 ====================  =========  ======  ===========================================
 Measure               Result     Bar     Note
 ====================  =========  ======  ===========================================
 lines                 100%       90%     1,169 of 1,169
 branches              99.77%     90%     434 of 435
-mutants, all          29 of 30   26      one more proved equivalent
-mutants, control      20 of 20   14
+mutants, all          29 of 30   85%     96.7%, one more proved equivalent
+mutants, control      20 of 20   70%     100%
 ====================  =========  ======  ===========================================
 
 The branch that is not reached holds a waiter's age at its top value, which
@@ -387,8 +389,9 @@ takes 65,535 cycles of waiting.
 Surviving mutants
 -----------------
 
-The mutant check of the sign-off run left the two mutants of the following
-table alive.
+The mutant check of the whole sign-off run of route-10 left the two
+mutants of the following table alive. In the run again at commit 3d90eff
+only mutant 15 lived.
 
 ======  ==============================================  ==================================
 Mutant  Fault                                           Status
@@ -430,13 +433,11 @@ always overwritten before it is read and cannot reach a port.
 Not checked
 -----------
 
-The runs were made on the RTL only. The gate-level runs of the sign-off
-flow were not part of this pass. The coverage and mutant figures above, and
-the runs from random and all-ones register and memory states, were made on
-the RTL of the second pass, before the completion slots and the verdict
-queue were resized, and were not repeated on the current RTL. The mutant
-check was not run again after ``slot_no_route`` was added, and mutant 19 was
-tried by hand as given above. The number of headers that a lane takes beyond
+The runs of this document were made on the RTL. The sign-off command runs
+them on the netlists as well (gate simulation, route-10). The runs from
+random and all-ones register and memory states were made on the RTL of
+the second pass, before the completion slots and the verdict queue were
+resized, and were not repeated on the current RTL. The number of headers that a lane takes beyond
 20 with its link held, and beyond its slots, is printed but not judged. Log
 entries of unexpected completions in flight together are not checked for
 order, and a transfer at the AXI edge after a core reset begins between AXI
