@@ -60,5 +60,9 @@ The only open item is the workload's throughput, 3.944 headers a cycle
 against the goal of 4.0, which ``signoff/pending`` lists. The rule deck ran
 on 168 of the die's 840 windows, which the command draws at random, and
 left 90,451 markers in 11 rules that the kit's stock blocks break as well.
+Two more draws of the DRC check alone (``--only drc --seed 2`` and
+``--seed 3``) passed as well, with 90,731 and 91,790 such markers in 12
+rules. The draws may overlap, so the windows checked number between 168
+and 504.
 Two mutants survived, one in the reset value of a bank register and one on
 the routing flag of the tenth completion slot of lane 2.
