@@ -1,6 +1,6 @@
-==========================================
-Run route-10: the signed layout of the frozen RTL
-==========================================
+======================================================
+Run route-10: frozen RTL to GDS and the whole sign-off
+======================================================
 
 .. sectnum::
 

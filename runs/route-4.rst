@@ -1,6 +1,6 @@
-==========================================
+===============================================
 Run route-4: dense upper grid and the clock pin
-==========================================
+===============================================
 
 .. sectnum::
 

@@ -1,6 +1,6 @@
-==========================================
+==============================================
 Run route-8: frozen RTL and the whole sign-off
-==========================================
+==============================================
 
 .. sectnum::
 
