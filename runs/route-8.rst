@@ -19,16 +19,16 @@ Runs before it
 Three layouts of the same day led to this RTL. They are listed in the
 following table with what each decided.
 
-=========  ===========================================  =======================================
-Run        RTL                                          Outcome
-=========  ===========================================  =======================================
-route-5    12 slots, three credits, verdict queue of 20  workload 4.00, but 170,932 cells against
-                                                         the ceiling of 150,000
-route-6    10 slots, two credits, verdict queue of 20    workload 3.94; a new bench check found
-                                                         one verdict place too few
-route-7    as route-6, verdict queue of 21               workload 3.94; the layout target check
-                                                         found a scan chain of 1,037 flops
-=========  ===========================================  =======================================
+=========  ==============================================  =======================================
+Run        RTL                                             Outcome
+=========  ==============================================  =======================================
+route-5    12 slots, three credits, verdict queue of 20    workload 4.00, but 170,932 cells against
+                                                           the ceiling of 150,000
+route-6    10 slots, two credits, verdict queue of 20      workload 3.94; a new bench check found
+                                                           one verdict place too few
+route-7    as route-6, verdict queue of 21                 workload 3.94; the layout target check
+                                                           found a scan chain of 1,037 flops
+=========  ==============================================  =======================================
 
 Route-7 also left ten clock pins between 60 and 80 ps, against the 60 ps
 limit, behind three tree buffers sized on estimated wires. The ECO stage
