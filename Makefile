@@ -129,7 +129,7 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb flow/gds.py
 # corner a session.
 views: $(BUILD)/views/$(DESIGN)_ss.lib $(BUILD)/views/$(DESIGN)_ff.lib
 
-$(BUILD)/views/$(DESIGN)_%.lib: $(BUILD)/final/$(DESIGN).odb flow/views.tcl $(SDC_FUNC)
+$(BUILD)/views/$(DESIGN)_%.lib: $(BUILD)/final/$(DESIGN).odb flow/setup.tcl flow/views.tcl $(SDC_FUNC)
 	@mkdir -p $(@D)
 	VIEW_CORNER=$* SDC_FILE=$(SDC_FUNC) $(call run_layout,flow/views.tcl,$(@D)/views_$*.log)
 	grep -h "^views" $(@D)/views_$*.log

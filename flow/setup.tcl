@@ -22,9 +22,15 @@ read_lef $platform/lef/fakeram7_128x64.lef
 # ----------------------------------------------------------------------
 
 # Setup is judged at ss, hold at ss and ff. The SRAMs have one typical
-# view, which serves both corners under its own derate.
-define_corners ss ff
-foreach corner {ss ff} {
+# view, which serves both corners under its own derate. A timing view is
+# written with its own corner alone, because with both loaded the fast
+# view would take the slow clock-to-output.
+set corners {ss ff}
+if {[info exists ::env(VIEW_CORNER)]} {
+    set corners $::env(VIEW_CORNER)
+}
+define_corners {*}$corners
+foreach corner $corners {
     set tag [string toupper $corner]
     foreach vt {LVT SLVT} {
         foreach group {AO INVBUF OA SIMPLE SEQ} {
