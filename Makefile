@@ -7,6 +7,7 @@ BUILD     ?= build/$(DESIGN)
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FUNC  := constraints/svct_func.sdc
 SDC_SHIFT := constraints/svct_shift.sdc
+SDC_B0    := constraints/svct_b0_func.sdc
 FLOW      := flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl flow/place.tcl
 LEF_FILES  = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
              $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -25,10 +26,10 @@ include tools/tools.mk
 export FLOW_DIR    := $(CURDIR)/flow
 export RESULTS_DIR := $(CURDIR)/$(BUILD)
 
-.PHONY: all synth floorplan place timing cts route eco final gds views picture signoff ci-flow clean-flow FORCE
+.PHONY: all synth floorplan place timing cts route eco final gds views picture b0 signoff ci-flow clean-flow FORCE
 .DEFAULT_GOAL := all
 
-all: gds views picture
+all: gds views picture b0
 
 # ----------------------------------------------------------------------
 # Content stamps
@@ -133,6 +134,28 @@ $(BUILD)/views/$(DESIGN)_%.lib: $(BUILD)/final/$(DESIGN).odb flow/setup.tcl flow
 	@mkdir -p $(@D)
 	VIEW_CORNER=$* SDC_FILE=$(SDC_FUNC) $(call run_layout,flow/views.tcl,$(@D)/views_$*.log)
 	grep -h "^views" $(@D)/views_$*.log
+
+# ----------------------------------------------------------------------
+# B0 ECO
+# ----------------------------------------------------------------------
+
+# The B0 stepping is an ECO on the routed A0 database under the B0
+# constraints. It writes its database, netlist and GDS to b0/.
+b0: $(BUILD)/b0/$(DESIGN).gds
+
+$(BUILD)/b0/inputs.sum: $(BUILD)/final/$(DESIGN).odb FORCE
+	$(call stamp,$< $(SDC_B0) $(SDC_FUNC) flow/setup.tcl flow/b0.tcl tools/tools.mk)
+
+$(BUILD)/b0/$(DESIGN).odb: $(BUILD)/b0/inputs.sum
+	SDC_FILE=$(SDC_B0) $(call run_layout,flow/b0.tcl,$(@D)/b0.log)
+	grep -h "^b0" $(@D)/b0.log
+
+$(BUILD)/b0/$(DESIGN).gds: $(BUILD)/b0/$(DESIGN).odb flow/gds.py
+	python3 flow/gds.py $(BUILD)/b0/$(DESIGN).def $@ --top $(DESIGN) \
+	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    $(addprefix --lef ,$(LEF_FILES)) $(addprefix --cells ,$(GDS_FILES)) \
+	    > $(@D)/gds.log 2>&1 || { tail -5 $(@D)/gds.log; exit 1; }
+	tail -1 $(@D)/gds.log
 
 # ----------------------------------------------------------------------
 # Timing of the placed design in both modes
