@@ -201,13 +201,17 @@ doc/layout.png: $(BUILD)/final/$(DESIGN).odb flow/image.tcl
 # Sign-off
 # ----------------------------------------------------------------------
 
-# The sign-off command, then the project's own checks of what it does not
-# measure. Every part runs, and the target fails at the end if any failed.
-# The command takes much memory, so nothing else heavy should run beside it.
-signoff: gds picture
+# The sign-off command on A0 and on B0, then the project's own checks of
+# what it does not measure. Every part runs, and the target fails at the
+# end if any failed. The command takes much memory, so the two runs follow
+# each other and nothing else heavy should run beside them.
+signoff: gds picture b0
 	@failed=0; \
 	signoff run signoff/$(DESIGN).toml -j 4 || failed=1; \
-	$(MAKE) --no-print-directory check-scan check-xprop || failed=1; \
+	signoff run signoff/$(DESIGN)_b0.toml -j 4 || failed=1; \
+	for target in check-scan check-xprop check-final check-b0 check-scan-b0 b0-equiv; do \
+	    $(MAKE) --no-print-directory $$target || failed=1; \
+	done; \
 	[ $$failed -eq 0 ]
 
 # ----------------------------------------------------------------------

@@ -8,7 +8,7 @@ CHECK_DIR   := build/ci
 SIGNOFF_CFG := signoff/$(DESIGN).toml
 LEF_ARGS     = $(addprefix --lef ,$(LEF_FILES))
 
-.PHONY: ci-bench ci-early ci-check check-routing check-scan check-xprop check-power-sources
+.PHONY: ci-bench ci-early ci-check check-routing check-scan check-xprop check-power-sources check-final check-b0 check-scan-b0
 
 # ----------------------------------------------------------------------
 # Bench and mutants
@@ -73,6 +73,21 @@ check-power-sources: $(BUILD)/floorplan/$(DESIGN).odb
 	fi
 
 # ----------------------------------------------------------------------
+# Cell mix of A0 and bounds of the B0 ECO
+# ----------------------------------------------------------------------
+
+check-final: $(BUILD)/final/$(DESIGN).odb
+	python3 checks/layout_targets.py $(BUILD)/final/$(DESIGN).def $(LEF_ARGS) --checks mix
+
+# B0 may touch at most 3% of A0's instances and none of its registers,
+# clock gate or macros, and its hold buffers stay under 10% of cell area.
+check-b0: $(BUILD)/b0/$(DESIGN).odb
+	@failed=0; \
+	python3 checks/eco_targets.py $(BUILD)/final/$(DESIGN).def $(BUILD)/b0/$(DESIGN).def || failed=1; \
+	python3 checks/layout_targets.py $(BUILD)/b0/$(DESIGN).def $(LEF_ARGS) --checks mix || failed=1; \
+	[ $$failed -eq 0 ]
+
+# ----------------------------------------------------------------------
 # Netlist of the placed design
 # ----------------------------------------------------------------------
 
@@ -118,6 +133,10 @@ check-scan: $(SCAN_DIR)/scan_shift
 	    > $(SCAN_DIR)/scan_shift.log 2>&1 || { grep -h "FAIL\|Error" $(SCAN_DIR)/scan_shift.log | head -40; exit 1; }
 	@echo "scan shift: $(SCAN_NETLIST)"
 	@grep -h "^scan shift" $(SCAN_DIR)/scan_shift.log
+
+# The B0 netlist is shifted in a folder of its own.
+check-scan-b0: $(BUILD)/b0/$(DESIGN).odb
+	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(BUILD)/b0/$(DESIGN).v SCAN_DIR=$(CHECK_DIR)/scan-b0
 
 # ----------------------------------------------------------------------
 # Four-state simulation
@@ -165,6 +184,8 @@ check-selftest-layout:
 	$(call expect_failure,$(SELFTEST_DIR)/hold.log,^hold buffers +FAIL,python3 checks/layout_targets.py $(BAD_MIX_DEF) $(LEF_ARGS) --checks mix)
 	$(call expect_failure,$(SELFTEST_DIR)/routing.log,^routing layers FAIL,$(MAKE) --no-print-directory check-routing ROUTING_FILES=tests/cases/routing_layers_m8.tcl)
 	$(call expect_failure,$(SELFTEST_DIR)/bumps.log,lands on no M9 strap,python3 flow/bumps.py tests/cases/power_sparse_straps.def $(SELFTEST_DIR)/bumps.toml)
+	$(call expect_failure,$(SELFTEST_DIR)/eco_share.log,^eco instances +FAIL,python3 checks/eco_targets.py tests/cases/eco_start.def tests/cases/eco_moved_register.def)
+	$(call expect_failure,$(SELFTEST_DIR)/eco_frozen.log,^eco frozen +FAIL,python3 checks/eco_targets.py tests/cases/eco_start.def tests/cases/eco_moved_register.def)
 
 BAD_NETLIST := tests/cases/scan_broken_chain.v
 
