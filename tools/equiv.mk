@@ -1,8 +1,8 @@
 # ----------------------------------------------------------------------
-# equiv.mk : eqcheck proof of the placed netlist against the RTL
+# equiv.mk : eqcheck proofs of the placed and B0 netlists against the RTL
 # ----------------------------------------------------------------------
 
-EQUIV_DIR     := build/ci/equiv
+EQUIV_DIR     ?= build/ci/equiv
 EQUIV_REF     := $(EQUIV_DIR)/in/$(DESIGN)_ref.v
 EQUIV_NET     := $(EQUIV_DIR)/in/$(DESIGN)_net.v
 EQUIV_JOB     := $(EQUIV_DIR)/job.yaml
@@ -13,7 +13,7 @@ EQUIV_STAGES  := $(BUILD)/synth/stages
 EQUIV_LIBERTY  = $(CELL_LIBERTY) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
                  $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
 
-.PHONY: ci-equiv
+.PHONY: ci-equiv b0-equiv
 
 # ----------------------------------------------------------------------
 # Reference
@@ -69,3 +69,11 @@ ci-equiv: $(EQUIV_REF) $(EQUIV_NET) tools/equiv/$(DESIGN).yaml
 	cd $(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
 	status=$$?; tail -8 $(realpath $(EQUIV_DIR))/eqcheck.log; \
 	if [ $$status -ne 0 ]; then echo "equiv: FAIL, eqcheck exit $$status"; exit 1; fi
+
+# ----------------------------------------------------------------------
+# B0
+# ----------------------------------------------------------------------
+
+# The B0 netlist is proved against the same RTL, in a folder of its own.
+b0-equiv: $(BUILD)/b0/$(DESIGN).odb
+	$(MAKE) --no-print-directory ci-equiv EQUIV_DIR=$(BUILD)/b0/equiv EQUIV_NETLIST=$(BUILD)/b0/$(DESIGN).v
