@@ -26,10 +26,10 @@ include tools/tools.mk
 export FLOW_DIR    := $(CURDIR)/flow
 export RESULTS_DIR := $(CURDIR)/$(BUILD)
 
-.PHONY: all synth floorplan place timing cts route eco final gds views picture b0 signoff ci-flow clean-flow FORCE
+.PHONY: all synth floorplan place timing cts route eco final gds views picture b0 b0-views signoff ci-flow clean-flow FORCE
 .DEFAULT_GOAL := all
 
-all: gds views picture b0
+all: gds views picture b0 b0-views
 
 # ----------------------------------------------------------------------
 # Content stamps
@@ -132,7 +132,17 @@ views: $(BUILD)/views/$(DESIGN)_ss.lib $(BUILD)/views/$(DESIGN)_ff.lib
 
 $(BUILD)/views/$(DESIGN)_%.lib: $(BUILD)/final/$(DESIGN).odb flow/setup.tcl flow/views.tcl $(SDC_FUNC)
 	@mkdir -p $(@D)
-	VIEW_CORNER=$* SDC_FILE=$(SDC_FUNC) $(call run_layout,flow/views.tcl,$(@D)/views_$*.log)
+	STAGE=final VIEWS_DIR=$(CURDIR)/$(@D) VIEW_CORNER=$* SDC_FILE=$(SDC_FUNC) \
+	    $(call run_layout,flow/views.tcl,$(@D)/views_$*.log)
+	grep -h "^views" $(@D)/views_$*.log
+
+# The same views of B0, under the B0 constraints.
+b0-views: $(BUILD)/b0/views/$(DESIGN)_ss.lib $(BUILD)/b0/views/$(DESIGN)_ff.lib
+
+$(BUILD)/b0/views/$(DESIGN)_%.lib: $(BUILD)/b0/$(DESIGN).odb flow/setup.tcl flow/views.tcl $(SDC_B0)
+	@mkdir -p $(@D)
+	STAGE=b0 VIEWS_DIR=$(CURDIR)/$(@D) VIEW_CORNER=$* SDC_FILE=$(SDC_B0) \
+	    $(call run_layout,flow/views.tcl,$(@D)/views_$*.log)
 	grep -h "^views" $(@D)/views_$*.log
 
 # ----------------------------------------------------------------------

@@ -4,8 +4,13 @@
 
 source $::env(FLOW_DIR)/setup.tcl
 
-load_stage final
-set views $results/views
+# A0 by default, or the B0 ECO
+set stage final
+if {[info exists ::env(STAGE)]} {
+    set stage $::env(STAGE)
+}
+load_stage $stage
+set views $::env(VIEWS_DIR)
 file mkdir $views
 
 # ----------------------------------------------------------------------
