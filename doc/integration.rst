@@ -33,6 +33,15 @@ parasitics         build/svct/views/svct.spef              extracted from the ro
 constraints        constraints/svct_func.sdc, _shift.sdc   both modes
 =================  ======================================  ============================
 
+The B0 stepping is built by the same ``make``, as an ECO on the A0
+database. Its views have the same names under ``build/svct/b0/``: the GDS,
+DEF and netlist of the ECO in that folder, and the abstract, Liberty,
+netlist and parasitics in ``build/svct/b0/views/``, written under the B0
+constraints (``constraints/svct_b0_func.sdc`` and ``svct_b0_shift.sdc``).
+B0 keeps the outline, pins, clock tree and macros of A0. The abstracts of
+both steppings were identical in run b0-1, so the chip can take either
+without a change to its floorplan.
+
 Clocks
 ======
 

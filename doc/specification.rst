@@ -392,7 +392,9 @@ completion waits for one of its bank's two credits. Split completions of
 one request reach the same bank one after another on one lane, so they
 meet this wait most often. A third credit gives 3.99 with ten slots and
 3.99 to 4.00 with twelve, but costs about 18,000 cells, which takes the
-netlist past 150,000 cells, the ceiling of the block's size.
+netlist past 150,000 cells, the ceiling of the block's size. Letting
+synthesis store inverted values in the flops does not make room for it: a
+third credit synthesized so gave 166,272 cells.
 
 Error log
 =========
@@ -559,3 +561,25 @@ in the constraints by ``BUFx4_ASAP7_75t_L`` and every output loads 5 fF.
 Operations between the lanes and the banks cross up to 660 um of wire, so
 they pass a repeater register in each direction, and the credits that
 return to the lanes pass one too.
+
+B0 stepping
+===========
+
+The B0 stepping is A0 judged by a revised sign-off recipe. Its function,
+RTL, floorplan, clock tree, macros, pins and registers are those of A0. It
+is made by an ECO on the routed A0 database, and both steppings are
+delivered. The limits that B0 changes are given in the following table.
+All other limits are those of A0.
+
+=====================================  ==============  ==============
+Item                                   A0              B0
+=====================================  ==============  ==============
+hold uncertainty, every clock          5 ps            10 ps
+maximum transition, data               100 ps          75 ps
+=====================================  ==============  ==============
+
+The ECO must keep setup slack non-negative and hold buffers under 10% of
+the cell area. It may size cells and add buffers on data nets only. At
+most 3% of the A0 instances may be added, resized or moved, and fill, decap
+and tap cells are not counted among them. The B0 constraints hold every
+constraint of A0 and tighten the two limits of the table.
