@@ -205,7 +205,7 @@ doc/layout.png: $(BUILD)/final/$(DESIGN).odb flow/image.tcl
 	DEF_FILE=$(BUILD)/final/$(DESIGN).def IMAGE=$(CURDIR)/$(BUILD)/final/layout.png \
 	    QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit flow/image.tcl \
 	    > $(BUILD)/final/image.log 2>&1
-	convert $(BUILD)/final/layout.png -resize 1000x -colors 32 $@
+	convert $(BUILD)/final/layout.png -resize 1000x -colors 32 -strip $@
 
 # ----------------------------------------------------------------------
 # Sign-off
