@@ -430,6 +430,19 @@ edge at which the entry becomes held. It is read only through
 ``request_clear``, which counts only for a held entry, so the reset value is
 always overwritten before it is read and cannot reach a port.
 
+B0 netlist
+----------
+
+The B0 stepping changes no RTL, so the runs above stand for it. The whole
+sign-off of B0 (run b0-1, commit 5655fec) ran all twelve runs on the
+synthesized netlist and on the B0 netlist after its ECO, and all 24
+passed; it also ran coverage and mutants again on the RTL, with the
+figures of the table above and the same surviving mutant 15. The scan
+shift simulation (``make check-scan-b0``) pushed a pattern through all 36
+chains of the B0 netlist, and the equivalence proof (``make b0-equiv``)
+found the B0 netlist equivalent to the RTL. The four-state simulation runs
+on the RTL and was not run on either netlist.
+
 Not checked
 -----------
 
