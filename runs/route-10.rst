@@ -66,3 +66,20 @@ rules. The draws may overlap, so the windows checked number between 168
 and 504.
 Two mutants survived, one in the reset value of a bank register and one on
 the routing flag of the tenth completion slot of lane 2.
+
+Sign-off again at commit 5655fec
+================================
+
+The layout of route-10 was rebuilt by ``make`` from an empty build folder
+at commit 5655fec, with the same figures at every stage, and the whole
+sign-off (``signoff run signoff/svct.toml -j 4 --record``) ran on it again,
+alone on the machine, in 68 minutes. It ended with the same line,
+``SIGNOFF OPEN svct``: 27 checks passed and the throughput goal is open.
+Every slack, slew, skew, drop and power figure of the table above came out
+the same. Two figures differ: the mutant check, with the testbench check
+added after the first run, caught 29 of 30 mutants (96.7%; control 20 of
+20), and left only the equivalent mutant 15; and the equivalence proof of
+the RTL against the netlist left 8 of its 101,033 compare points, all
+parity event registers of the store, to 20,000 random cycles, against 6 in
+the first run. The rule deck ran on its default draw of 168 windows and
+left 90,451 markers in the 11 rules that it does not judge.
