@@ -120,7 +120,11 @@ other checks of equivalence, gate simulation (24 of 24), LVS, frozen items
 (5 of 5), crossings, electrical and routing passed. The rule deck ran on
 168 of the die's 840 windows, which the command draws at random, and left
 90,593 markers in 11 rules that the kit's stock blocks break as well, which
-it does not judge; the rest of the layout was not checked for DRC by this
-run. The mutant check left the same survivor as in A0, the reset value of
+it does not judge. Two more draws of the DRC check alone on the B0
+layout (``signoff run signoff/svct_b0.toml --only drc --seed 2`` and
+``--seed 3``, each with its own output folder) passed as well, with 90,711
+and 91,815 such markers in 12 rules. The draws may overlap, so between 168
+and 504 windows were checked, and the rest of the layout was not checked
+for DRC. The mutant check left the same survivor as in A0, the reset value of
 a bank register, which is equivalent (Autoharp-SVCT Verification, section
 Surviving mutants).
