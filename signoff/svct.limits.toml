@@ -115,3 +115,13 @@ max    = 9
 [[goal]]
 figure = "bench_latency_completion"
 max    = 9
+
+# ----------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------
+
+# 2:1 die at 46% starting utilization for a netlist at the size ceiling
+# of 150,000 synthesized cells; the frozen netlist gives 80,281 um2
+[[goal]]
+figure = "die_area_um2"
+max    = 81000
