@@ -18,6 +18,7 @@ GDS_FILES  = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
              $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
 include tools/tools.mk
+include tools/logs.mk
 -include tb/tb.mk
 -include model/model.mk
 -include checks/checks.mk
@@ -126,24 +127,76 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb flow/gds.py
 # Hand-off views
 # ----------------------------------------------------------------------
 
-# Netlist, LEF abstract, SPEF and a Liberty view of each corner, one
-# corner a session.
-views: $(BUILD)/views/$(DESIGN)_ss.lib $(BUILD)/views/$(DESIGN)_ff.lib
+# Netlist, LEF abstract and SPEF come from one session. Each Liberty view
+# and each resolved SDC then has a session of its own, which reads that
+# SPEF, and each written SDC is read back in a fresh session.
+A0_VIEWS   := $(BUILD)/views
+B0_VIEWS   := $(BUILD)/b0/views
+VIEW_FILES  = $(addprefix $(1)/$(DESIGN),.v .lef .spef _ss.lib _ff.lib _func.sdc _shift.sdc) \
+              $(addprefix $(1)/read_,func.ok shift.ok)
 
-$(BUILD)/views/$(DESIGN)_%.lib: $(BUILD)/final/$(DESIGN).odb flow/setup.tcl flow/views.tcl $(SDC_FUNC)
+views: $(call VIEW_FILES,$(A0_VIEWS))
+b0-views: $(call VIEW_FILES,$(B0_VIEWS))
+
+# view_layout STAGE
+define view_layout
 	@mkdir -p $(@D)
-	STAGE=final VIEWS_DIR=$(CURDIR)/$(@D) VIEW_CORNER=$* SDC_FILE=$(SDC_FUNC) \
-	    $(call run_layout,flow/views.tcl,$(@D)/views_$*.log)
-	grep -h "^views" $(@D)/views_$*.log
+	STAGE=$(1) VIEWS_DIR=$(CURDIR)/$(@D) $(call run_layout,flow/views.tcl,$(@D)/views.log)
+	grep -h "^views" $(@D)/views.log
+endef
+
+# view_liberty STAGE SDC
+define view_liberty
+	STAGE=$(1) VIEWS_DIR=$(CURDIR)/$(@D) VIEW_CORNER=$* SDC_FILE=$(2) \
+	    $(call run_layout,flow/liberty.tcl,$(@D)/liberty_$*.log)
+	grep -h "^views" $(@D)/liberty_$*.log
+endef
+
+# view_sdc STAGE STEPPING; the file appears only once its log is clean
+define view_sdc
+	STAGE=$(1) STEPPING=$(2) VIEWS_DIR=$(CURDIR)/$(@D) MODE=$* SDC_FILE=$< SDC_OUT=$(CURDIR)/$@.new \
+	    $(call run_layout,flow/sdc.tcl,$(@D)/sdc_$*.log)
+	$(call check_layout_log,$(@D)/sdc_$*.log)
+	grep -h "^views" $(@D)/sdc_$*.log
+	mv $@.new $@
+endef
+
+# view_sdc_check STAGE
+define view_sdc_check
+	STAGE=$(1) VIEWS_DIR=$(CURDIR)/$(@D) MODE=$* SDC_FILE=$< \
+	    $(call run_layout,flow/sdc_check.tcl,$(@D)/read_$*.log)
+	$(call check_layout_log,$(@D)/read_$*.log)
+	$(call check_sdc_read,$(@D)/read_$*.log)
+	grep -h "^views" $(@D)/read_$*.log
+	touch $@
+endef
+
+$(A0_VIEWS)/$(DESIGN).v $(A0_VIEWS)/$(DESIGN).lef $(A0_VIEWS)/$(DESIGN).spef &: \
+        $(BUILD)/final/$(DESIGN).odb flow/setup.tcl flow/views.tcl
+	$(call view_layout,final)
+
+$(A0_VIEWS)/$(DESIGN)_%.lib: $(A0_VIEWS)/$(DESIGN).spef flow/setup.tcl flow/liberty.tcl $(SDC_FUNC)
+	$(call view_liberty,final,$(SDC_FUNC))
+
+$(A0_VIEWS)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc $(A0_VIEWS)/$(DESIGN).spef flow/setup.tcl flow/sdc.tcl
+	$(call view_sdc,final,A0)
+
+$(A0_VIEWS)/read_%.ok: $(A0_VIEWS)/$(DESIGN)_%.sdc flow/setup.tcl flow/sdc_check.tcl
+	$(call view_sdc_check,final)
 
 # The same views of B0, under the B0 constraints.
-b0-views: $(BUILD)/b0/views/$(DESIGN)_ss.lib $(BUILD)/b0/views/$(DESIGN)_ff.lib
+$(B0_VIEWS)/$(DESIGN).v $(B0_VIEWS)/$(DESIGN).lef $(B0_VIEWS)/$(DESIGN).spef &: \
+        $(BUILD)/b0/$(DESIGN).odb flow/setup.tcl flow/views.tcl
+	$(call view_layout,b0)
 
-$(BUILD)/b0/views/$(DESIGN)_%.lib: $(BUILD)/b0/$(DESIGN).odb flow/setup.tcl flow/views.tcl $(SDC_B0)
-	@mkdir -p $(@D)
-	STAGE=b0 VIEWS_DIR=$(CURDIR)/$(@D) VIEW_CORNER=$* SDC_FILE=$(SDC_B0) \
-	    $(call run_layout,flow/views.tcl,$(@D)/views_$*.log)
-	grep -h "^views" $(@D)/views_$*.log
+$(B0_VIEWS)/$(DESIGN)_%.lib: $(B0_VIEWS)/$(DESIGN).spef flow/setup.tcl flow/liberty.tcl $(SDC_B0)
+	$(call view_liberty,b0,$(SDC_B0))
+
+$(B0_VIEWS)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_b0_%.sdc $(B0_VIEWS)/$(DESIGN).spef flow/setup.tcl flow/sdc.tcl
+	$(call view_sdc,b0,B0)
+
+$(B0_VIEWS)/read_%.ok: $(B0_VIEWS)/$(DESIGN)_%.sdc flow/setup.tcl flow/sdc_check.tcl
+	$(call view_sdc_check,b0)
 
 # ----------------------------------------------------------------------
 # B0 ECO
