@@ -199,6 +199,39 @@ $(B0_VIEWS)/read_%.ok: $(B0_VIEWS)/$(DESIGN)_%.sdc flow/setup.tcl flow/sdc_check
 	$(call view_sdc_check,b0)
 
 # ----------------------------------------------------------------------
+# Integration figures
+# ----------------------------------------------------------------------
+
+# Clock latency and port slack of each stepping, mode and corner, one
+# session each, then the pins, the M7 reservation and the M9 straps from
+# the A0 database, into one text report.
+FIGURES      := $(BUILD)/integration
+FIGURE_RUNS  := $(foreach s,A0 B0,$(foreach m,func shift,$(foreach c,ss ff,$(s)_$(m)_$(c))))
+FIGURE_FILES := $(foreach run,$(FIGURE_RUNS),$(FIGURES)/timing_$(run).txt)
+
+.PHONY: integration-figures
+integration-figures: $(FIGURES)/figures.txt
+	cat $<
+
+figure_word     = $(word $(1),$(subst _, ,$*))
+figure_views    = $(if $(filter A0,$(call figure_word,1)),$(A0_VIEWS),$(B0_VIEWS))
+figure_stage    = $(if $(filter A0,$(call figure_word,1)),final,b0)
+
+$(FIGURES)/timing_%.txt: $(call VIEW_FILES,$(A0_VIEWS)) $(call VIEW_FILES,$(B0_VIEWS)) \
+        flow/setup.tcl flow/figures_timing.tcl
+	@mkdir -p $(@D)
+	STAGE=$(figure_stage) STEPPING=$(call figure_word,1) MODE=$(call figure_word,2) \
+	    VIEW_CORNER=$(call figure_word,3) VIEWS_DIR=$(CURDIR)/$(figure_views) \
+	    SDC_FILE=$(figure_views)/$(DESIGN)_$(call figure_word,2).sdc FIGURES_FILE=$(CURDIR)/$@ \
+	    $(call run_layout,flow/figures_timing.tcl,$(@D)/timing_$*.log)
+
+$(FIGURES)/figures.txt: $(FIGURE_FILES) flow/setup.tcl flow/figures.tcl FORCE
+	FIGURES_TIMING="$(addprefix $(CURDIR)/,$(FIGURE_FILES))" FIGURES_REPORT=$(CURDIR)/$@ \
+	    COMMIT=$$(git describe --always --dirty) \
+	    A0_LEF=$(A0_VIEWS)/$(DESIGN).lef B0_LEF=$(B0_VIEWS)/$(DESIGN).lef \
+	    $(call run_layout,flow/figures.tcl,$(@D)/figures.log)
+
+# ----------------------------------------------------------------------
 # B0 ECO
 # ----------------------------------------------------------------------
 
