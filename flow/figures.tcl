@@ -209,6 +209,33 @@ puts $out "M7 tracks left to the chip"
 puts $out [format "%d of %d vertical tracks (%.1f%%) in %d stripes of %.3f um, one every %s um, the first from x = %.3f um" \
     $reserved [llength $tracks] [expr {100.0 * $reserved / [llength $tracks]}] [llength $stripes] \
     [expr {$first_right - $first_left}] [lindex [steps [lmap stripe $stripes { lindex $stripe 0 }]] 0] $first_left]
+
+# The abstract must leave the same tracks open on M7.
+set handle [open $::env(A0_LEF)]
+set layer ""
+set closed {}
+foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s+LAYER (\S+) ;} $line -> layer]} continue
+    if {$layer eq "M7" && [regexp {^\s+RECT\s+(\S+) \S+ (\S+) \S+ ;} $line -> x0 x1]} {
+        lappend closed [list $x0 $x1]
+    }
+    if {[string match "END*" [string trim $line]]} {
+        set layer ""
+    }
+}
+close $handle
+set open_tracks 0
+foreach x $tracks {
+    set covered 0
+    foreach rect $closed {
+        if {$x >= [lindex $rect 0] && $x <= [lindex $rect 1]} {
+            set covered 1
+            break
+        }
+    }
+    incr open_tracks [expr {!$covered}]
+}
+puts $out "$open_tracks M7 tracks open in the A0 abstract"
 puts $out ""
 
 # ----------------------------------------------------------------------
