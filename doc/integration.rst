@@ -13,34 +13,93 @@ controller, and its supply on M9. The ports and registers are given in the
 Autoharp-SVCT Interface document and the function in the Autoharp-SVCT
 Specification.
 
+The block is delivered in two steppings. A0 is the routed layout of run
+route-10 and B0 is the hold and transition ECO of run b0-1 on that layout.
+Both have the same outline, pins, macros, clock tree and supply straps, so
+the chip's floorplan and grid serve either. They differ in timing only.
+
+Unless a figure names a sign-off run, it was printed by
+``make integration-figures`` at commit a79a306, on a build of commit
+be96fda whose A0 and B0 layouts are those of route-10 and b0-1 (the DEF
+files are identical to the ones that their sign-off read). That report,
+``build/svct/integration/figures.txt``, is written again from any later
+layout by the same command.
+
 Views
 =====
 
-``make`` builds every hand-off view from a clean checkout. The Liberty views
-are written one corner a session, from constraints without the input
-drivers, which the chip's own constraints give. The views and
-where they are written are listed in the following table.
+``make views`` writes the views of A0 and ``make b0-views`` those of B0,
+and ``make`` writes both. The netlist, abstract and parasitics come from
+one session. Each Liberty view is then written in a session of its own
+corner, from constraints without the input drivers, which the chip's own
+constraints give. The views of each stepping and where they are written
+are listed in the following table (paths under ``build/svct/``).
 
-=================  ======================================  ============================
-View               File                                    Content
-=================  ======================================  ============================
-layout             build/svct/final/svct.gds               merged GDS, cells and macros
-abstract           build/svct/views/svct.lef               pins, obstructions, M9 supply
-timing, slow       build/svct/views/svct_ss.lib            SS 0.63 V 100 C
-timing, fast       build/svct/views/svct_ff.lib            FF
-netlist            build/svct/views/svct.v                 routed netlist with scan
-parasitics         build/svct/views/svct.spef              extracted from the routed layout
-constraints        constraints/svct_func.sdc, _shift.sdc   both modes
-=================  ======================================  ============================
+==================  ====================  =======================  =============================
+View                A0                    B0                       Content
+==================  ====================  =======================  =============================
+layout              final/svct.gds        b0/svct.gds              merged GDS, cells and macros
+abstract            views/svct.lef        b0/views/svct.lef        pins, obstructions, M9 supply
+timing, slow        views/svct_ss.lib     b0/views/svct_ss.lib     SS 0.63 V 100 C
+timing, fast        views/svct_ff.lib     b0/views/svct_ff.lib     FF
+netlist             views/svct.v          b0/views/svct.v          routed netlist with scan
+parasitics          views/svct.spef       b0/views/svct.spef       extracted from the layout
+constraints, func   views/svct_func.sdc   b0/views/svct_func.sdc   functional mode, resolved
+constraints, shift  views/svct_shift.sdc  b0/views/svct_shift.sdc  scan shift mode, resolved
+==================  ====================  =======================  =============================
 
-The B0 stepping is built by the same ``make``, as an ECO on the A0
-database. Its views have the same names under ``build/svct/b0/``: the GDS,
-DEF and netlist of the ECO in that folder, and the abstract, Liberty,
-netlist and parasitics in ``build/svct/b0/views/``, written under the B0
-constraints (``constraints/svct_b0_func.sdc`` and ``svct_b0_shift.sdc``).
-B0 keeps the outline, pins, clock tree and macros of A0. The abstracts of
-both steppings were identical in run b0-1, so the chip can take either
-without a change to its floorplan.
+The LEF abstracts of A0 and B0 are identical, byte for byte, in the build
+above as in run b0-1. The B0 Liberty, netlist, parasitics and constraints
+differ from those of A0 because B0 adds 1,507 buffers and resizes 172
+cells on data nets, and times hold with 10 ps of uncertainty and data
+transition against 75 ps (Autoharp-SVCT Specification, section B0
+stepping). A chip that moves from A0 to B0 takes the B0 GDS and these four
+views and keeps its floorplan, grid and abstract.
+
+Resolved constraints
+--------------------
+
+The constraints in ``constraints/`` count the port budgets from the mean
+clock arrival at the block's registers, through a helper of the sign-off
+command that the chip team may not have. Each SDC view is therefore
+written by the timer from the routed database and that mode's constraints,
+with every value resolved. It holds the clocks with the generated AXI
+clock, the uncertainties, every port delay with the register whose clock
+arrival it counts from (``-reference_pin``), the drivers and loads, the
+derates, the case analysis and the reset exceptions, each exception with
+its reason as a comment above it. Times are in ps and capacitances in fF.
+
+The SDC views are written with the SS and FF libraries loaded together,
+so every port delay of a clock names one register for both corners. That
+register lies within 1.0 ps of the mean register arrival for ``clk`` and
+within 1.3 ps for ``axi_clk``, at SS and at FF (section Clocks). A session
+of one corner that reads the constraints in ``constraints/`` counts from a
+register of that corner instead, and its slack differed from that of the
+SDC view by up to 2.5 ps in the build above.
+
+Each SDC view was read back in a fresh session on the same database and
+parasitics. It loaded with no warning and no query that matched nothing,
+and the worst slack of the SDC view equalled that of the constraints it
+came from at every corner, as the following table gives (ps, views
+written by the flow of commit b9c148f on the build above).
+
+========  =====  ======  ===============  ===============  ===============  ===============
+Stepping  Mode   Corner  Setup, source    Setup, view      Hold, source     Hold, view
+========  =====  ======  ===============  ===============  ===============  ===============
+A0        func   SS      +38.330          +38.330          +28.922          +28.922
+A0        func   FF      +202.734         +202.734         +9.623           +9.623
+A0        shift  SS      +322.520         +322.520         +28.922          +28.922
+A0        shift  FF      +370.311         +370.311         +6.978           +6.978
+B0        func   SS      +38.341          +38.341          +29.881          +29.881
+B0        func   FF      +202.733         +202.733         +7.781           +7.781
+B0        shift  SS      +322.531         +322.531         +28.600          +28.600
+B0        shift  FF      +370.316         +370.316         +5.131           +5.131
+========  =====  ======  ===============  ===============  ===============  ===============
+
+These are the flow's figures on its own extraction. The sign-off command
+extracts again and reads each corner alone, so its figures differ by a
+few ps (route-10 sign-off: +40.5 ps setup at SS, +10.9 ps hold at FF in
+the functional mode).
 
 Clocks
 ======
@@ -54,10 +113,73 @@ like a header input, 440 ps after the core edge. A controller that drives it
 in the wrong phase makes the block's AXI clock run one core cycle behind the
 chip's, which no timing check of the block can see.
 
-Port budgets count from the mean clock arrival at the block's registers. The
-chip's clock tree must therefore balance the block's clock pin so that the
-block's mean register arrival matches the chip's registers at the other end
-of each path.
+Insertion delay
+---------------
+
+Port budgets count from the mean clock arrival at the block's registers.
+The chip's clock tree must therefore balance the block's clock pin so that
+this mean matches the chip's registers at the other end of each path. The
+latency of the rising edge from ``clk`` to the registers that the port
+paths start or end at is given in the following table, with the mean over
+every register (ps, A0 functional mode, midway between early and late
+arrival). B0 reads the same to 0.1 ps.
+
+========  ======  =========  =======  =======  =======  ==============  ==================
+Clock     Corner  Registers  Min      Mean     Max      Mean, all       Mean, all, sign-off
+========  ======  =========  =======  =======  =======  ==============  ==================
+clk       SS      857        252.2    258.7    262.6    258.1 (33,085)  262.8
+clk       FF      857        155.0    161.8    168.3    160.6           164.4
+axi_clk   SS      93         260.1    262.1    263.8    262.0 (96)      266.1
+axi_clk   FF      93         163.2    165.2    167.5    165.1           168.2
+========  ======  =========  =======  =======  =======  ==============  ==================
+
+The last column is that of the route-10 sign-off at commit 5655fec, on the
+sign-off command's own extraction. In scan shift every register is clocked
+from ``clk`` (950 port registers, mean 259.0 ps at SS and 162.1 ps at FF).
+The reference registers of the SDC views are
+``u_store.g_bank[10].u_bank.complete_entry[0][30]$_DFFE_PP_`` for ``clk``
+(259.1 ps at SS, 161.6 ps at FF) and ``u_axi_reset_sync.stage_1$_DFF_P_``
+for ``axi_clk`` (260.7 ps and 164.3 ps). The route-10 sign-off found the
+port registers within 6.7 ps of the mean at every corner, against its
+limit of 30 ps.
+
+Skew at the clock pin
+---------------------
+
+A ``clk`` that reaches the block later than the balance point delays
+every register of the block by that amount. The input paths then lose it
+from their hold slack and the output paths from their setup slack. A
+``clk`` that arrives early takes it from the input setup and the output
+hold slack. The worst port slacks of the sign-off runs, in both modes and
+at SS and FF, bound the skew that the chip may add at ``clk``, as the
+following table gives (ps). The uncertainties of the block's constraints
+are already taken off these slacks.
+
+========  =============  ===========================================  ===========================================
+Stepping  Check          Late clock                                   Early clock
+========  =============  ===========================================  ===========================================
+A0        input paths    hold +5.5, shift FF, ``s_axi_wdata[5]``      setup +40.5, func SS, ``hdr2_tlp[3]``
+A0        output paths   setup +126.8, func SS, ``vrd2_cause[2]``     hold +46.4, func FF, ``s_axi_rvalid``
+A0        skew allowed   5.5                                          40.5
+B0        input paths    hold +4.6, shift FF, ``s_axi_araddr[4]``     setup +40.7, func SS, ``hdr2_tlp[3]``
+B0        output paths   setup +126.5, func SS, ``vrd2_cause[2]``     hold +41.4, func FF, ``s_axi_rvalid``
+B0        skew allowed   4.6                                          40.7
+========  =============  ===========================================  ===========================================
+
+The A0 figures are those of the route-10 sign-off at commit 5655fec and
+the B0 figures those of the b0-1 sign-off at the same commit. In the
+functional mode alone the late bound is 16.7 ps for A0 and 11.9 ps for
+B0, both at FF from ``scan_in[2]``, and 18.2 ps on the data ports of
+both. In scan shift the register port inputs at FF bind. The figures
+report derives the same
+bounds on the flow's extraction and timer, and gives 7.0 ps late and
+31.4 ps early for A0. Its port slacks lie up to 9 ps under those of
+sign-off on inputs and up to 31 ps under them on outputs (+95.7 ps of
+setup on ``vrd2_cause[2]`` at SS), with one input figure 1.5 ps above.
+The output difference comes from how that timer counts an output delay
+from its reference register (Tools of the svct flow, section Written
+constraints). The input difference has not been traced. The allowances
+above therefore take the figures of sign-off.
 
 Resets
 ======
@@ -67,7 +189,9 @@ synchronized inside the block, for assertion as well as release, and may be
 driven by any chip reset. Both clocks must run during and after a reset, and
 ``axi_clk_en`` must keep toggling, because the synchronizers and the sweep
 of the tag store after a core reset run on them. After a core reset the
-header lanes open after the sweep, 256 cycles later.
+header lanes open after the sweep, 256 cycles later. The constraints bound
+the wire from each reset pin to its synchronizer at 440 ps and check no
+hold on it.
 
 Scan
 ====
@@ -77,12 +201,106 @@ on the west edge, with ``scan_en`` high in shift. Every chain inverts,
 because the scan flops of the kit have only an inverted output. The AXI
 clock gate is opened by ``scan_en``, so every scan flop shifts on ``clk``.
 
+Pins
+====
+
+Every signal pin lies on the die edge, on M5 on the north and south edges
+and on M4 on the east and west edges. Pins of a group on the north, south
+and east edges stand at a pitch of 0.096 um. The pin groups of each edge
+are given in the following table (positions in um from the south-west
+corner of the 398.574 by 201.420 um die, x along the north and south
+edges and y along the east and west).
+
+=====  ==================================================================  ====  =====  ==================
+Edge   Signals                                                             Pins  Layer  Span
+=====  ==================================================================  ====  =====  ==================
+south  ``hdr0_*``                                                          149   M5     84.396 to 98.604
+south  ``hdr1_*``                                                          149   M5     184.044 to 198.252
+south  ``hdr2_*``                                                          149   M5     200.364 to 297.900
+south  ``hdr3_*``                                                          149   M5     300.012 to 362.028
+north  ``vrd0_*``                                                          24    M5     96.396 to 98.604
+north  ``vrd1_*``                                                          24    M5     196.044 to 198.252
+north  ``clk``                                                             1     M5     199.308
+north  ``vrd2_*``                                                          24    M5     200.364 to 292.428
+north  ``vrd3_*``                                                          24    M5     313.932 to 322.572
+east   ``s_axi_*``, ``err_irq``, ``axi_clk_en``, ``axi_rst_n``             109   M4     2.028 to 109.740
+west   ``scan_in[35:0]``, ``scan_out[35:0]``, ``scan_en``, ``core_rst_n``  74    M4     3.516 to 197.868
+=====  ==================================================================  ====  =====  ==================
+
+The clock, reset and scan pins enter at the places of the following table
+(pin centre, um).
+
+================  =====  =====  =======  =======
+Pin               Edge   Layer  x        y
+================  =====  =====  =======  =======
+``clk``           north  M5     199.308  201.378
+``axi_clk_en``    east   M4     398.532  109.740
+``axi_rst_n``     east   M4     398.532  109.548
+``core_rst_n``    west   M4     0.042    101.100
+``scan_en``       west   M4     0.042    93.708
+``scan_in[0]``    west   M4     0.042    3.516
+``scan_out[0]``   west   M4     0.042    6.252
+``scan_in[35]``   west   M4     0.042    195.132
+``scan_out[35]``  west   M4     0.042    197.868
+================  =====  =====  =======  =======
+
+``scan_in[n]`` lies at y = 3.516 + 5.472 n um, and ``scan_out[n]`` 2.736 um
+above it, one pair in each band of rows in which a chain is stitched.
+
 Routing and power
 =================
 
-The block routes signals on M2 to M7 and leaves one track in three of M7 to
-the chip, as stripes 32 tracks wide in every 96 across the whole block. M8
-and M9 carry power. The supply pins are M9 straps, which the chip's bumps or
-its own M9 grid must feed at the bump pitch. The block's share of the
-static IR-drop budget is stated with its figures in the README, and the
-chip's own drop adds to it.
+Routing
+-------
+
+The block routes signals on M2 to M7 and leaves 2,080 of the 6,228
+vertical M7 tracks (33.4%) to the chip. They lie in 65 stripes of 32
+tracks (2.048 um), one every 96 tracks (6.144 um) across the whole die,
+the first from x = 0.048 um. The abstract obstructs M7 only in the gaps
+between the stripes, so a chip router can use them, and the figures
+report counts the same 2,080 tracks open in the A0 abstract. M8 and M9
+carry only the block's grid and are obstructed over the whole die but for
+the supply pins.
+
+Supply straps
+-------------
+
+The supply pins are the M9 straps of the following table, which run
+north to south over the core (y 2.151 to 199.269 um). The chip's bumps or
+its own M9 grid must feed them.
+
+====  ======  =====  ==============  ========  ========
+Net   Straps  Width  First x         Last x    Pitch
+====  ======  =====  ==============  ========  ========
+VDD   73      1.6    5.760           394.560   5.4
+VSS   73      1.6    3.160           391.960   5.4
+====  ======  =====  ==============  ========  ========
+
+Static drop and power
+---------------------
+
+The sign-off computes the block's static drop at SS, with the SRAM power
+of the specification (3 mW a tag bank and 1 mW a log macro), fed as the
+chip's bumps feed it: a 16 um pad every 50 um on each rail, landing on
+the M9 straps under it (Autoharp-SVCT Specification, section Routing and
+power). The
+drop is shared out with the chip, whose own grid and bumps above the pads
+may take what is left of the 3% limit, as the following table gives for
+the 0.63 V supply.
+
+========  ====  ==================  =======  ==================
+Stepping  Rail  Block drop          Limit    Left to the chip
+========  ====  ==================  =======  ==================
+A0        VDD   8.70 mV (1.38%)     18.9 mV  10.2 mV (1.62%)
+A0        VSS   12.0 mV (1.90%)     18.9 mV  6.9 mV (1.10%)
+B0        VDD   8.71 mV (1.38%)     18.9 mV  10.2 mV (1.62%)
+B0        VSS   12.1 mV (1.92%)     18.9 mV  6.8 mV (1.08%)
+========  ====  ==================  =======  ==================
+
+The A0 figures are those of the route-10 sign-off at commit 5655fec and
+the B0 figures those of the b0-1 sign-off at the same commit. The block
+draws 179.0 mW at SS over the testbench's sustained workload (8,046 ns)
+in both steppings, of which 5.1 mW is leakage and 107.0 mW the SRAMs.
+The drop figures rest on the SRAM power of the specification and on the
+pad model, not on the chip's bumps, so the chip must compute its own
+share with its bump map.
