@@ -197,12 +197,14 @@ posted headers offered, ``hdrN_ready`` must not fall.
 
 In the fanin run lane 0 is offered 40 posted headers, one a cycle, while
 its link is held. Posted headers take no completion slot and no credit, so
-only the verdict queue may lower ``hdrN_ready``. With 19 headers in flight
-the 20 places that the queue keeps for headers can still take every
-verdict, so the lane must take the first 20 in consecutive cycles (check
-``verdict_queue_places``).
-The specification does not say how many more a lane may take before it
-closes, so the run prints the count and does not judge it.
+only the verdict queue may lower ``hdrN_ready``. The Autoharp-SVCT
+Specification, section Results and verdicts, gives the queue 21 places, one
+of them kept for a result that arrives at the edge at which the lane takes a
+header, so the queue takes the verdicts of 20 headers. The lane must take
+exactly 20, in consecutive cycles, and no further header while the link
+stays held, 100 cycles from the first offer (check ``verdict_queue_places``). The check was
+seen to fail once with the expected count raised to 21 in a copy of the
+testbench that was not kept.
 
 At the end of the routing run every lane is sent 20 completions whose
 entries are in the store but whose buses no range holds. Their requests came
@@ -451,7 +453,7 @@ them on the netlists as well (gate simulation, route-10). The runs from
 random and all-ones register and memory states were made on the RTL of
 the second pass, before the completion slots and the verdict queue were
 resized, and were not repeated on the current RTL. The number of headers that a lane takes beyond
-20 with its link held, and beyond its slots, is printed but not judged. Log
+its slots is not judged. Log
 entries of unexpected completions in flight together are not checked for
 order, and a transfer at the AXI edge after a core reset begins between AXI
 edges is neither offered nor checked.
