@@ -103,6 +103,14 @@ the core enters reset between two    flops and cannot close before that edge
 AXI edges
 ===================================  ===============================================
 
+A logged header waits in the model until a pop or a read passes the edge at
+which the header reaches the log. A header that reaches a full log in the
+cycle in which a pop acts is stored, because the pop frees its place in that
+cycle. A pop acts at the core edge after the AXI edge at which it is
+accepted. Neither document gives the edge at which a header reaches the log,
+so the model takes the design's figure for a miss without contention, 10
+edges after its acceptance, read from the RTL.
+
 The specification does not order the log entries of unexpected
 completions that are in flight together, and the design can log them out
 of order when their results return from different banks. The model logs
@@ -153,8 +161,10 @@ routing    upstream port 5 over buses 1 to 100, overlapping downstream          
            every lane at once, for five banks, which take every completion
            slot
 log        misses and wrong byte counts through ``LOG_DATA0`` to
-           ``LOG_DATA3``, pops, overflow at 128, parity errors from a flipped
-           bit in the tag SRAM model, pops at 16 offsets from a log write
+           ``LOG_DATA3``, pops, overflow at 128, a miss at the full log with
+           a pop one cycle before, in and one cycle after the cycle in which
+           it reaches the log, parity errors from a flipped bit in the tag
+           SRAM model, pops at 16 offsets from a log write
 duplicate  duplicates against a way and against a waiter, a completion and a    re-sent request,
            purge of a waiting key, a purge that releases a waiter, two lanes    stale entry,
            meeting on one set and on one key, two and three operations on one   same-set forward
@@ -220,6 +230,22 @@ every lane had at least 10 completions without a verdict at once
 (``slot_burst``). How many completions a lane takes beyond its slots is not
 judged, because the specification does not give the edge at which a result
 frees its slot.
+
+In the log run a miss is sent three times to a full log, and a pop is
+driven so that it acts one cycle before, in, and one cycle after the cycle
+in which the miss reaches the log. After each the run reads ``LOG_COUNT``
+and ``CNT_LOG_OVERFLOW``. The first two must store the miss, leaving 128
+entries and the lost count unchanged, and the third must lose it, leaving
+127 entries and one more lost header (checks ``log_full_pop_before``,
+``log_full_pop_same`` and ``log_full_pop_after``). Every word of the last
+eight entries, which hold the stored misses, is then read against the model
+as the log is emptied. With the model's figure set two edges short, at 8,
+the run failed with the following line, because the pop meant to act after
+the miss then acted before it.
+
+.. code-block:: text
+
+   ERROR edge 2518 log_full_pop_after: register 050 reads 00000080, expected 0000007f
 
 Every run ends with an audit over the register port while the block is
 quiet. It reads every counter, ``IRQ_STATUS``, ``STATUS``, ``LOG_COUNT`` and

@@ -16,6 +16,7 @@ package svct_ref_pkg;
   localparam int COMPLETION_SLOTS = 10;
   localparam int VERDICT_PLACES   = 20;
   localparam int LOG_DEPTH        = 128;
+  localparam int LOG_CYCLES       = 10;
   localparam int SWEEP_CYCLES     = 256;
 
   localparam int CAUSE_NONE        = 0;
@@ -496,9 +497,11 @@ package svct_ref_pkg;
     int          set_load[BANKS * SETS];
     int          busy_edge[BANKS * SETS];
 
-    // log
+    // log, and logged headers with the edge at which they reach it
     logic [127:0] log_entry[$];
     bit           log_data_zero;
+    logic [127:0] log_waiting[$];
+    int           log_arrival[$];
 
     // counters and status
     longint       accepted;
@@ -550,6 +553,8 @@ package svct_ref_pkg;
       keys.delete();
       log_entry.delete();
       log_data_zero = 1;
+      log_waiting.delete();
+      log_arrival.delete();
       accepted      = 0;
       forwarded     = 0;
       foreach (drops[code])
@@ -696,7 +701,7 @@ package svct_ref_pkg;
     // Log
     // ----------------------------------------------------------------
 
-    function void log_write(logic [127:0] tlp);
+    function void log_store(logic [127:0] tlp);
       if (log_entry.size() >= LOG_DEPTH) begin
         log_overflows++;
         raise_irq(IRQ_LOG_OVERFLOW, 1);
@@ -704,6 +709,29 @@ package svct_ref_pkg;
       end
       log_entry.push_back(tlp);
       log_data_zero = 0;
+    endfunction
+
+    // A logged header is held until a pop or a read passes the edge at
+    // which it reaches the log, so that a pop in that same cycle frees its
+    // place first. LOG_CYCLES is the design's figure for a miss that meets
+    // no contention, read from the RTL, because no document gives it. Only
+    // the log run puts a pop that close to a miss at a full log.
+    function void log_write(logic [127:0] tlp, int accept_edge);
+      log_waiting.push_back(tlp);
+      log_arrival.push_back(accept_edge + LOG_CYCLES);
+    endfunction
+
+    function void log_settle(int before_edge);
+      while (log_arrival.size() > 0 && log_arrival[0] < before_edge) begin
+        log_store(log_waiting.pop_front());
+        void'(log_arrival.pop_front());
+      end
+    endfunction
+
+    function void log_pop(int edge_number);
+      log_settle(edge_number + 1);
+      if (log_entry.size() > 0)
+        void'(log_entry.pop_front());
     endfunction
 
     // ----------------------------------------------------------------
@@ -869,7 +897,7 @@ package svct_ref_pkg;
       else begin
         header.causes_ok[CAUSE_UNEXPECTED] = 1;
         raise_irq(IRQ_UNEXPECTED, 1);
-        log_write(header.tlp);
+        log_write(header.tlp, header.accept_edge);
       end
     endfunction
 
@@ -957,6 +985,9 @@ package svct_ref_pkg;
     function void register_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobes, int edge_number);
       logic [31:0] merged;
 
+      if (address != REG_LOG_POP)
+        log_settle(32'h7FFF_FFFF);
+
       if (address == REG_UPSTREAM || address == REG_IRQ_ENABLE || address == REG_WAIT_LIMIT ||
           (address >= REG_RANGE0 && address < REG_RANGE_END && address[1:0] == 2'b00)) begin
         old_sec      = sec;
@@ -976,7 +1007,7 @@ package svct_ref_pkg;
           end
         end
         REG_PURGE:      if (strobes != 0) purge(key_t'(data[29:0]));
-        REG_LOG_POP:    if (strobes != 0 && log_entry.size() > 0) void'(log_entry.pop_front());
+        REG_LOG_POP:    if (strobes != 0) log_pop(edge_number);
         default: begin
           if (address >= REG_RANGE0 && address < REG_RANGE_END && address[1:0] == 2'b00) begin
             merged = merge_bytes({16'b0, sub[(address - REG_RANGE0) / 4], sec[(address - REG_RANGE0) / 4]},
@@ -1063,6 +1094,8 @@ package svct_ref_pkg;
       logic [3:0]  irq_bits;
       int          word;
 
+      log_settle(32'h7FFF_FFFF);
+
       if (!is_mapped(address)) begin
         expected = '0;
       end
@@ -1108,10 +1141,12 @@ package svct_ref_pkg;
     endfunction
 
     function bit irq_line_certain();
+      log_settle(32'h7FFF_FFFF);
       return (irq_certain & irq_enable) != 0;
     endfunction
 
     function bit irq_line_possible();
+      log_settle(32'h7FFF_FFFF);
       return (irq_possible & irq_enable) != 0;
     endfunction
 

@@ -398,6 +398,61 @@
     wait_idle(200, "log_write");
   endtask
 
+  // A miss reaches a full log at edge a + LOG_CYCLES, a being its accept
+  // edge, and a pop is taken so that it acts offset edges from there. A pop
+  // in that cycle or before it frees the place, so only offset 1 loses the
+  // miss. The pop is driven here, because its AXI edge must be exact.
+  task automatic full_log_pop(int offset, int number);
+    svct_header  miss;
+    logic [31:0] lost_before;
+    int          arrival;
+    int          pop_edge;
+    bit          taken;
+
+    if (model.log_entry.size() < LOG_DEPTH)
+      unexpected_burst(1, number + 1000);
+    read_register(REG_CNT_LOG_OVERFLOW, lost_before);
+
+    // Start the miss on the core edge that puts the pop on an AXI edge.
+    axi_edge();
+    if ((LOG_CYCLES + offset) % 2 != 0)
+      @(posedge clk);
+    miss = send(0, make_completion(make_key(8'd90, 8'hEF, 14'(number)), 1, 0, 64, 0, 8), 3);
+    for (int waited = 0; waited < 20 && !miss.accepted; waited++)
+      @(posedge clk);
+    arrival  = miss.accept_edge + LOG_CYCLES;
+    pop_edge = arrival + offset - 1;
+    check(miss.accepted && pop_edge > cycle + 2 && pop_edge % 2 == 0, "log_full_pop_setup",
+          $sformatf("miss accepted at edge %0d leaves no AXI edge at %0d for its pop", miss.accept_edge, pop_edge));
+    while (cycle < pop_edge - 2)
+      @(posedge clk);
+    s_axi_awvalid <= 1'b1;
+    s_axi_awaddr  <= REG_LOG_POP;
+    s_axi_wvalid  <= 1'b1;
+    s_axi_wdata   <= 32'd1;
+    s_axi_wstrb   <= 4'hF;
+    axi_edge();
+    taken = s_axi_awready && s_axi_wready;
+    s_axi_awvalid <= 1'b0;
+    s_axi_wvalid  <= 1'b0;
+    check(taken && cycle == pop_edge, "log_full_pop_setup",
+          $sformatf("pop for edge %0d taken %0d at edge %0d", pop_edge, taken, cycle));
+    model.register_write(REG_LOG_POP, 32'd1, 4'hF, cycle);
+    s_axi_bready <= 1'b1;
+    for (int waited = 0; waited < 20 && !(s_axi_bvalid && s_axi_bready); waited++)
+      axi_edge();
+    s_axi_bready <= 1'b0;
+    model.register_write_done(REG_LOG_POP, cycle);
+    $display("log: miss accepted at edge %0d reaches the full log at edge %0d, pop acts at edge %0d",
+             miss.accept_edge, arrival, pop_edge + 1);
+
+    wait_idle(100, "log_full_pop");
+    expect_register(REG_LOG_COUNT, offset <= 0 ? LOG_DEPTH : LOG_DEPTH - 1,
+                    $sformatf("log_full_pop_%0s", offset < 0 ? "before" : offset == 0 ? "same" : "after"));
+    expect_register(REG_CNT_LOG_OVERFLOW, lost_before + (offset <= 0 ? 0 : 1),
+                    $sformatf("log_full_pop_%0s", offset < 0 ? "before" : offset == 0 ? "same" : "after"));
+  endtask
+
   task automatic run_log();
     logic [17:0] fault_residual;
     key_t        key;
@@ -428,8 +483,12 @@
     expect_register(REG_LOG_COUNT, 32'd128, "log_full");
     expect_register(REG_CNT_LOG_OVERFLOW, 32'd5, "log_overflow");
     check_register(REG_IRQ_STATUS, "log_overflow");
+
+    // pops one cycle before, in and after the cycle of a miss at a full log
+    for (int offset = -1; offset <= 1; offset++)
+      full_log_pop(offset, 600 + offset);
     for (int entry = 0; entry < 128; entry++)
-      pop_log(entry % 8 == 0 || entry > 124, "log_contents");
+      pop_log(entry % 8 == 0 || entry > 119, "log_contents");
     expect_register(REG_LOG_COUNT, 32'd0, "log_pop");
     check_register(REG_STATUS, "log_status");
 
@@ -471,6 +530,7 @@
     end
     wait_idle(300, "log_pop_beside_write");
     check_register(REG_LOG_COUNT, "log_pop_beside_write");
+    model.log_settle(32'h7FFF_FFFF);
     while (model.log_entry.size() > 0)
       pop_log(1'b1, "log_pop_beside_write");
     audit("log");
