@@ -52,9 +52,9 @@ Signals                                Closed
 ``hdrN_ready``, ``hdrN_np_ready``,     from the core edge at which the core enters reset
 ``vrdN_valid``                         to the end of the sweep, 256 cycles after the core
                                        leaves reset
-AXI readies, core reset                from the first AXI edge at or after the core edge
-                                       at which the core enters reset to the first AXI
-                                       edge after it leaves
+AXI readies, core reset                at every AXI edge after the core edge at which the
+                                       core enters reset, up to the first AXI edge after
+                                       it leaves, at which they rise
 AXI readies, ``s_axi_bvalid``,         from the AXI edge at which the AXI domain enters
 ``s_axi_rvalid``, AXI reset            reset to the AXI edge after it leaves
 =====================================  ==================================================
@@ -65,6 +65,32 @@ cycle after the readies rise again. For the AXI reset the specification
 says that the readies rise at the first AXI edge after the reset ends. For
 the core reset it says that the port accepts again from the first AXI edge
 after the reset ends, and the testbench reads it the same way.
+
+The resets run drives the core reset pin low just after an AXI edge, and
+in another trial one core cycle later, so that the core enters reset
+between two AXI edges and at one. In each phase a write of ``WAIT_LIMIT``
+and a read of ``STATUS`` are offered after the AXI edge at or just before
+the pin's fall, or after one of the next two AXI edges. A master changes AXI inputs only after AXI edges, so these
+three offers cover every AXI edge around the one at which the core enters
+reset. An access first sampled at or before the edge at which the core
+enters reset must be taken there, since the readies are flops that cannot
+see the reset any earlier. Any later one must wait and be taken one AXI
+edge after the readies rise (``r9_core_reset_race_accept``), and no write or
+read may be taken at an edge at which the core is in reset
+(``r9_core_reset_no_transfer``). Where the first pair is taken before the
+reset, a second pair is offered from the first AXI cycle after the reset
+ends and must be taken one AXI edge after the readies rise
+(``r9_core_reset_first_access``). A read taken after the reset must show the
+sweep running in ``STATUS``, and ``WAIT_LIMIT`` must then hold the last write
+taken after the reset, or its reset value.
+
+These checks rest on two rules of the Autoharp-SVCT Specification, section
+Resets. The synchronizer output closes the port handshake flops, the AXI
+readies among them, at the same edge at which the domain enters reset, so
+no port accepts a transfer while the logic behind it is in reset. The
+register port accepts no transfer while the core is in reset, and accepts
+again from the first AXI edge after the core reset ends. The Autoharp-SVCT
+Interface has no section on resets, so nothing there is used.
 
 Reference model
 ===============
@@ -98,9 +124,6 @@ header near a write to the range     outcome of the whole old or the whole new t
 table or upstream port
 ``CNT_WAITS``                        between the set-full timeouts and the requests
                                      that met a full set
-AXI transfer at the AXI edge after   accepted or not, because the readies are AXI
-the core enters reset between two    flops and cannot close before that edge
-AXI edges
 ===================================  ===============================================
 
 A logged header waits in the model until a pop or a read passes the edge at
@@ -181,7 +204,9 @@ fanin      two retires in one cycle with the links held, one releasing a        
 resets     a one-cycle core reset while every lane holds requests set aside,    R9
            two longer core resets and an AXI reset, each alone in
            mid-traffic with an access offered from inside it, the longer
-           core resets in both phases of the AXI clock
+           core resets in both phases of the AXI clock, then six core
+           resets in both phases with a write and a read offered at each
+           AXI edge around the reset's start and after its end
 npready    a full wait buffer in bank 9 blocking requests on every lane while   blocked lane,
            posted headers and completions flow, one request on its credit and   lane credits,
            three set aside on every lane, a lowered wait limit that expires     index fold
@@ -290,6 +315,8 @@ R8                ``setfull_edge_once``            a waiter claimed at its limit
 R9                ``r9_axi_reset_keeps``,          an AXI reset clears the ranges, a reset of the AXI clock phase
                   ``r9_core_reset_first_access``,  register stops or doubles transfers, or a port takes a transfer
                   ``r9_axi_reset_first_access``,   while the logic behind it is in reset
+                  ``r9_core_reset_no_transfer``,
+                  ``r9_core_reset_race_accept``,
                   ``reset_lane_closed``,
                   ``reset_axi_closed``
 R10               ``latency_posted``,              a bound is missed by an uncontended header
@@ -481,8 +508,7 @@ the second pass, before the completion slots and the verdict queue were
 resized, and were not repeated on the current RTL. The number of headers that a lane takes beyond
 its slots is not judged. Log
 entries of unexpected completions in flight together are not checked for
-order, and a transfer at the AXI edge after a core reset begins between AXI
-edges is neither offered nor checked.
+order.
 
 Running
 =======

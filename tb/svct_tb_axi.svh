@@ -176,12 +176,12 @@
             s_axi_rresp, err_irq};
   endfunction
 
-  // The readies are AXI flops, so a core reset closes them at the first
-  // AXI edge at or after the core edge at which the core enters reset,
-  // and they stay closed until the first AXI edge after it leaves. At an
-  // AXI edge E that holds while core_rst_n was sampled low at E-4 or E-5.
+  // No transfer may be taken while the core is in reset, so the readies
+  // are low at every AXI edge at which the core is in reset and at the
+  // first AXI edge after it leaves, at which they rise. At an AXI edge E
+  // that holds while core_rst_n was sampled low at E-3, E-4 or E-5.
   function automatic bit axi_closed_by_core();
-    return !core_history[3] || !core_history[4];
+    return !core_history[2] || !core_history[3] || !core_history[4];
   endfunction
 
   always @(posedge clk) begin

@@ -1047,6 +1047,132 @@
                       first_accept_edge[lane]));
   endtask
 
+  // Core reset with its pin falling phase cycles after an AXI edge, and a
+  // write and a read offered after the AXI edge that follows it by delay AXI
+  // cycles. Like every AXI input they change only after AXI edges. An access first
+  // sampled at or before the edge at which the core enters reset is taken
+  // there. One sampled later waits until the readies rise at the first AXI
+  // edge after the core leaves reset, and is taken one AXI edge after that.
+  // When the first pair is taken before the reset, a second pair is offered
+  // in the first cycle after the reset ends and must be taken at that edge.
+  task automatic axi_access_pair(logic [31:0] limit, int pin_edge, output int write_edge,
+                                 output int read_edge, output logic [31:0] status);
+    bit write_answered;
+    bit read_answered;
+
+    s_axi_awvalid <= 1'b1;
+    s_axi_awaddr  <= REG_WAIT_LIMIT;
+    s_axi_wvalid  <= 1'b1;
+    s_axi_wdata   <= limit;
+    s_axi_wstrb   <= 4'hF;
+    s_axi_arvalid <= 1'b1;
+    s_axi_araddr  <= REG_STATUS;
+    s_axi_bready  <= 1'b1;
+    s_axi_rready  <= 1'b1;
+    write_edge     = -1;
+    read_edge      = -1;
+    write_answered = 1'b0;
+    read_answered  = 1'b0;
+    status         = '0;
+    for (int waited = 0; waited < 400 && !(write_answered && read_answered); waited++) begin
+      axi_edge();
+      if (write_edge >= 0 && s_axi_bvalid)
+        write_answered = 1'b1;
+      if (read_edge >= 0 && s_axi_rvalid) begin
+        read_answered = 1'b1;
+        status        = s_axi_rdata;
+      end
+      if (write_edge < 0 && s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready) begin
+        write_edge = cycle;
+        s_axi_awvalid <= 1'b0;
+        s_axi_wvalid  <= 1'b0;
+        if (cycle > pin_edge + 13)
+          model.register_write(REG_WAIT_LIMIT, limit, 4'hF, cycle);
+      end
+      if (read_edge < 0 && s_axi_arvalid && s_axi_arready) begin
+        read_edge = cycle;
+        s_axi_arvalid <= 1'b0;
+      end
+    end
+    s_axi_awvalid <= 1'b0;
+    s_axi_wvalid  <= 1'b0;
+    s_axi_arvalid <= 1'b0;
+    s_axi_bready  <= 1'b0;
+    s_axi_rready  <= 1'b0;
+    model.register_write_done(REG_WAIT_LIMIT, cycle);
+    check(write_answered && read_answered, "r9_core_reset_race_answer",
+          $sformatf("write taken at edge %0d answered %0d, read taken at edge %0d answered %0d", write_edge,
+                    write_answered, read_edge, read_answered));
+  endtask
+
+  task automatic core_reset_axi_race(int phase, int delay);
+    int          base_edge;
+    int          pin_edge;
+    int          offer_edge;
+    int          sample_edge;
+    int          reopen_edge;
+    int          expected;
+    int          write_edge;
+    int          read_edge;
+    int          after_write;
+    int          after_read;
+    logic [31:0] status;
+    logic [31:0] after_status;
+
+    axi_edge();
+    base_edge         = cycle + 2;
+    pin_edge          = base_edge + phase;
+    offer_edge        = base_edge + 2 * delay;
+    sample_edge       = next_axi_edge(offer_edge);
+    core_assert_edge  = pin_edge;
+    core_release_edge = pin_edge + 10;
+    while (cycle < offer_edge)
+      @(posedge clk);
+    axi_access_pair(32'h0000_2000 + 32'(16 * phase + delay), pin_edge, write_edge, read_edge, status);
+
+    // The pin is first sampled low at pin_edge + 1 and high at pin_edge + 11,
+    // so the core is in reset at edges pin_edge + 4 to pin_edge + 13.
+    reopen_edge = next_axi_edge(pin_edge + 13);
+    expected    = sample_edge <= pin_edge + 3 ? sample_edge : reopen_edge + 2;
+
+    // a second pair from the first AXI cycle after the reset ends
+    after_write = -1;
+    after_read  = -1;
+    if (write_edge <= pin_edge + 3 && read_edge <= pin_edge + 3) begin
+      while (cycle < pin_edge + 13 || !axi_edge_now())
+        @(posedge clk);
+      axi_access_pair(32'h0000_3000 + 32'(16 * phase + delay), pin_edge, after_write, after_read, after_status);
+    end
+    while (cycle < pin_edge + 14)
+      @(posedge clk);
+
+    $display("resets: pin low after edge %0d, core in reset after edge %0d, out after edge %0d, access offered after edge %0d, taken at %0d and %0d, then at %0d and %0d",
+             pin_edge, core_enter_edge, core_leave_edge, offer_edge, write_edge, read_edge, after_write, after_read);
+    check(core_enter_edge == pin_edge + 3 && core_leave_edge == pin_edge + 13, "r9_core_reset_race_setup",
+          $sformatf("core in reset after edge %0d and out after edge %0d for a pin low after edge %0d",
+                    core_enter_edge, core_leave_edge, pin_edge));
+    check(!((write_edge > core_enter_edge && write_edge <= core_leave_edge) ||
+            (read_edge > core_enter_edge && read_edge <= core_leave_edge)), "r9_core_reset_no_transfer",
+          $sformatf("transfer taken while the core is in reset (edges %0d to %0d): write at edge %0d, read at edge %0d",
+                    core_enter_edge + 1, core_leave_edge, write_edge, read_edge));
+    check(write_edge == expected && read_edge == expected, "r9_core_reset_race_accept",
+          $sformatf("access first sampled at edge %0d: write taken at edge %0d, read at edge %0d, expected %0d",
+                    sample_edge, write_edge, read_edge, expected));
+    if (expected > pin_edge + 13)
+      check(status[0], "r9_core_reset_sweep_status", $sformatf("STATUS reads %08h during the sweep", status));
+    if (expected <= pin_edge + 3) begin
+      check(after_write == reopen_edge + 2 && after_read == reopen_edge + 2, "r9_core_reset_first_access",
+            $sformatf("core left reset at edge %0d: write taken at edge %0d, read at edge %0d, expected %0d",
+                      core_leave_edge, after_write, after_read, reopen_edge + 2));
+      check(after_status[0], "r9_core_reset_sweep_status", $sformatf("STATUS reads %08h during the sweep",
+                                                                      after_status));
+    end
+    check_register(REG_WAIT_LIMIT, "r9_core_reset_race_write");
+    configure_switch();
+    while (cycle < core_leave_edge + SWEEP_CYCLES + 30)
+      @(posedge clk);
+  endtask
+
   task automatic run_resets();
     longint      accepted_before;
     int          accept_edge;
@@ -1086,6 +1212,13 @@
                "resets_setup");
     core_reset_in_traffic(1);
     wait_cycles(800);
+
+    // an access against a core reset at every phase and offset
+    for (int phase = 0; phase < 2; phase++)
+      for (int delay = 0; delay < 3; delay++) begin
+        core_reset_axi_race(phase, delay);
+        wait_cycles(100);
+      end
 
     // AXI reset with a read response pending: traffic runs on, the
     // response is never given, and a write offered from inside the

@@ -105,6 +105,18 @@
       axi_leave_edge = cycle;
   endfunction
 
+  // A run may change the core reset pin at set edges while it drives the
+  // register port.
+  int core_assert_edge  = -1;
+  int core_release_edge = -1;
+
+  always @(posedge clk) begin
+    if (cycle == core_assert_edge)
+      core_rst_n <= 1'b0;
+    if (cycle == core_release_edge)
+      core_rst_n <= 1'b1;
+  end
+
   always @(posedge clk) begin
     core_history <= {core_history[3:0], core_rst_n};
     if (axi_edge_now())
