@@ -294,9 +294,9 @@ The rules of this section were model-checked in Murphi before the bank was
 built, with a model of the messages and a cycle-by-cycle model of one bank
 (``make model``). The bank model follows the groups of three above with
 both forwards. To finish within five minutes it carries byte counts of one
-unit, so split completions are left to the message model. A timeout takes a
-slot of its own in the model, where the bank drops an expired waiter in a
-cycle without a decision, so that path of the bank is not covered. Both check that a way and a waiter hold each key at most
+unit, so split completions are left to the message model. As in the bank, an
+expired waiter leaves the model at an edge without a decision, in place of
+a read. Both check that a way and a waiter hold each key at most
 once, that byte counts stay consistent, that the oldest eligible waiter of a
 set is released first, that every request gets exactly one verdict, and
 that the store can always drain. They run at two sets of two ways with up to

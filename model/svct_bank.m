@@ -54,7 +54,7 @@ type
     expired : boolean;
   end;
 
-  op_kind_t : enum { INSERT, RETIRE, CONSUME, EXPIRE };
+  op_kind_t : enum { INSERT, RETIRE, CONSUME };
 
   op_t : record
     kind  : op_kind_t;
@@ -86,7 +86,7 @@ type
     word  : word_t;
   end;
 
-  arbiter_t : enum { IDLE, PICK_EXPIRE, PICK_COMPLETION, PICK_REQUEST };
+  arbiter_t : enum { IDLE, PICK_COMPLETION, PICK_REQUEST };
 
 -- ----------------------------------------------------------------------
 -- State
@@ -367,18 +367,6 @@ begin
   undefine next;
   next.valid := false;
 
-  if o.kind = EXPIRE then
-    if num_waiters > 0 then
-      if waiters[0].expired then
-        k := waiters[0].key;
-        remove_waiter(0);
-        push_leave();
-        request_verdict(k, TIMEOUT);
-      end;
-    end;
-    return;
-  end;
-
   -- stale word
   s := set_of(o.key);
   assert used = reference[s] "decision used a stale word";
@@ -480,27 +468,29 @@ begin
   return num_waiters + ahead < WAIT_DEPTH;
 end;
 
-function can_expire() : boolean;
+-- An expired oldest waiter leaves at an edge without a decision in the
+-- bank, which is an edge at which a read could start, and it takes that
+-- read's place. It needs room for its result beside every operation in
+-- flight. The model's decision falls one edge before the bank's, so the
+-- bank's edge without a decision is one with the write register empty.
+function timeout_due() : boolean;
 begin
-  return num_waiters > 0 & waiters[0].expired
-    & !(read_stage.valid & read_stage.op.kind = EXPIRE)
-    & !(compare_stage.valid & compare_stage.op.kind = EXPIRE);
+  return port_free() & num_waiters > 0 & waiters[0].expired
+    & num_leave + in_flight() < RESULT_DEPTH;
 end;
 
 function can_pick(a : arbiter_t) : boolean;
 var
   start : boolean;
 begin
-  start := port_free() & results_fit();
+  start := port_free() & results_fit() & !timeout_due();
   switch a
-  case PICK_EXPIRE:
-    return start & can_expire();
   case PICK_COMPLETION:
     return start & num_cpl > 0;
   case PICK_REQUEST:
     return start & num_req > 0 & waiter_fits();
   else
-    return !(start & (can_expire() | num_cpl > 0 | (num_req > 0 & waiter_fits())));
+    return !(start & (num_cpl > 0 | (num_req > 0 & waiter_fits())));
   end;
 end;
 
@@ -548,15 +538,22 @@ ruleset pick : arbiter_t; pop_own : boolean; pop_leave : boolean; expire : boole
     can_pick(pick)
     & (pop_own -> num_own > 0)
     & (pop_leave -> num_leave > 0)
-    & (expire -> exists i : wslot_t do i < num_waiters & !waiters[i].expired end)
+    & (expire -> num_waiters > 0 & !waiters[0].expired)
   ==>
   var
     next_write   : write_stage_t;
     next_compare : compare_stage_t;
     s            : set_t;
-    o            : op_t;
-    done         : boolean;
+    k            : key_t;
   begin
+    -- timeout, ahead of the decision that this edge gives
+    if timeout_due() then
+      k := waiters[0].key;
+      remove_waiter(0);
+      push_leave();
+      request_verdict(k, TIMEOUT);
+    end;
+
     -- decision
     undefine next_write;
     next_write.valid := false;
@@ -571,15 +568,13 @@ ruleset pick : arbiter_t; pop_own : boolean; pop_leave : boolean; expire : boole
     if read_stage.valid then
       next_compare.valid := true;
       next_compare.op    := read_stage.op;
-      if read_stage.op.kind != EXPIRE then
-        s := set_of(read_stage.op.key);
-        if next_write.valid & next_write.set = s then
-          next_compare.word := next_write.word;
-        elsif write_stage.valid & write_stage.set = s then
-          next_compare.word := write_stage.word;
-        else
-          next_compare.word := sram[s];
-        end;
+      s := set_of(read_stage.op.key);
+      if next_write.valid & next_write.set = s then
+        next_compare.word := next_write.word;
+      elsif write_stage.valid & write_stage.set = s then
+        next_compare.word := write_stage.word;
+      else
+        next_compare.word := sram[s];
       end;
     end;
 
@@ -596,17 +591,10 @@ ruleset pick : arbiter_t; pop_own : boolean; pop_leave : boolean; expire : boole
       num_leave := num_leave - 1;
     end;
 
-    -- oldest waiter still counting reaches the wait limit
-    if expire then
-      done := false;
-      for i : wslot_t do
-        if !done & i < num_waiters then
-          if !waiters[i].expired then
-            waiters[i].expired := true;
-            done := true;
-          end;
-        end;
-      end;
+    -- Only the oldest waiter is compared with the limit, because all
+    -- waiters share it.
+    if expire & num_waiters > 0 then
+      waiters[0].expired := true;
     end;
 
     -- advance
@@ -616,11 +604,6 @@ ruleset pick : arbiter_t; pop_own : boolean; pop_leave : boolean; expire : boole
     read_stage.valid := false;
 
     switch pick
-    case PICK_EXPIRE:
-      undefine o;
-      o.kind := EXPIRE;
-      read_stage.valid := true;
-      read_stage.op    := o;
     case PICK_COMPLETION:
       read_stage.valid := true;
       read_stage.op    := cpl_queue[0];
