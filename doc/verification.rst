@@ -355,7 +355,8 @@ Runs and figures
 The results of the twelve runs of ``make bench``, with seed 1, on the RTL
 of the current working tree are given in the following table. That RTL has
 two completion credits of every bank, 10 completion slots and a verdict
-queue of 21 places in each lane. All twelve runs pass.
+queue of 21 places in each lane. Eleven runs pass, and the resets run
+fails.
 
 =========  ======  ======  ===============================================
 Run        Result  Cycles  Figures and counts
@@ -367,13 +368,38 @@ stress     pass    11,296  peak of 4,400 outstanding, 1,141 waits,
                            1,118 set-full timeouts
 types      pass    2,100
 routing    pass    5,054   at most 11 completions in flight on each lane
-log        pass    5,856
+log        pass    6,092   a miss at the full log stored with a pop one
+                           edge before and in its cycle, lost with one after
 duplicate  pass    1,382
 axi        pass    4,714
-fanin      pass    3,696   lane 0 took 20 posted headers with its link held
-resets     pass    5,884
+fanin      pass    3,752   lane 0 took 20 posted headers with its link held
+resets     fail    8,334   a write and a read taken while the core is in
+                           reset
 npready    pass    2,752
 =========  ======  ======  ===============================================
+
+The resets run fails with the following lines.
+
+.. code-block:: text
+
+   ERROR edge 1660 reset_axi_closed: AXI readies aw 1 w 1 ar 1 while core in reset and AXI runs
+   ERROR edge 2582 reset_axi_closed: AXI readies aw 1 w 1 ar 1 while core in reset and AXI runs
+   ERROR edge 5174 reset_axi_closed: AXI readies aw 1 w 1 ar 1 while core in reset and AXI runs
+   ERROR edge 5184 r9_core_reset_no_transfer: transfer taken while the core is in reset (edges 5174 to 5183): write at edge 5174, read at edge 5174
+   ERROR edge 5184 r9_core_reset_race_accept: access first sampled at edge 5174: write taken at edge 5174, read at edge 5174, expected 5186
+   ERROR edge 5594 reset_axi_closed: AXI readies aw 1 w 1 ar 1 while core in reset and AXI runs
+
+The four failing resets are those whose pin falls just after an AXI edge.
+The core then enters reset one core edge before an AXI edge, and its first
+edge in reset is that AXI edge. The early output of the synchronizer falls
+at the AXI edge before, too late to be sampled there, so the AXI readies
+see it only at the AXI edge at which the core is already in reset, and are
+still high at that edge (``reset_axi_closed``). In the trial with the access
+offered after the pin's first AXI edge the port takes both the write and
+the read at that edge. In the two other trials of this phase no access is
+sampled at that edge, and only ``reset_axi_closed`` fails. The three trials
+of the other phase pass. The run stays in the bench and is listed
+in ``tb/pending`` until the register port closes in time.
 
 The check ``verdict_queue_places`` was first run on a verdict queue of 20
 places, and failed there with the following lines.
