@@ -237,9 +237,9 @@ Specification, section Results and verdicts, gives the queue 21 places, one
 of them kept for a result that arrives at the edge at which the lane takes a
 header, so the queue takes the verdicts of 20 headers. The lane must take
 exactly 20, in consecutive cycles, and no further header while the link
-stays held, 100 cycles from the first offer (check ``verdict_queue_places``). The check was
-seen to fail once with the expected count raised to 21 in a copy of the
-testbench that was not kept.
+stays held, 100 cycles from the first offer (check
+``verdict_queue_places``). The check was seen to fail once with the
+expected count raised to 21 in a copy of the testbench that was not kept.
 
 At the end of the routing run every lane is sent 20 completions whose
 entries are in the store but whose buses no range holds. Their requests came
@@ -399,7 +399,7 @@ offered after the pin's first AXI edge the port takes both the write and
 the read at that edge. In the two other trials of this phase no access is
 sampled at that edge, and only ``reset_axi_closed`` fails. The three trials
 of the other phase pass. The run stays in the bench and is listed
-in ``tb/pending`` until the register port closes in time.
+in ``signoff/pending`` until the register port closes in time.
 
 The check ``verdict_queue_places`` was first run on a verdict queue of 20
 places, and failed there with the following lines.
@@ -544,4 +544,4 @@ Running
 ``design.json``. It fails when any run does not end with ``BENCH PASS``.
 ``make bench-one TEST=name`` builds and runs one, and ``ARGS`` adds
 plusargs, for example ``ARGS=+seed=7``. Runs that fail against the RTL and
-cannot be mended in the testbench are listed in ``tb/pending``.
+cannot be mended in the testbench are listed in ``signoff/pending``.
