@@ -1047,14 +1047,9 @@
                       first_accept_edge[lane]));
   endtask
 
-  // Core reset with its pin falling phase cycles after an AXI edge, and a
-  // write and a read offered after the AXI edge that follows it by delay AXI
-  // cycles. Like every AXI input they change only after AXI edges. An access first
-  // sampled at or before the edge at which the core enters reset is taken
-  // there. One sampled later waits until the readies rise at the first AXI
-  // edge after the core leaves reset, and is taken one AXI edge after that.
-  // When the first pair is taken before the reset, a second pair is offered
-  // in the first cycle after the reset ends and must be taken at that edge.
+  // A write of WAIT_LIMIT and a read of STATUS offered together and held
+  // until taken. The model sees the write only if it is taken after the
+  // core reset that starts at pin_edge has ended.
   task automatic axi_access_pair(logic [31:0] limit, int pin_edge, output int write_edge,
                                  output int read_edge, output logic [31:0] status);
     bit write_answered;
@@ -1105,6 +1100,14 @@
                     write_answered, read_edge, read_answered));
   endtask
 
+  // Core reset with its pin falling phase cycles after an AXI edge, and a
+  // write and a read offered delay AXI edges later. Like every AXI input
+  // they change only after AXI edges. An access first sampled at or before
+  // the edge at which the core enters reset is taken there. One sampled
+  // later waits until the readies rise at the first AXI edge after the core
+  // leaves reset, and is taken one AXI edge after that. When the first pair
+  // is taken before the reset, a second pair is offered in the first AXI
+  // cycle after the reset ends, and is held to the same edge.
   task automatic core_reset_axi_race(int phase, int delay);
     int          base_edge;
     int          pin_edge;
