@@ -52,9 +52,9 @@ Signals                                Closed
 ``hdrN_ready``, ``hdrN_np_ready``,     from the core edge at which the core enters reset
 ``vrdN_valid``                         to the end of the sweep, 256 cycles after the core
                                        leaves reset
-AXI readies, core reset                from the first AXI edge at or after the core edge
-                                       at which the core enters reset to the first AXI
-                                       edge after it leaves
+AXI readies, core reset                at every AXI edge after the core edge at which the
+                                       core enters reset, up to the first AXI edge after
+                                       it leaves, at which they rise
 AXI readies, ``s_axi_bvalid``,         from the AXI edge at which the AXI domain enters
 ``s_axi_rvalid``, AXI reset            reset to the AXI edge after it leaves
 =====================================  ==================================================
@@ -65,6 +65,32 @@ cycle after the readies rise again. For the AXI reset the specification
 says that the readies rise at the first AXI edge after the reset ends. For
 the core reset it says that the port accepts again from the first AXI edge
 after the reset ends, and the testbench reads it the same way.
+
+The resets run drives the core reset pin low just after an AXI edge, and
+in another trial one core cycle later, so that the core enters reset
+between two AXI edges and at one. In each phase a write of ``WAIT_LIMIT``
+and a read of ``STATUS`` are offered after the AXI edge at or just before
+the pin's fall, or after one of the next two AXI edges. A master changes AXI inputs only after AXI edges, so these
+three offers cover every AXI edge around the one at which the core enters
+reset. An access first sampled at or before the edge at which the core
+enters reset must be taken there, since the readies are flops that cannot
+see the reset any earlier. Any later one must wait and be taken one AXI
+edge after the readies rise (``r9_core_reset_race_accept``), and no write or
+read may be taken at an edge at which the core is in reset
+(``r9_core_reset_no_transfer``). Where the first pair is taken before the
+reset, a second pair is offered from the first AXI cycle after the reset
+ends and must be taken one AXI edge after the readies rise
+(``r9_core_reset_first_access``). A read taken after the reset must show the
+sweep running in ``STATUS``, and ``WAIT_LIMIT`` must then hold the last write
+taken after the reset, or its reset value.
+
+These checks rest on two rules of the Autoharp-SVCT Specification, section
+Resets. The synchronizer output closes the port handshake flops, the AXI
+readies among them, at the same edge at which the domain enters reset, so
+no port accepts a transfer while the logic behind it is in reset. The
+register port accepts no transfer while the core is in reset, and accepts
+again from the first AXI edge after the core reset ends. The Autoharp-SVCT
+Interface has no section on resets, so nothing there is used.
 
 Reference model
 ===============
@@ -98,10 +124,15 @@ header near a write to the range     outcome of the whole old or the whole new t
 table or upstream port
 ``CNT_WAITS``                        between the set-full timeouts and the requests
                                      that met a full set
-AXI transfer at the AXI edge after   accepted or not, because the readies are AXI
-the core enters reset between two    flops and cannot close before that edge
-AXI edges
 ===================================  ===============================================
+
+A logged header waits in the model until a pop or a read passes the edge at
+which the header reaches the log. A header that reaches a full log in the
+cycle in which a pop acts is stored, because the pop frees its place in that
+cycle. A pop acts at the core edge after the AXI edge at which it is
+accepted. Neither document gives the edge at which a header reaches the log,
+so the model takes the design's figure for a miss without contention, 10
+edges after its acceptance, read from the RTL.
 
 The specification does not order the log entries of unexpected
 completions that are in flight together, and the design can log them out
@@ -153,8 +184,10 @@ routing    upstream port 5 over buses 1 to 100, overlapping downstream          
            every lane at once, for five banks, which take every completion
            slot
 log        misses and wrong byte counts through ``LOG_DATA0`` to
-           ``LOG_DATA3``, pops, overflow at 128, parity errors from a flipped
-           bit in the tag SRAM model, pops at 16 offsets from a log write
+           ``LOG_DATA3``, pops, overflow at 128, a miss at the full log with
+           a pop one cycle before, in and one cycle after the cycle in which
+           it reaches the log, parity errors from a flipped bit in the tag
+           SRAM model, pops at 16 offsets from a log write
 duplicate  duplicates against a way and against a waiter, a completion and a    re-sent request,
            purge of a waiting key, a purge that releases a waiter, two lanes    stale entry,
            meeting on one set and on one key, two and three operations on one   same-set forward
@@ -171,7 +204,9 @@ fanin      two retires in one cycle with the links held, one releasing a        
 resets     a one-cycle core reset while every lane holds requests set aside,    R9
            two longer core resets and an AXI reset, each alone in
            mid-traffic with an access offered from inside it, the longer
-           core resets in both phases of the AXI clock
+           core resets in both phases of the AXI clock, then six core
+           resets in both phases with a write and a read offered at each
+           AXI edge around the reset's start and after its end
 npready    a full wait buffer in bank 9 blocking requests on every lane while   blocked lane,
            posted headers and completions flow, one request on its credit and   lane credits,
            three set aside on every lane, a lowered wait limit that expires     index fold
@@ -197,12 +232,14 @@ posted headers offered, ``hdrN_ready`` must not fall.
 
 In the fanin run lane 0 is offered 40 posted headers, one a cycle, while
 its link is held. Posted headers take no completion slot and no credit, so
-only the verdict queue may lower ``hdrN_ready``. With 19 headers in flight
-the 20 places that the queue keeps for headers can still take every
-verdict, so the lane must take the first 20 in consecutive cycles (check
-``verdict_queue_places``).
-The specification does not say how many more a lane may take before it
-closes, so the run prints the count and does not judge it.
+only the verdict queue may lower ``hdrN_ready``. The Autoharp-SVCT
+Specification, section Results and verdicts, gives the queue 21 places, one
+of them kept for a result that arrives at the edge at which the lane takes a
+header, so the queue takes the verdicts of 20 headers. The lane must take
+exactly 20, in consecutive cycles, and no further header while the link
+stays held, 100 cycles from the first offer (check
+``verdict_queue_places``). The check was seen to fail once with the
+expected count raised to 21 in a copy of the testbench that was not kept.
 
 At the end of the routing run every lane is sent 20 completions whose
 entries are in the store but whose buses no range holds. Their requests came
@@ -218,6 +255,22 @@ every lane had at least 10 completions without a verdict at once
 (``slot_burst``). How many completions a lane takes beyond its slots is not
 judged, because the specification does not give the edge at which a result
 frees its slot.
+
+In the log run a miss is sent three times to a full log, and a pop is
+driven so that it acts one cycle before, in, and one cycle after the cycle
+in which the miss reaches the log. After each the run reads ``LOG_COUNT``
+and ``CNT_LOG_OVERFLOW``. The first two must store the miss, leaving 128
+entries and the lost count unchanged, and the third must lose it, leaving
+127 entries and one more lost header (checks ``log_full_pop_before``,
+``log_full_pop_same`` and ``log_full_pop_after``). Every word of the last
+eight entries, which hold the stored misses, is then read against the model
+as the log is emptied. With the model's figure set two edges short, at 8,
+the run failed with the following line, because the pop meant to act after
+the miss then acted before it.
+
+.. code-block:: text
+
+   ERROR edge 2518 log_full_pop_after: register 050 reads 00000080, expected 0000007f
 
 Every run ends with an audit over the register port while the block is
 quiet. It reads every counter, ``IRQ_STATUS``, ``STATUS``, ``LOG_COUNT`` and
@@ -262,6 +315,8 @@ R8                ``setfull_edge_once``            a waiter claimed at its limit
 R9                ``r9_axi_reset_keeps``,          an AXI reset clears the ranges, a reset of the AXI clock phase
                   ``r9_core_reset_first_access``,  register stops or doubles transfers, or a port takes a transfer
                   ``r9_axi_reset_first_access``,   while the logic behind it is in reset
+                  ``r9_core_reset_no_transfer``,
+                  ``r9_core_reset_race_accept``,
                   ``reset_lane_closed``,
                   ``reset_axi_closed``
 R10               ``latency_posted``,              a bound is missed by an uncontended header
@@ -300,7 +355,8 @@ Runs and figures
 The results of the twelve runs of ``make bench``, with seed 1, on the RTL
 of the current working tree are given in the following table. That RTL has
 two completion credits of every bank, 10 completion slots and a verdict
-queue of 21 places in each lane. All twelve runs pass.
+queue of 21 places in each lane. Eleven runs pass, and the resets run
+fails.
 
 =========  ======  ======  ===============================================
 Run        Result  Cycles  Figures and counts
@@ -312,13 +368,38 @@ stress     pass    11,296  peak of 4,400 outstanding, 1,141 waits,
                            1,118 set-full timeouts
 types      pass    2,100
 routing    pass    5,054   at most 11 completions in flight on each lane
-log        pass    5,856
+log        pass    6,092   a miss at the full log stored with a pop one
+                           edge before and in its cycle, lost with one after
 duplicate  pass    1,382
 axi        pass    4,714
-fanin      pass    3,696   lane 0 took 20 posted headers with its link held
-resets     pass    5,884
+fanin      pass    3,752   lane 0 took 20 posted headers with its link held
+resets     fail    8,334   a write and a read taken while the core is in
+                           reset
 npready    pass    2,752
 =========  ======  ======  ===============================================
+
+The resets run fails with the following lines.
+
+.. code-block:: text
+
+   ERROR edge 1660 reset_axi_closed: AXI readies aw 1 w 1 ar 1 while core in reset and AXI runs
+   ERROR edge 2582 reset_axi_closed: AXI readies aw 1 w 1 ar 1 while core in reset and AXI runs
+   ERROR edge 5174 reset_axi_closed: AXI readies aw 1 w 1 ar 1 while core in reset and AXI runs
+   ERROR edge 5184 r9_core_reset_no_transfer: transfer taken while the core is in reset (edges 5174 to 5183): write at edge 5174, read at edge 5174
+   ERROR edge 5184 r9_core_reset_race_accept: access first sampled at edge 5174: write taken at edge 5174, read at edge 5174, expected 5186
+   ERROR edge 5594 reset_axi_closed: AXI readies aw 1 w 1 ar 1 while core in reset and AXI runs
+
+The four failing resets are those whose pin falls just after an AXI edge.
+The core then enters reset one core edge before an AXI edge, and its first
+edge in reset is that AXI edge. The early output of the synchronizer falls
+at the AXI edge before, too late to be sampled there, so the AXI readies
+see it only at the AXI edge at which the core is already in reset, and are
+still high at that edge (``reset_axi_closed``). In the trial with the access
+offered after the pin's first AXI edge the port takes both the write and
+the read at that edge. In the two other trials of this phase no access is
+sampled at that edge, and only ``reset_axi_closed`` fails. The three trials
+of the other phase pass. The run stays in the bench and is listed
+in ``signoff/pending`` until the register port closes in time.
 
 The check ``verdict_queue_places`` was first run on a verdict queue of 20
 places, and failed there with the following lines.
@@ -451,10 +532,9 @@ them on the netlists as well (gate simulation, route-10). The runs from
 random and all-ones register and memory states were made on the RTL of
 the second pass, before the completion slots and the verdict queue were
 resized, and were not repeated on the current RTL. The number of headers that a lane takes beyond
-20 with its link held, and beyond its slots, is printed but not judged. Log
+its slots is not judged. Log
 entries of unexpected completions in flight together are not checked for
-order, and a transfer at the AXI edge after a core reset begins between AXI
-edges is neither offered nor checked.
+order.
 
 Running
 =======
@@ -464,4 +544,4 @@ Running
 ``design.json``. It fails when any run does not end with ``BENCH PASS``.
 ``make bench-one TEST=name`` builds and runs one, and ``ARGS`` adds
 plusargs, for example ``ARGS=+seed=7``. Runs that fail against the RTL and
-cannot be mended in the testbench are listed in ``tb/pending``.
+cannot be mended in the testbench are listed in ``signoff/pending``.
