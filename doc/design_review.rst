@@ -177,3 +177,32 @@ document.
      - An insert is compared with the bank's waiters as well as both ways,
        and a match is a duplicate tag.
      - ``duplicate``, bank protocol model
+
+Changes after the RTL
+=====================
+
+The following table gives the changes of the design that were made after
+the RTL was written, in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 14
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A core reset whose third synchronized edge falls between two AXI
+       edges closes the AXI readies one core edge after the core enters
+       reset, so a write taken at that AXI edge is lost. At the other phase
+       the readies close with the core, and the write taken at that edge
+       acts one core edge later, also in reset.
+     - high
+     - The core reset passes two more registers and reaches the core at
+       the fifth core edge, while the port handshake flops still close from
+       the third. The core then acts on every register transfer taken
+       before the readies fall. A gate from the core synchronizer to the
+       readies was rejected because it misses the AXI output budget.
+     - ``resets``

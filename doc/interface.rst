@@ -72,6 +72,46 @@ register or a counter acts when any strobe bit is set. Reads of unmapped
 addresses return 0, and writes to them and to read-only registers are
 ignored. Every response is OKAY.
 
+Core reset
+----------
+
+The core acts on a write at the core edge after the AXI edge that takes it,
+and the register values of a read are taken one AXI cycle later. The port
+therefore closes before the core enters reset, and the core acts on every
+transfer that the port has taken. Core edges are numbered from 1, the first
+core edge at which ``core_rst_n`` is sampled low, and from 1', the first at
+which it is sampled high again. AXI edges fall on every second core edge.
+The following table gives the closing for both phases of the AXI clock.
+
+======================================  ==================  ==================
+Event                                   Edge 3 is an AXI    Edge 4 is an AXI
+                                        edge                edge
+======================================  ==================  ==================
+AXI readies fall                        3                   4
+last AXI edge that takes a transfer     3                   4
+last write acts on the core             4                   5
+core enters reset                       5                   5
+======================================  ==================  ==================
+
+A read taken at the last AXI edge returns the register values from before
+the reset. Responses to transfers taken before the port closed are given as
+usual while the core is in reset. The core leaves reset at edge 5', and the
+port opens again during the sweep, as the following table gives.
+
+======================================  ==================  ==================
+Event                                   Edge 5' is an AXI   Edge 6' is an AXI
+                                        edge                edge
+======================================  ==================  ==================
+core leaves reset                       5'                  5'
+AXI readies rise                        7'                  6'
+first AXI edge that takes a transfer    9'                  8'
+======================================  ==================  ==================
+
+The readies rise at the first AXI edge after the core leaves reset, so a
+transfer that is offered from inside the reset, or in the first AXI cycle
+after the core has left it, is taken one AXI cycle after they rise. The
+readies of the port change only at AXI edges.
+
 Registers
 =========
 

@@ -433,22 +433,35 @@ Resets
 
 Each domain has its own active-low reset input, ``core_rst_n`` for ``clk``
 and ``axi_rst_n`` for ``axi_clk``. Each passes through a two-flop
-synchronizer in its own domain, for assertion as well as release, and one
-further register, so the domain enters and leaves reset three of its clock
-edges after the pin changes. The synchronizer output, one edge ahead of the
-domain reset, closes the port handshake flops (``hdrN_ready``,
-``hdrN_np_ready``, ``vrdN_valid`` and the AXI readies) at the same edge at
-which the domain enters reset, so no port accepts a transfer while the logic
-behind it is in reset. All other flops reset synchronously.
+synchronizer in its own domain, for assertion as well as release. The AXI
+reset then passes one further register, so the AXI domain enters and leaves
+reset at the third AXI edge that samples the changed pin. The core reset
+passes three further registers, so the core enters and leaves reset at the
+fifth core edge that samples the changed pin. From the third edge the
+synchronizer output closes the port handshake flops (``hdrN_ready``,
+``hdrN_np_ready``, ``vrdN_valid`` and the AXI readies), and it holds them
+closed until the domain reset takes over, so no port accepts a transfer
+while the logic behind it is in reset. All other flops reset synchronously.
+
+The core needs the two extra registers because of the register port. The
+core acts on a register transfer in the core cycle after the AXI edge that
+takes it, and the AXI readies are AXI flops, which can fall only at the
+first AXI edge at or after the third core edge. The last transfer can
+therefore be taken at the fourth core edge and act at the fifth, which is
+the last core edge before the core is in reset. A gate from the core
+synchronizer to the readies would close them a core edge earlier. A core
+flop can launch between two AXI edges, though, which leaves the gate one
+core period less the 710 ps output delay, and synthesis did not meet that.
 
 A core reset alone clears the pipelines, queues, wait buffers, counters, log
 pointers, interrupt status and the configuration (ranges, upstream port,
 wait limit, interrupt enables), and then sweeps every tag-store word to zero
 in 256 cycles. ``hdrN_ready`` and ``hdrN_np_ready`` stay low and
-``vrdN_valid`` stays low from the first cycle of the reset until the sweep
-ends. The first header offered when ``hdrN_ready`` rises is accepted. The
-register port accepts no transfer while the core is in reset, and accepts
-again from the first AXI edge after the core reset ends, during the sweep.
+``vrdN_valid`` stays low from the third core edge that samples
+``core_rst_n`` low until the sweep ends. The first header offered when
+``hdrN_ready`` rises is accepted. The register port closes before the core
+enters reset and opens again during the sweep, at the AXI edges given in
+the Register port section of the Autoharp-SVCT Interface.
 
 An AXI reset alone returns the AXI4-Lite slave to idle and abandons the
 transfer in progress, whose response is never given. Traffic, configuration,

@@ -110,10 +110,14 @@ module svct
   logic axi_reset_early;
   logic axi_reset;
 
-  // The early outputs lead each domain reset by one edge. They feed only
-  // the next state of the port handshake flops, which then close at the
-  // edge at which their domain enters reset.
-  svct_reset_sync u_core_reset_sync (
+  // The early outputs feed only the next state of the port handshake
+  // flops. The core reset passes two registers more than the AXI reset.
+  // The AXI readies can fall only at an AXI edge, and the core acts on a
+  // register transfer one core edge after the AXI edge that takes it, so
+  // the core stays out of reset until the last transfer has acted.
+  svct_reset_sync #(
+    .DELAY_STAGES (3)
+  ) u_core_reset_sync (
     .clk           (clk),
     .reset_n_in    (core_rst_n),
     .reset_n_early (core_reset_n_early),

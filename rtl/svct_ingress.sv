@@ -715,7 +715,7 @@ module svct_ingress
   assign ready_next    = !sweep_busy && verdict_room && !e1_stuck_after && slot_ok;
   assign np_ready_next = ready_next && requests_after < 3'(ASIDE_PLACES);
 
-  // The early reset closes the lane at the edge at which the core enters
+  // The early reset closes the lane two core edges before the core enters
   // reset, so no header is taken into a pipeline that is being cleared.
   always_ff @(posedge clk) begin
     if (core_reset) begin

@@ -139,10 +139,11 @@ module svct_regs
   assign bvalid_next  = write_accept || (bvalid_q && !s_axi_bready);
   assign rvalid_next  = read_wait || (rvalid_q && !s_axi_rready);
 
-  // Either reset closes the port at the first AXI edge at or after the
-  // one at which its domain enters reset. The core reset opens it again at
-  // the first AXI edge after the core has left reset, the AXI reset at the
-  // first AXI edge after its own, through the reset branch below.
+  // The AXI reset closes the port at the AXI edge at which the slave
+  // enters reset. The early core reset closes it at least one core edge
+  // before the core enters reset, so the core acts on the last transfer
+  // taken. Each reset opens the port again at the first AXI edge after its
+  // domain has left reset.
   assign port_open = !axi_reset_early && !core_reset_early && !core_reset;
 
   // The write and the read sides have readies of their own, so a write

@@ -291,7 +291,7 @@ module svct_verdict
   // Link register
   // ------------------------------------------------------------------
 
-  // The early reset empties the link at the edge at which the core enters
+  // The early reset empties the link two core edges before the core enters
   // reset, so no verdict is offered from a pipeline that is being cleared.
   always_ff @(posedge clk) begin
     if (core_reset || core_reset_early)

@@ -2,7 +2,9 @@
 // reset_sync_stuck.sv : reset synchronizer that never asserts reset
 // ----------------------------------------------------------------------
 
-module svct_reset_sync (
+module svct_reset_sync #(
+  parameter int DELAY_STAGES = 1
+) (
   input  logic clk,
   input  logic reset_n_in,
   output logic reset_n_early,
