@@ -197,9 +197,19 @@ AXI write to a range while headers use it
   Which headers near the write see which entry is free.
 
 Log write against an AXI read or pop
-  A header written to the log and a pop in the same core cycle both take
-  effect. A header that finds 128 entries is lost, even when a pop takes
-  effect in that same cycle. ``LOG_DATA0`` to ``LOG_DATA3`` show the oldest
+  The log writes at most one header in each core cycle, and the lanes take
+  turns. A pop takes effect in the core cycle after the AXI edge that takes
+  the write to ``LOG_POP``. A header whose write falls in that cycle is
+  held and written in the next cycle, after the pop, and the log takes no
+  other header in the cycle of the pop. The pop has then freed a place, so
+  the held header is stored even when the log held 128 entries. A header
+  is lost when its write falls in a cycle without a pop while the log holds
+  128 entries. On a full log that is every write before the pop, and every
+  write after the held header, which fills the log again. Of the headers
+  that reach a full log around one pop, the first whose write falls in or
+  after the cycle of the pop is therefore stored and the others are lost.
+  Every header sent to the log is either stored or counted once in
+  ``CNT_LOG_OVERFLOW``. ``LOG_DATA0`` to ``LOG_DATA3`` show the oldest
   entry from the core edge after a write to an empty log or a pop, and a read
   returns one entry's words only if no pop falls between the reads.
 
