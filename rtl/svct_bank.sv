@@ -1006,6 +1006,14 @@ module svct_bank
 
   // Every insert writes the free waiter, and only a join marks it valid,
   // which keeps the late join decision off the write enables.
+  //
+  // Each waiter counts its own age in core cycles from its join, and the
+  // count stops at its top value. A join starts it at one, because the
+  // compare takes the count one cycle before the decision that uses it.
+  // The carry into the upper byte is registered a cycle ahead, so that
+  // no path holds more than an 8-bit increment.
+  //
+  // One process writes every field, since the waiter array is one variable.
   always_ff @(posedge clk) begin
     for (int i = 0; i < WAITERS; i++) begin
       if (is_insert && join_slot[i]) begin
@@ -1017,14 +1025,7 @@ module svct_bank
         waiter[i].handle   <= op_handle;
       end
     end
-  end
 
-  // Each waiter counts its own age in core cycles from its join, and the
-  // count stops at its top value. A join starts it at one, because the
-  // compare takes the count one cycle before the decision that uses it.
-  // The carry into the upper byte is registered a cycle ahead, so that
-  // no path holds more than an 8-bit increment.
-  always_ff @(posedge clk) begin
     for (int i = 0; i < WAITERS; i++) begin
       if (is_insert && join_slot[i]) begin
         waiter[i].age <= TIME_BITS'(1);

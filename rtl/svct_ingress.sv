@@ -736,12 +736,14 @@ module svct_ingress
 
 `ifndef SYNTHESIS
   // The state is random until the first reset, so the checks wait for one.
+  // A plain always block sets the flag, because the initial block also
+  // writes it, and always_ff allows no second writer.
   bit checks_armed;
 
   initial
     checks_armed = 1'b0;
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (core_reset)
       checks_armed <= 1'b1;
   end

@@ -11,7 +11,6 @@ package svct_pkg;
   localparam int NUM_LANES      = 4;
   localparam int NUM_PORTS      = 48;
   localparam int NUM_BANKS      = 16;
-  localparam int SETS_PER_BANK  = 256;
   localparam int INDEX_BITS     = 12;
   localparam int BANK_BITS      = 4;
   localparam int SET_BITS       = 8;
@@ -22,7 +21,6 @@ package svct_pkg;
   localparam int LANE_BITS      = 2;
   localparam int CPL_SLOTS      = 10;
   localparam int SLOT_BITS      = 4;
-  localparam int WAIT_DEPTH     = 8;
 
   // Queue entries of every bank that each lane owns, held by the lane as
   // its credits.
