@@ -291,7 +291,7 @@ module svct_verdict
   // Link register
   // ------------------------------------------------------------------
 
-  // The early reset empties the link at the edge at which the core enters
+  // The early reset empties the link two core edges before the core enters
   // reset, so no verdict is offered from a pipeline that is being cleared.
   always_ff @(posedge clk) begin
     if (core_reset || core_reset_early)
@@ -337,12 +337,14 @@ module svct_verdict
 
 `ifndef SYNTHESIS
   // The state is random until the first reset, so the checks wait for one.
+  // A plain always block sets the flag, because the initial block also
+  // writes it, and always_ff allows no second writer.
   bit checks_armed;
 
   initial
     checks_armed = 1'b0;
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (core_reset)
       checks_armed <= 1'b1;
   end
