@@ -2,7 +2,7 @@
 # svct_b0.toml : sign-off configuration of the B0 ECO
 # ----------------------------------------------------------------------
 
-include = ["signoff/svct.limits.toml", "signoff/svct.power.toml", "signoff/svct.common.toml"]
+include = ["signoff/svct_b0.limits.toml", "signoff/svct.limits.toml", "signoff/svct.power.toml", "signoff/svct.common.toml"]
 design  = "design.json"
 
 # the build folder of A0, which holds the B0 ECO in b0/
@@ -32,24 +32,11 @@ sdc  = ["constraints/svct_b0_shift.sdc"]
 # B0 limits
 # ----------------------------------------------------------------------
 
-# The revised recipe raises the hold uncertainty to 10 ps and lowers the
-# data transition limit to 75 ps. The limits file holds A0's 100 ps, so
-# the 75 ps stand in the B0 constraints, whose limits the electrical check
-# applies. Setup uncertainty and the clock transition limit are A0's.
-[[timing.clock]]
-name           = "axi_clk"
-modes          = ["func"]
-uncertainty_ns = [0.010, 0.040]
-
-[[timing.clock]]
-name           = "clk"
-modes          = ["func"]
-uncertainty_ns = [0.010, 0.025]
-
-[[timing.clock]]
-name           = "clk"
-modes          = ["shift"]
-uncertainty_ns = [0.010, 0.025]
+# The 10 ps hold uncertainty of B0 binds from svct_b0.limits.toml, which
+# is included ahead of the A0 limits. The data transition limit of 75 ps
+# stands in the B0 constraints, because the A0 limits already set 100 ps
+# and a value cannot be set twice. The electrical check applies the
+# tighter limit of the constraints.
 
 # ----------------------------------------------------------------------
 # Frozen design
