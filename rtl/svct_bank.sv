@@ -272,6 +272,8 @@ module svct_bank
   logic [SET_BITS-1:0]           read_set;
   logic [RESIDUAL_BITS-1:0]      read_residual;
   logic [BYTES_BITS-1:0]         read_bytes;
+  logic [BYTES_BITS-1:0]         read_remaining;
+  logic [SLOT_BITS-1:0]          read_slot;
   logic                          read_consume;
   logic                          read_full;
   logic [63:0]                   sram_read_data;
@@ -455,7 +457,7 @@ module svct_bank
   // first, so each completion in the pick stage is one of them while the
   // count is above zero. The count drops in the cycle after the pick, and
   // the request is clear already in that cycle.
-  assign complete_waiting = complete_held & ~pick_complete & ~read_complete & ~merge_complete;
+  assign complete_waiting = complete_held & ~pick_complete;
   assign complete_count   = count_ones(complete_waiting);
   assign pick_completion  = |pick_complete;
 
@@ -520,8 +522,10 @@ module svct_bank
     end
   end
 
-  // an entry is freed by its decision, whatever the outcome
-  assign complete_release = merge_valid ? merge_complete : '0;
+  // An entry is freed as its operation leaves the pick stage, and the read
+  // and merge stages carry the fields that they need. The lane can refill
+  // the entry while the operation is still in the merge stage.
+  assign complete_release = pick_complete;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -558,7 +562,7 @@ module svct_bank
   // Reads start only when the merge stage is empty, so the operations
   // still queued that are in flight sit in the pick and read stages.
   assign request_candidate  = request_held & ~request_done & ~pick_request;
-  assign complete_candidate = complete_held & ~pick_complete & ~read_complete;
+  assign complete_candidate = complete_held & ~pick_complete;
   assign request_oldest     = earliest_request(request_candidate, request_order);
   assign complete_oldest    = earliest_complete(complete_candidate, complete_order);
 
@@ -751,9 +755,11 @@ module svct_bank
   always_comb begin
     read_set      = read_purge ? purge_set : '0;
     read_residual = read_purge ? purge_residual : '0;
-    read_bytes    = '0;
-    read_consume  = 1'b0;
-    read_full     = 1'b0;
+    read_bytes     = '0;
+    read_remaining = '0;
+    read_slot      = '0;
+    read_consume   = 1'b0;
+    read_full      = 1'b0;
     for (int r = 0; r < REQUEST_DEPTH; r++) begin
       read_set      = read_set | (read_request[r] ? request_entry[r].set : '0);
       read_residual = read_residual | (read_request[r] ? request_entry[r].residual : '0);
@@ -763,6 +769,8 @@ module svct_bank
       read_set       = read_set | (read_complete[e] ? complete_entry[e].set : '0);
       read_residual  = read_residual | (read_complete[e] ? complete_entry[e].residual : '0);
       read_bytes     = read_bytes | (read_complete[e] ? complete_entry[e].bytes : '0);
+      read_remaining = read_remaining | (read_complete[e] ? complete_entry[e].remaining : '0);
+      read_slot      = read_slot | (read_complete[e] ? complete_entry[e].slot : '0);
       read_consume   = read_consume | (read_complete[e] && complete_entry[e].consume);
       read_full      = read_full | (read_complete[e] && complete_entry[e].full);
     end
@@ -820,6 +828,10 @@ module svct_bank
   // The kind of operation and the parity of its new entry are prepared
   // here, which keeps them out of the merge decision.
   always_ff @(posedge clk) begin
+    op_set                <= read_set;
+    op_residual           <= read_residual;
+    op_remaining          <= read_remaining;
+    op_slot               <= read_slot;
     merge_bytes           <= read_bytes;
     merge_insert          <= |read_request;
     merge_completion      <= |read_complete;
@@ -855,27 +867,18 @@ module svct_bank
   assign is_consume     = is_complete && merge_consume;
   assign is_retire      = is_complete && !merge_consume;
 
+  // A request keeps its entry, so its handle is still read from there.
   always_comb begin
-    op_set       = is_purge ? purge_set : '0;
-    op_residual  = is_purge ? purge_residual : '0;
-    op_remaining = '0;
-    op_handle    = '0;
-    op_slot      = '0;
-    op_entry     = '0;
-    op_lane      = '0;
+    op_handle = '0;
+    op_entry  = '0;
+    op_lane   = '0;
     for (int r = 0; r < REQUEST_DEPTH; r++) begin
-      op_set      = op_set | (merge_request[r] ? request_entry[r].set : '0);
-      op_residual = op_residual | (merge_request[r] ? request_entry[r].residual : '0);
-      op_handle   = op_handle | (merge_request[r] ? request_entry[r].handle : '0);
-      op_entry    = op_entry | (merge_request[r] ? REQUEST_BITS'(r) : '0);
-      op_lane     = op_lane | (merge_request[r] ? LANE_BITS'(r / LANE_INSERT_CREDITS) : '0);
+      op_handle = op_handle | (merge_request[r] ? request_entry[r].handle : '0);
+      op_entry  = op_entry | (merge_request[r] ? REQUEST_BITS'(r) : '0);
+      op_lane   = op_lane | (merge_request[r] ? LANE_BITS'(r / LANE_INSERT_CREDITS) : '0);
     end
     for (int e = 0; e < COMPLETE_DEPTH; e++) begin
-      op_set       = op_set | (merge_complete[e] ? complete_entry[e].set : '0);
-      op_residual  = op_residual | (merge_complete[e] ? complete_entry[e].residual : '0);
-      op_remaining = op_remaining | (merge_complete[e] ? complete_entry[e].remaining : '0);
-      op_slot      = op_slot | (merge_complete[e] ? complete_entry[e].slot : '0);
-      op_lane      = op_lane | (merge_complete[e] ? LANE_BITS'(e / LANE_COMPLETE_CREDITS) : '0);
+      op_lane = op_lane | (merge_complete[e] ? LANE_BITS'(e / LANE_COMPLETE_CREDITS) : '0);
     end
   end
 
