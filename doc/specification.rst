@@ -255,7 +255,10 @@ and writes the merged word at *t+2*. The next operation of the same bank
 reads at *t+1*. When it addresses the same set, its compare takes the merged
 word of the previous operation instead of the SRAM's output. This same-set
 forward is fixed at one cycle, and the read cycle holds only the SRAM, its
-wire and the two-way compare.
+wire and the two-way compare. The read and merge stages keep the set, key,
+byte counts and completion slot of their operation in registers of their
+own, so a completion entry of the queue is free as soon as its operation
+leaves the pick stage.
 
 Port schedule and reservations
 ------------------------------
@@ -369,32 +372,82 @@ Each lane holds credits for the queues of every bank: one request entry and
 two completion entries of each bank are its own. A lane sends an operation
 only with a credit, and the bank returns the credit when it frees the entry.
 The operation passes a repeater register in the request crossbar on its way
-to the bank. A lane sets aside up to three requests that find no credit for
-their bank, and sends a set-aside request ahead of a new one once its credit
-returns. It lowers ``hdrN_np_ready`` when the set-aside requests and the
-requests already accepted could fill the three places. Requests therefore
-never lower ``hdrN_ready``. It falls only when the lane's verdict queue
-could not take the verdicts of the headers in flight, when all 10 completion
-slots of the lane are taken, or while a completion waits for a credit of its
-bank.
+to the bank. A request entry is freed when the request joins the wait buffer
+or when its result is taken. A completion entry is freed as its operation
+leaves the pick stage, and its credit is registered from the pick choice, so
+the credit is on its way while the entry is still held. An operation sent on
+that credit reaches the bank four cycles after the pick choice, two cycles
+after the entry is freed. A lane sets aside up to three requests that find
+no credit for their bank, and sends a set-aside request ahead of a new one
+once its credit returns. It lowers ``hdrN_np_ready`` when the set-aside
+requests and the requests already accepted could fill the three places.
+Requests therefore never lower ``hdrN_ready``. It falls only when the lane's
+verdict queue could not take the verdicts of the headers in flight, when all
+10 completion slots of the lane are taken, or while a completion waits for a
+credit of its bank.
 
 Each lane keeps the header of each completion in flight in one of its 10
 completion slots until the store's result returns, so that a miss can be
 logged.
 
+A completion credit that the lane spends is usable again four cycles later
+when its bank picks the completion at once. The cycles of this loop are
+given in the following table. A completion that waits in the bank's queue
+adds its wait to the loop.
+
+=====  ==========================================================
+Cycle  Step
+=====  ==========================================================
+0      the issue choice spends the credit
+1      the operation is in the lane's operation register
+2      the operation is in the repeater register, and the bank
+       picks it and registers the credit
+3      the credit reaches the lane, and the operation is in the pick
+       stage
+4      the lane's credit count holds the credit again
+=====  ==========================================================
+
+Freeing the entry at the merge decision, as an earlier RTL did, made the
+loop 7 cycles long.
+
 These sizes are set by the workload of the verification plan against the
-block's size. With eight slots and a verdict queue of 14 places, a lane
-lowered ``hdrN_ready`` in 2.5% of its cycles, about equally for a completion
-without a credit and for full slots, and the workload measured 3.90 headers
-a cycle. Ten slots and 20 places for headers remove the slots and the
-queue as causes and give 3.94 to 3.95, for about 6,300 more cells. The rest is lost while a
-completion waits for one of its bank's two credits. Split completions of
-one request reach the same bank one after another on one lane, so they
-meet this wait most often. A third credit gives 3.99 with ten slots and
-3.99 to 4.00 with twelve, but costs about 18,000 cells, which takes the
-netlist past 150,000 cells, the ceiling of the block's size. Letting
-synthesis store inverted values in the flops does not make room for it: a
-third credit synthesized so gave 166,272 cells.
+block's size. With eight slots, a verdict queue of 14 places and the loop
+of 7 cycles, a lane lowered ``hdrN_ready`` in 2.5% of its cycles, about
+equally for a completion without a credit and for full slots, and the
+workload measured 3.90 headers a cycle. Ten slots and 20 places for headers
+remove the slots and the queue as causes and give 3.94 to 3.95, for about
+6,300 more cells. The rest was lost while a completion waited for one of
+its bank's two credits. A third credit gives 3.99 with ten slots and 3.99
+to 4.00 with twelve, but costs about 18,000 cells, which takes the netlist
+past 150,000 cells, the ceiling of the block's size. Letting synthesis store
+inverted values in the flops does not make room for it: a third credit
+synthesized so gave 166,272 cells.
+
+Two credits stall a lane when a third completion for one bank arrives
+before the loop has returned the first. Split completions of one request
+reach the same bank one after another on one lane, so they meet this wait
+most often. The workload run at seed 1 offers each lane 0.027 completions a
+cycle for each bank. In its 4,000 measured cycles the number of completions
+that came within a given number of cycles of the completion two before them,
+on the same lane and bank, is given in the following table.
+
+======  ===========
+Cycles  Completions
+======  ===========
+4       20
+5       43
+7       92
+======  ===========
+
+With the loop of 4 cycles the workload gives 3.974 to 3.991 headers a cycle
+over seeds 1 to 5, and 3.981 at seed 1. Synthesis gives 142,238 cells by the
+sign-off count against 145,057 with the loop of 7, because the merge stage
+no longer selects the fields of a queue entry. The rest is lost mostly while
+a completion waits in its bank's queue for the port schedule, which holds
+its credit for the wait. At seed 1, of 6,839 completions read in the
+measured cycles, 4,501 were read without a wait, and the waits added up to
+2,696 cycles behind the port schedule, 642 behind older completions and 317
+behind older requests.
 
 Error log
 =========

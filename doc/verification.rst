@@ -299,24 +299,25 @@ Runs and figures
 
 The results of the twelve runs of ``make bench``, with seed 1, on the RTL
 of the current working tree are given in the following table. That RTL has
-two completion credits of every bank, 10 completion slots and a verdict
-queue of 21 places in each lane. All twelve runs pass.
+two completion credits of every bank, returned from the bank's pick choice,
+10 completion slots and a verdict queue of 21 places in each lane. All
+twelve runs pass.
 
 =========  ======  ======  ===============================================
 Run        Result  Cycles  Figures and counts
 =========  ======  ======  ===============================================
-workload   pass    9,060   3.944 headers a cycle against a goal of 4.0
+workload   pass    8,774   3.981 headers a cycle against a goal of 4.0
 latency    pass    2,790   posted 3, request 9, completion 8 (bounds 5, 9, 9)
 setfull    pass    3,928   at the wait limit, 13 releases and 19 timeouts
-stress     pass    11,296  peak of 4,400 outstanding, 1,141 waits,
-                           1,118 set-full timeouts
+stress     pass    11,278  peak of 4,400 outstanding, 1,156 waits,
+                           1,116 set-full timeouts
 types      pass    2,100
 routing    pass    5,054   at most 11 completions in flight on each lane
 log        pass    5,856
 duplicate  pass    1,382
 axi        pass    4,714
-fanin      pass    3,696   lane 0 took 20 posted headers with its link held
-resets     pass    5,884
+fanin      pass    3,762   lane 0 took 20 posted headers with its link held
+resets     pass    5,916
 npready    pass    2,752
 =========  ======  ======  ===============================================
 
@@ -339,32 +340,32 @@ The workload run printed the following lines.
 
 .. code-block:: text
 
-   workload: 15777 headers in 4000 cycles, 67.3% for the tag store, 1127 requests outstanding
-   workload: hdr_ready low in 223 of 16000 lane cycles (1.39%)
-   workload: 37 of them with enough completions in flight to take all 10 completion slots
-   workload: np_ready low in 3871 of 16000 lane cycles (24.2%)
-   FIGURE headers_per_cycle 3.944
+   workload: 15923 headers in 4000 cycles, 67.0% for the tag store, 1132 requests outstanding
+   workload: hdr_ready low in 77 of 16000 lane cycles (0.48%)
+   workload: 28 of them with enough completions in flight to take all 10 completion slots
+   workload: np_ready low in 3426 of 16000 lane cycles (21.4%)
+   FIGURE headers_per_cycle 3.981
 
-The rate of 3.944 headers a cycle passes the run's threshold of 3.8 but
-misses the goal of 4.0. ``hdrN_np_ready`` was low in 24.2% of the lane
+The rate of 3.981 headers a cycle passes the run's threshold of 3.8 but
+misses the goal of 4.0. ``hdrN_np_ready`` was low in 21.4% of the lane
 cycles and cost no header, because each lane then offered a posted header
 or a completion. It is low so often because a lane holds one request entry
 of each bank, whose credit returns only when the bank frees the entry, and
 because every request already accepted counts against the three set-aside
 places.
 
-The whole loss comes from ``hdrN_ready``, which was low in 223 of 16,000
-lane cycles (1.39%), one header for each. In 37 of them the lane had at
+The whole loss comes from ``hdrN_ready``, which was low in 77 of 16,000
+lane cycles (0.48%), one header for each. In 28 of them the lane had at
 least 10 completions without a verdict, so its completion slots could have
-been full. In the other 186 the slots cannot have been full, which leaves a
+been full. In the other 49 the slots cannot have been full, which leaves a
 completion waiting for a credit of its bank, or the verdict queue. The
 Autoharp-SVCT Specification, section Lane flow control, gives the reason
-for the shortfall. With 10 slots and 20 places for headers the rest is
-lost while a completion waits for one of the two credits of its bank, most often for
-split completions of one request, which reach one bank one after another
-on one lane. A third credit would remove most of that wait but takes the
-netlist past the ceiling of the block's size, so the design keeps two and
-the workload stays near 3.95.
+for the shortfall. Most of the rest is lost while a completion waits for
+one of the two credits of its bank, most often for split completions of
+one request, which reach one bank one after another on one lane. With the
+credit returned from the pick choice the credit loop is 4 cycles, so the
+wait is now mostly the time that a completion spends in its bank's queue.
+The run gives 3.974 to 3.991 headers a cycle over seeds 1 to 5.
 
 Coverage and mutants
 --------------------

@@ -539,6 +539,9 @@ module svct_bank
   // Credits
   // ------------------------------------------------------------------
 
+  // A completion credit is registered from the pick choice, beside the
+  // pick register, so it reaches the lane as its operation enters the pick
+  // stage. The lane can send on it no sooner than the entry is freed.
   always_ff @(posedge clk) begin
     if (core_reset) begin
       insert_credit   <= '0;
@@ -548,7 +551,7 @@ module svct_bank
         insert_credit[l] <= |((request_joined | request_taken)
                               >> (l * LANE_INSERT_CREDITS)
                               & REQUEST_DEPTH'((1 << LANE_INSERT_CREDITS) - 1));
-        complete_credit[l] <= |(complete_release
+        complete_credit[l] <= |(next_complete
                                 >> (l * LANE_COMPLETE_CREDITS)
                                 & COMPLETE_DEPTH'((1 << LANE_COMPLETE_CREDITS) - 1));
       end
