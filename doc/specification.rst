@@ -383,10 +383,10 @@ once its credit returns. It lowers ``hdrN_np_ready`` when the set-aside
 requests and the requests already accepted could fill the three places.
 Requests therefore never lower ``hdrN_ready``. It falls only when the lane's
 verdict queue could not take the verdicts of the headers in flight, when all
-10 completion slots of the lane are taken, or while a completion waits for a
+11 completion slots of the lane are taken, or while a completion waits for a
 credit of its bank.
 
-Each lane keeps the header of each completion in flight in one of its 10
+Each lane keeps the header of each completion in flight in one of its 11
 completion slots until the store's result returns, so that a miss can be
 logged.
 
@@ -448,6 +448,13 @@ its credit for the wait. At seed 1, of 6,839 completions read in the
 measured cycles, 4,501 were read without a wait, and the waits added up to
 2,696 cycles behind the port schedule, 642 behind older completions and 317
 behind older requests.
+
+The shorter loop lets more completions into the store at once, so full
+slots return as a cause. At seed 1 with ten slots, ``hdrN_ready`` was low
+in 77 lane cycles, 59 of them for a completion without a credit and 18 for
+full slots. An eleventh slot gives 3.977 to 3.993 headers a cycle over seeds
+1 to 5 (3.991 at seed 1, with 36 low cycles, all for credits), for about
+2,200 more cells (144,457 by the sign-off count).
 
 Error log
 =========

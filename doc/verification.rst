@@ -183,7 +183,7 @@ The workload measures its figure over 4,000 cycles after a warm-up of
 offers a header in every cycle, and a posted header or a completion while
 ``hdrN_np_ready`` is low, so only a low ``hdrN_ready`` loses a cycle. The
 run prints how many lane cycles had ``hdrN_ready`` low, and how many of
-those had at least 10 completions of the lane without a verdict, enough to
+those had at least 11 completions of the lane without a verdict, enough to
 take all of its completion slots. A completion frees its slot when its
 result returns, which can be before its verdict transfers, so the slots of
 such a cycle could have been full but need not have been. The rate is
@@ -210,11 +210,12 @@ from port 40, whose range is then emptied by a register write, and no port
 is upstream. Each completion must be dropped with cause no route
 (``slot_no_route``). All 80 are for five banks, which read 2.5 operations a
 cycle between them while the four lanes offer four, so every lane backs up.
-A completion queued in a bank holds both a credit and a slot, and a lane
-has ten credits for five banks, so when either runs out all ten slots of
-the lane are taken, each by a completion without a route. A slot that
-records the route wrongly then shows in a verdict. The run also checks that
-every lane had at least 10 completions without a verdict at once
+A completion queued in a bank holds both a credit and a slot, and a lane has
+ten credits for five banks. When they run out, at least ten of the 11 slots
+of the lane are taken, and completions in the bank pipelines, which have
+given back their credits, take the rest, each a completion without a route.
+A slot that records the route wrongly then shows in a verdict. The run also
+checks that every lane had at least 11 completions without a verdict at once
 (``slot_burst``). How many completions a lane takes beyond its slots is not
 judged, because the specification does not give the edge at which a result
 frees its slot.
@@ -300,23 +301,23 @@ Runs and figures
 The results of the twelve runs of ``make bench``, with seed 1, on the RTL
 of the current working tree are given in the following table. That RTL has
 two completion credits of every bank, returned from the bank's pick choice,
-10 completion slots and a verdict queue of 21 places in each lane. All
+11 completion slots and a verdict queue of 21 places in each lane. All
 twelve runs pass.
 
 =========  ======  ======  ===============================================
 Run        Result  Cycles  Figures and counts
 =========  ======  ======  ===============================================
-workload   pass    8,774   3.981 headers a cycle against a goal of 4.0
+workload   pass    9,324   3.991 headers a cycle against a goal of 4.0
 latency    pass    2,790   posted 3, request 9, completion 8 (bounds 5, 9, 9)
 setfull    pass    3,928   at the wait limit, 13 releases and 19 timeouts
-stress     pass    11,278  peak of 4,400 outstanding, 1,156 waits,
-                           1,116 set-full timeouts
+stress     pass    11,260  peak of 4,400 outstanding, 1,146 waits,
+                           1,109 set-full timeouts
 types      pass    2,100
-routing    pass    5,054   at most 11 completions in flight on each lane
+routing    pass    5,054   at most 11 or 12 completions in flight on each lane
 log        pass    5,856
 duplicate  pass    1,382
 axi        pass    4,714
-fanin      pass    3,762   lane 0 took 20 posted headers with its link held
+fanin      pass    3,752   lane 0 took 20 posted headers with its link held
 resets     pass    5,916
 npready    pass    2,752
 =========  ======  ======  ===============================================
@@ -340,24 +341,24 @@ The workload run printed the following lines.
 
 .. code-block:: text
 
-   workload: 15923 headers in 4000 cycles, 67.0% for the tag store, 1132 requests outstanding
-   workload: hdr_ready low in 77 of 16000 lane cycles (0.48%)
-   workload: 28 of them with enough completions in flight to take all 10 completion slots
-   workload: np_ready low in 3426 of 16000 lane cycles (21.4%)
-   FIGURE headers_per_cycle 3.981
+   workload: 15964 headers in 4000 cycles, 67.7% for the tag store, 1142 requests outstanding
+   workload: hdr_ready low in 36 of 16000 lane cycles (0.23%)
+   workload: 8 of them with enough completions in flight to take all 11 completion slots
+   workload: np_ready low in 3768 of 16000 lane cycles (23.6%)
+   FIGURE headers_per_cycle 3.991
 
-The rate of 3.981 headers a cycle passes the run's threshold of 3.8 but
-misses the goal of 4.0. ``hdrN_np_ready`` was low in 21.4% of the lane
+The rate of 3.991 headers a cycle passes the run's threshold of 3.8 but
+misses the goal of 4.0. ``hdrN_np_ready`` was low in 23.6% of the lane
 cycles and cost no header, because each lane then offered a posted header
 or a completion. It is low so often because a lane holds one request entry
 of each bank, whose credit returns only when the bank frees the entry, and
 because every request already accepted counts against the three set-aside
 places.
 
-The whole loss comes from ``hdrN_ready``, which was low in 77 of 16,000
-lane cycles (0.48%), one header for each. In 28 of them the lane had at
-least 10 completions without a verdict, so its completion slots could have
-been full. In the other 49 the slots cannot have been full, which leaves a
+The whole loss comes from ``hdrN_ready``, which was low in 36 of 16,000
+lane cycles (0.23%), one header for each. In 8 of them the lane had at
+least 11 completions without a verdict, so its completion slots could have
+been full. In the other 28 the slots cannot have been full, which leaves a
 completion waiting for a credit of its bank, or the verdict queue. The
 Autoharp-SVCT Specification, section Lane flow control, gives the reason
 for the shortfall. Most of the rest is lost while a completion waits for
@@ -365,7 +366,7 @@ one of the two credits of its bank, most often for split completions of
 one request, which reach one bank one after another on one lane. With the
 credit returned from the pick choice the credit loop is 4 cycles, so the
 wait is now mostly the time that a completion spends in its bank's queue.
-The run gives 3.974 to 3.991 headers a cycle over seeds 1 to 5.
+The run gives 3.977 to 3.993 headers a cycle over seeds 1 to 5.
 
 Coverage and mutants
 --------------------

@@ -20,7 +20,7 @@ package svct_pkg;
   localparam int HANDLE_BITS    = 12;
   localparam int PORT_BITS      = 6;
   localparam int LANE_BITS      = 2;
-  localparam int CPL_SLOTS      = 10;
+  localparam int CPL_SLOTS      = 11;
   localparam int SLOT_BITS      = 4;
   localparam int WAIT_DEPTH     = 8;
 
