@@ -521,8 +521,10 @@ the register block and the two log macros, stacked by the AXI4-Lite pins.
 Macros stay in R0 or MY, so that their M4 pins face a channel, with a
 keep-out of 2 um on every side that rows do not enter. The clock enters at
 the middle of the north edge, between the verdict pins of lanes 1 and 2.
-The reset and scan pins are on the west edge, one pair of scan pins for each
-band of height in which a chain is stitched.
+The core reset and the scan pins are on the west edge, one pair of scan
+pins for each band of height in which a chain is stitched. The AXI reset
+enters on the east edge beside the AXI4-Lite pins, because only the
+register port's synchronizer reads it.
 
 Routing and power
 -----------------
