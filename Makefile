@@ -301,10 +301,14 @@ doc/layout.png: $(BUILD)/final/$(DESIGN).odb flow/image.tcl
 # what it does not measure. Every part runs, and the target fails at the
 # end if any failed. The command takes much memory, so the two runs follow
 # each other and nothing else heavy should run beside them.
+# SIGNOFF_ARGS passes more options to both runs, such as --release and
+# --record for a release.
+SIGNOFF_ARGS ?=
+
 signoff: gds picture b0
 	@failed=0; \
-	signoff run signoff/$(DESIGN).toml -j 4 || failed=1; \
-	signoff run signoff/$(DESIGN)_b0.toml -j 4 || failed=1; \
+	signoff run signoff/$(DESIGN).toml -j 4 $(SIGNOFF_ARGS) || failed=1; \
+	signoff run signoff/$(DESIGN)_b0.toml -j 4 $(SIGNOFF_ARGS) || failed=1; \
 	for target in check-scan check-xprop check-final check-b0 check-scan-b0 b0-equiv; do \
 	    $(MAKE) --no-print-directory $$target || failed=1; \
 	done; \

@@ -206,3 +206,21 @@ the RTL was written, in the same form.
        before the readies fall. A gate from the core synchronizer to the
        readies was rejected because it misses the AXI output budget.
      - ``resets``
+   * - C2
+     - The sign-off goal of 4.0 headers a cycle is missed at 3.944, because a
+       completion credit comes back only after the bank's decision, 7 cycles
+       after the lane spent it, and split completions of one request reach
+       one bank on one lane faster than two credits return.
+     - medium
+     - A completion entry is freed as its operation leaves the pick stage,
+       and the read and merge stages keep the operation's fields in their
+       own registers. The credit is registered from the pick choice, so the
+       loop is 4 cycles.
+     - ``workload``, ``stress``, bank protocol model
+   * - C3
+     - With the shorter credit loop more completions are in flight at once,
+       and all 10 completion slots of a lane are taken in 18 of the 77 lane
+       cycles lost at seed 1.
+     - low
+     - Each lane has 11 completion slots.
+     - ``workload``, ``routing``
