@@ -176,12 +176,12 @@
             s_axi_rresp, err_irq};
   endfunction
 
-  // No transfer may be taken while the core is in reset, so the readies
-  // are low at every AXI edge at which the core is in reset and at the
-  // first AXI edge after it leaves, at which they rise. At an AXI edge E
-  // that holds while core_rst_n was sampled low at E-3, E-4 or E-5.
+  // The readies fall at the first AXI edge at or after the third edge
+  // that samples core_rst_n low, and rise at the first AXI edge after the
+  // core leaves reset. A ready read at AXI edge E was set at E-2, so it is
+  // low whenever the pin was sampled low at any of E-4 to E-7.
   function automatic bit axi_closed_by_core();
-    return !core_history[2] || !core_history[3] || !core_history[4];
+    return !(&core_history[6:3]);
   endfunction
 
   always @(posedge clk) begin
@@ -193,7 +193,7 @@
       if (axi_edge_now() && (axi_closed_by_core() || !axi_history[2]))
         check(!s_axi_awready && !s_axi_wready && !s_axi_arready, "reset_axi_closed",
               $sformatf("AXI readies aw %0d w %0d ar %0d while core %0s and AXI %0s", s_axi_awready,
-                        s_axi_wready, s_axi_arready, axi_closed_by_core() ? "in reset" : "runs",
+                        s_axi_wready, s_axi_arready, axi_closed_by_core() ? "closes the port" : "runs",
                         axi_history[2] ? "runs" : "in reset"));
       if (axi_edge_now() && !axi_history[2])
         check(!s_axi_bvalid && !s_axi_rvalid, "reset_axi_idle", "AXI response pending during an AXI reset");

@@ -63,9 +63,11 @@
   // Copies of the reset pins as the design's synchronizers sample them.
   // At a core edge, core_history[k] is core_rst_n as sampled k + 1 core
   // edges earlier. At an AXI edge, axi_history[k] is axi_rst_n as sampled
-  // k + 1 AXI edges earlier. A domain enters and leaves reset at the third
-  // edge that samples its pin, and its handshake flops close at that edge.
-  logic [4:0] core_history      = '0;
+  // k + 1 AXI edges earlier. The AXI domain enters and leaves reset at the
+  // third AXI edge that samples its pin. The core enters and leaves reset
+  // at the fifth core edge, and is in reset from the edge after it enters
+  // up to the edge at which it leaves. The lanes close at the third.
+  logic [6:0] core_history      = '0;
   logic [2:0] axi_history       = '0;
   int         core_low_edges    = 0;
   int         axi_low_edges     = 0;
@@ -81,7 +83,7 @@
   // A random start may give the gated AXI clock an edge at edge 0 or
   // not, so one more low AXI edge is counted before outputs are judged.
   function automatic void reset_watch();
-    core_in_reset = !core_history[2];
+    core_in_reset = !core_history[4];
 
     if (!core_rst_n)
       core_low_edges++;
@@ -90,9 +92,9 @@
     if (!armed && core_low_edges >= 4 && axi_low_edges >= 5)
       armed = 1'b1;
 
-    if (core_history[2] && !core_history[1])
+    if (core_history[4] && !core_history[3])
       core_enter_edge = cycle;
-    if (!core_history[2] && core_history[1]) begin
+    if (!core_history[4] && core_history[3]) begin
       core_leave_edge = cycle;
       foreach (ready_rise_edge[lane]) begin
         ready_rise_edge[lane]   = -1;
@@ -118,7 +120,7 @@
   end
 
   always @(posedge clk) begin
-    core_history <= {core_history[3:0], core_rst_n};
+    core_history <= {core_history[5:0], core_rst_n};
     if (axi_edge_now())
       axi_history <= {axi_history[1:0], axi_rst_n};
   end
@@ -127,10 +129,16 @@
     return core_leave_edge >= 0 && cycle <= core_leave_edge + SWEEP_CYCLES;
   endfunction
 
-  // Lanes stay closed through the reset and the sweep that follows it.
+  // The lane flops fall at the third edge that samples the pin low, so
+  // they read low from the fourth, and the core reset holds them low until
+  // the sweep that follows it ends.
+  function automatic bit lanes_closed();
+    return !core_history[2] || !core_history[3] || core_in_reset || sweep_running();
+  endfunction
+
   function automatic void reset_checks();
     for (int lane = 0; lane < LANES; lane++) begin
-      if (core_in_reset || sweep_running()) begin
+      if (lanes_closed()) begin
         check(!hdr_ready[lane] && !hdr_np_ready[lane], "reset_lane_closed",
               $sformatf("lane %0d ready %0d np_ready %0d in reset or sweep", lane, hdr_ready[lane],
                         hdr_np_ready[lane]));
@@ -178,7 +186,7 @@
     string      text;
     int         latency;
 
-    if (core_in_reset || sweep_running())
+    if (lanes_closed())
       return;
     for (int lane = 0; lane < LANES; lane++) begin
       if (!vrd_valid[lane]) begin
@@ -272,7 +280,7 @@
   function automatic void header_monitor();
     // Transfers during a reset are failed by reset_checks and kept out of
     // the model, so that one fault does not cascade.
-    if (core_in_reset || sweep_running())
+    if (lanes_closed())
       return;
     for (int lane = 0; lane < LANES; lane++)
       if (transfers(lane) && offered[lane].kind != HDR_REQUEST)
