@@ -960,14 +960,27 @@
     return edge_number + ((edge_number % 2 == 0) ? 2 : 1);
   endfunction
 
+  // First AXI edge at or after the third edge that samples the pin low
+  function automatic int last_open_edge(int pin_edge);
+    return next_axi_edge(pin_edge + 2);
+  endfunction
+
+  // One AXI cycle after the readies rise, which is the first AXI edge
+  // after the core leaves reset
+  function automatic int first_open_edge(int release_edge);
+    return next_axi_edge(release_edge + 5) + 2;
+  endfunction
+
   // Core reset in traffic, with its pin edges placed phase core cycles
   // after an AXI edge. A read of STATUS is offered from inside the reset.
-  // The readies rise at the first AXI edge after the core leaves reset,
-  // and the read is taken at the AXI edge after that.
+  // Phase 0 releases the pin so that the core leaves reset at an AXI edge,
+  // and phase 1 a core edge before one.
   task automatic core_reset_in_traffic(int phase);
     logic [31:0] data;
     int          accept_edge;
     int          pin_edge;
+    int          release_edge;
+    int          expected;
     bit          answered;
 
     axi_edge();
@@ -980,8 +993,10 @@
     s_axi_araddr  <= REG_STATUS;
     wait_cycles(5 + phase);
     core_rst_n <= 1'b1;
+    release_edge = cycle;
+    expected     = first_open_edge(release_edge);
     $display("resets: core_rst_n low after edge %0d and high after edge %0d, core in reset after edge %0d",
-             pin_edge, cycle, core_enter_edge);
+             pin_edge, release_edge, core_enter_edge);
     accept_edge = -1;
     for (int waited = 0; waited < 40; waited++) begin
       axi_edge();
@@ -992,8 +1007,9 @@
       end
     end
     s_axi_arvalid <= 1'b0;
-    check(accept_edge >= 0 && accept_edge == next_axi_edge(core_leave_edge) + 2, "r9_core_reset_first_access",
-          $sformatf("core left reset at edge %0d, read taken at edge %0d", core_leave_edge, accept_edge));
+    check(core_leave_edge == release_edge + 5 && accept_edge == expected, "r9_core_reset_first_access",
+          $sformatf("core left reset at edge %0d, read taken at edge %0d, expected %0d", core_leave_edge,
+                    accept_edge, expected));
     s_axi_rready <= 1'b1;
     answered = 1'b0;
     for (int waited = 0; waited < 40 && !answered; waited++) begin
@@ -1004,7 +1020,8 @@
       end
     end
     s_axi_rready <= 1'b0;
-    check(answered && data[0], "r9_core_reset_sweep_status", $sformatf("STATUS reads %08h during the sweep", data));
+    check(answered && data === 32'h0000_0001, "r9_core_reset_sweep_status",
+          $sformatf("STATUS reads %08h during the sweep, expected 00000001", data));
 
     // configuration, counters and log cleared
     check_register(REG_UPSTREAM, "r9_core_reset_clears");
@@ -1047,11 +1064,12 @@
                       first_accept_edge[lane]));
   endtask
 
-  // A write of WAIT_LIMIT and a read of STATUS offered together and held
-  // until taken. The model sees the write only if it is taken after the
-  // core reset that starts at pin_edge has ended.
-  task automatic axi_access_pair(logic [31:0] limit, int pin_edge, output int write_edge,
-                                 output int read_edge, output logic [31:0] status);
+  // A write of WAIT_LIMIT and a read offered together and held until
+  // taken. The model sees the write only if it is taken after the core
+  // reset that starts at pin_edge has ended.
+  task automatic axi_access_pair(logic [31:0] limit, logic [11:0] read_address, int pin_edge,
+                                 output int write_edge, output int read_edge, output int write_answer_edge,
+                                 output int read_answer_edge, output logic [31:0] read_data);
     bit write_answered;
     bit read_answered;
 
@@ -1061,27 +1079,32 @@
     s_axi_wdata   <= limit;
     s_axi_wstrb   <= 4'hF;
     s_axi_arvalid <= 1'b1;
-    s_axi_araddr  <= REG_STATUS;
+    s_axi_araddr  <= read_address;
     s_axi_bready  <= 1'b1;
     s_axi_rready  <= 1'b1;
-    write_edge     = -1;
-    read_edge      = -1;
-    write_answered = 1'b0;
-    read_answered  = 1'b0;
-    status         = '0;
+    write_edge        = -1;
+    read_edge         = -1;
+    write_answer_edge = -1;
+    read_answer_edge  = -1;
+    write_answered    = 1'b0;
+    read_answered     = 1'b0;
+    read_data         = '0;
     for (int waited = 0; waited < 400 && !(write_answered && read_answered); waited++) begin
       axi_edge();
-      if (write_edge >= 0 && s_axi_bvalid)
-        write_answered = 1'b1;
-      if (read_edge >= 0 && s_axi_rvalid) begin
-        read_answered = 1'b1;
-        status        = s_axi_rdata;
+      if (write_edge >= 0 && !write_answered && s_axi_bvalid) begin
+        write_answered    = 1'b1;
+        write_answer_edge = cycle;
+      end
+      if (read_edge >= 0 && !read_answered && s_axi_rvalid) begin
+        read_answered    = 1'b1;
+        read_answer_edge = cycle;
+        read_data        = s_axi_rdata;
       end
       if (write_edge < 0 && s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready) begin
         write_edge = cycle;
         s_axi_awvalid <= 1'b0;
         s_axi_wvalid  <= 1'b0;
-        if (cycle > pin_edge + 13)
+        if (cycle > pin_edge + 15)
           model.register_write(REG_WAIT_LIMIT, limit, 4'hF, cycle);
       end
       if (read_edge < 0 && s_axi_arvalid && s_axi_arready) begin
@@ -1103,23 +1126,32 @@
   // Core reset with its pin falling phase cycles after an AXI edge, and a
   // write and a read offered delay AXI edges later. Like every AXI input
   // they change only after AXI edges. An access first sampled at or before
-  // the edge at which the core enters reset is taken there. One sampled
-  // later waits until the readies rise at the first AXI edge after the core
-  // leaves reset, and is taken one AXI edge after that. When the first pair
-  // is taken before the reset, a second pair is offered in the first AXI
-  // cycle after the reset ends, and is held to the same edge.
+  // the last open edge is taken there and reads WAIT_LIMIT, which returns
+  // the value written with it because the write acts first and the core is
+  // not yet in reset. One sampled later is taken one AXI cycle after the
+  // readies rise and reads STATUS during the sweep. When the first pair is
+  // taken before the reset, a second pair is offered in the first AXI cycle
+  // after the core leaves reset, and is held to the same edge.
   task automatic core_reset_axi_race(int phase, int delay);
     int          base_edge;
     int          pin_edge;
     int          offer_edge;
     int          sample_edge;
-    int          reopen_edge;
+    int          last_open;
+    int          first_open;
     int          expected;
     int          write_edge;
     int          read_edge;
+    int          write_answer;
+    int          read_answer;
     int          after_write;
     int          after_read;
-    logic [31:0] status;
+    int          after_write_answer;
+    int          after_read_answer;
+    logic [11:0] read_address;
+    logic [31:0] limit;
+    logic [31:0] read_data;
+    logic [31:0] expected_data;
     logic [31:0] after_status;
 
     axi_edge();
@@ -1129,29 +1161,39 @@
     sample_edge       = next_axi_edge(offer_edge);
     core_assert_edge  = pin_edge;
     core_release_edge = pin_edge + 10;
+
+    // The pin is first sampled low at pin_edge + 1 and high at
+    // pin_edge + 11, so the core enters reset at pin_edge + 5 and leaves
+    // it at pin_edge + 15.
+    last_open     = last_open_edge(pin_edge);
+    first_open    = first_open_edge(core_release_edge);
+    expected      = sample_edge <= last_open ? sample_edge : first_open;
+    read_address  = expected <= last_open ? REG_WAIT_LIMIT : REG_STATUS;
+    limit         = 32'h0000_2000 + 32'(16 * phase + delay);
+    expected_data = expected <= last_open ? limit : 32'h0000_0001;
     while (cycle < offer_edge)
       @(posedge clk);
-    axi_access_pair(32'h0000_2000 + 32'(16 * phase + delay), pin_edge, write_edge, read_edge, status);
-
-    // The pin is first sampled low at pin_edge + 1 and high at pin_edge + 11,
-    // so the core is in reset at edges pin_edge + 4 to pin_edge + 13.
-    reopen_edge = next_axi_edge(pin_edge + 13);
-    expected    = sample_edge <= pin_edge + 3 ? sample_edge : reopen_edge + 2;
+    axi_access_pair(limit, read_address, pin_edge, write_edge, read_edge, write_answer, read_answer, read_data);
 
     // a second pair from the first AXI cycle after the reset ends
-    after_write = -1;
-    after_read  = -1;
-    if (write_edge <= pin_edge + 3 && read_edge <= pin_edge + 3) begin
-      while (cycle < pin_edge + 13 || !axi_edge_now())
+    after_write        = -1;
+    after_read         = -1;
+    after_write_answer = -1;
+    after_read_answer  = -1;
+    after_status       = '0;
+    if (write_edge <= last_open && read_edge <= last_open) begin
+      while (cycle < pin_edge + 15 || !axi_edge_now())
         @(posedge clk);
-      axi_access_pair(32'h0000_3000 + 32'(16 * phase + delay), pin_edge, after_write, after_read, after_status);
+      axi_access_pair(32'h0000_3000 + 32'(16 * phase + delay), REG_STATUS, pin_edge, after_write, after_read,
+                      after_write_answer, after_read_answer, after_status);
     end
-    while (cycle < pin_edge + 14)
+    while (cycle < pin_edge + 16)
       @(posedge clk);
 
-    $display("resets: pin low after edge %0d, core in reset after edge %0d, out after edge %0d, access offered after edge %0d, taken at %0d and %0d, then at %0d and %0d",
-             pin_edge, core_enter_edge, core_leave_edge, offer_edge, write_edge, read_edge, after_write, after_read);
-    check(core_enter_edge == pin_edge + 3 && core_leave_edge == pin_edge + 13, "r9_core_reset_race_setup",
+    $display("resets: pin low after edge %0d, core in reset after edge %0d, out after edge %0d, access offered after edge %0d, taken at %0d and %0d, answered at %0d and %0d, then taken at %0d and %0d, answered at %0d and %0d",
+             pin_edge, core_enter_edge, core_leave_edge, offer_edge, write_edge, read_edge, write_answer,
+             read_answer, after_write, after_read, after_write_answer, after_read_answer);
+    check(core_enter_edge == pin_edge + 5 && core_leave_edge == pin_edge + 15, "r9_core_reset_race_setup",
           $sformatf("core in reset after edge %0d and out after edge %0d for a pin low after edge %0d",
                     core_enter_edge, core_leave_edge, pin_edge));
     check(!((write_edge > core_enter_edge && write_edge <= core_leave_edge) ||
@@ -1161,14 +1203,27 @@
     check(write_edge == expected && read_edge == expected, "r9_core_reset_race_accept",
           $sformatf("access first sampled at edge %0d: write taken at edge %0d, read at edge %0d, expected %0d",
                     sample_edge, write_edge, read_edge, expected));
-    if (expected > pin_edge + 13)
-      check(status[0], "r9_core_reset_sweep_status", $sformatf("STATUS reads %08h during the sweep", status));
-    if (expected <= pin_edge + 3) begin
-      check(after_write == reopen_edge + 2 && after_read == reopen_edge + 2, "r9_core_reset_first_access",
+    if (expected > last_open)
+      check(read_data === expected_data, "r9_core_reset_sweep_status",
+            $sformatf("STATUS reads %08h during the sweep, expected %08h", read_data, expected_data));
+    else
+      check(read_data === expected_data, "r9_core_reset_last_read",
+            $sformatf("WAIT_LIMIT taken with its write at edge %0d reads %08h, expected %08h", read_edge, read_data,
+                      expected_data));
+    if (expected <= last_open) begin
+      check(after_write == first_open && after_read == first_open, "r9_core_reset_first_access",
             $sformatf("core left reset at edge %0d: write taken at edge %0d, read at edge %0d, expected %0d",
-                      core_leave_edge, after_write, after_read, reopen_edge + 2));
-      check(after_status[0], "r9_core_reset_sweep_status", $sformatf("STATUS reads %08h during the sweep",
-                                                                      after_status));
+                      core_leave_edge, after_write, after_read, first_open));
+      check(after_status === 32'h0000_0001, "r9_core_reset_sweep_status",
+            $sformatf("STATUS reads %08h during the sweep, expected 00000001", after_status));
+
+      // The responses of a pair taken before the port closed come as many
+      // AXI edges after it as those of the pair taken during the sweep.
+      check(write_answer - write_edge == after_write_answer - after_write &&
+            read_answer - read_edge == after_read_answer - after_read, "r9_core_reset_response",
+            $sformatf("write answered %0d and read %0d edges after the pair taken at edge %0d, %0d and %0d after the pair taken at edge %0d",
+                      write_answer - write_edge, read_answer - read_edge, write_edge,
+                      after_write_answer - after_write, after_read_answer - after_read, after_write));
     end
     check_register(REG_WAIT_LIMIT, "r9_core_reset_race_write");
     configure_switch();
