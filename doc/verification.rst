@@ -36,12 +36,15 @@ Resets
 ======
 
 The testbench keeps a copy of each reset pin as the design's synchronizers
-sample it. A domain enters and leaves reset at the third edge of its own
-clock that samples its pin, and the port handshake flops close at the edge
-at which it enters. No output is judged before both resets have acted, so
-the runs can start from a random state. One more AXI edge is counted at the
-start, because the gated AXI clock may or may not give an edge at core
-edge 0.
+sample it. Core edges are numbered as in the Autoharp-SVCT Interface,
+section Register port: edge 1 is the first core edge that samples
+``core_rst_n`` low, and edge 1' the first that samples it high again. The
+AXI domain enters and leaves reset at the third AXI edge that samples its
+pin. The core enters reset at edge 5 and leaves it at edge 5', so the
+testbench holds it in reset at edges 6 to 5'. No output is judged before
+both resets have acted, so the runs can start from a random state. One more
+AXI edge is counted at the start, because the gated AXI clock may or may
+not give an edge at core edge 0.
 
 The handshake outputs are checked against the following table. An output
 that closes at an edge may still complete a transfer at that edge.
@@ -49,48 +52,74 @@ that closes at an edge may still complete a transfer at that edge.
 =====================================  ==================================================
 Signals                                Closed
 =====================================  ==================================================
-``hdrN_ready``, ``hdrN_np_ready``,     from the core edge at which the core enters reset
-``vrdN_valid``                         to the end of the sweep, 256 cycles after the core
-                                       leaves reset
-AXI readies, core reset                at every AXI edge after the core edge at which the
-                                       core enters reset, up to the first AXI edge after
-                                       it leaves, at which they rise
+``hdrN_ready``, ``hdrN_np_ready``,     from edge 4 to the end of the sweep, 256 cycles
+``vrdN_valid``                         after edge 5'
+AXI readies, core reset                at every AXI edge after the last open edge, up to
+                                       the edge at which they rise
 AXI readies, ``s_axi_bvalid``,         from the AXI edge at which the AXI domain enters
 ``s_axi_rvalid``, AXI reset            reset to the AXI edge after it leaves
 =====================================  ==================================================
 
+The register port edges of a core reset are those of the Core reset tables
+of the interface document. In the race trials the pin is released ten core
+cycles after it falls, so edge 5' has the phase of edge 3. The edges that
+the checks expect are given in the following table.
+
+=======================================  =======================  =======================
+Event                                    Edges 3 and 5' are AXI   Edges 4 and 6' are AXI
+                                         edges (phase 1)          edges (phase 0)
+=======================================  =======================  =======================
+last open AXI edge, readies fall         3                        4
+AXI edges with the readies low           5 to 7'                  6 to 6'
+core in reset                            6 to 5'                  6 to 5'
+readies rise                             7'                       6'
+first AXI edge that takes a transfer     9'                       8'
+=======================================  =======================  =======================
+
 The first header offered when ``hdrN_ready`` rises after the sweep must be
 accepted. A transfer offered from inside a reset must be taken one AXI
-cycle after the readies rise again. For the AXI reset the specification
-says that the readies rise at the first AXI edge after the reset ends. For
-the core reset it says that the port accepts again from the first AXI edge
-after the reset ends, and the testbench reads it the same way.
+cycle after the readies rise again.
 
-The resets run drives the core reset pin low just after an AXI edge, and
-in another trial one core cycle later, so that the core enters reset
-between two AXI edges and at one. In each phase a write of ``WAIT_LIMIT``
-and a read of ``STATUS`` are offered after the AXI edge at or just before
-the pin's fall, or after one of the next two AXI edges. A master changes AXI inputs only after AXI edges, so these
-three offers cover every AXI edge around the one at which the core enters
-reset. An access first sampled at or before the edge at which the core
-enters reset must be taken there, since the readies are flops that cannot
-see the reset any earlier. Any later one must wait and be taken one AXI
-edge after the readies rise (``r9_core_reset_race_accept``), and no write or
-read may be taken at an edge at which the core is in reset
-(``r9_core_reset_no_transfer``). Where the first pair is taken before the
-reset, a second pair is offered from the first AXI cycle after the reset
-ends and must be taken one AXI edge after the readies rise
-(``r9_core_reset_first_access``). A read taken after the reset must show the
-sweep running in ``STATUS``, and ``WAIT_LIMIT`` must then hold the last write
-taken after the reset, or its reset value.
+The resets run drives the core reset pin low just after an AXI edge
+(phase 0), and in another trial one core cycle later (phase 1). In each
+phase a write of ``WAIT_LIMIT`` and a read are offered together after the
+AXI edge at or just before the pin's fall, or after one of the next two AXI
+edges. A master changes AXI inputs only after AXI edges, so the pair is
+first sampled before the last open edge, at it, or after it. A pair first
+sampled at or before the last open edge must be taken there, and a later
+one at the first AXI edge that takes a transfer
+(``r9_core_reset_race_accept``). No write or read may be taken at an edge
+at which the core is in reset (``r9_core_reset_no_transfer``), and the
+readies must be low at every AXI edge in the closed span
+(``reset_axi_closed``).
 
-These checks rest on two rules of the Autoharp-SVCT Specification, section
-Resets. The synchronizer output closes the port handshake flops, the AXI
-readies among them, at the same edge at which the domain enters reset, so
-no port accepts a transfer while the logic behind it is in reset. The
-register port accepts no transfer while the core is in reset, and accepts
-again from the first AXI edge after the core reset ends. The Autoharp-SVCT
-Interface has no section on resets, so nothing there is used.
+A pair taken before the port closes reads ``WAIT_LIMIT``. The read must
+return the value written with it, because the write acts first and a read
+taken at the last open edge returns the register values from before the
+reset (``r9_core_reset_last_read``). The responses of such a pair must come
+as many AXI edges after it as those of a pair taken after the reset
+(``r9_core_reset_response``). For a pair taken at the last open edge they
+are given while the core is in reset. Where the first pair is taken before
+the reset, a second pair is offered in the first AXI cycle after edge 5' and
+must be taken at the first AXI edge that takes a transfer
+(``r9_core_reset_first_access``). A read of ``STATUS`` taken after the
+reset must return 0x00000001, the sweep running and every other bit
+cleared (``r9_core_reset_sweep_status``). ``WAIT_LIMIT`` must then hold the
+last write taken after the reset, or its reset value.
+
+Two longer core resets in traffic offer a read of ``STATUS`` from inside
+the reset. One releases the pin so that edge 5' is an AXI edge, and the
+read must be taken at edge 9'. The other moves the release by one core
+cycle, and the read must be taken at edge 8'.
+
+Three points of the interface document are read as follows. The first AXI
+cycle after the core has left reset is taken to begin at the first AXI edge
+at or after edge 5'. Responses given "as usual" during the reset are taken
+to have the same delay as outside it, because the document gives no figure
+for that delay. ``STATUS`` during the sweep is taken to be its reset value,
+because a core reset clears every register but ``ID``. The lanes and
+verdict links fall at edge 3, as the Autoharp-SVCT Specification, section
+Resets, gives, and are therefore judged closed from edge 4.
 
 Reference model
 ===============
@@ -317,6 +346,7 @@ R9                ``r9_axi_reset_keeps``,          an AXI reset clears the range
                   ``r9_axi_reset_first_access``,   while the logic behind it is in reset
                   ``r9_core_reset_no_transfer``,
                   ``r9_core_reset_race_accept``,
+                  ``r9_core_reset_last_read``,
                   ``reset_lane_closed``,
                   ``reset_axi_closed``
 R10               ``latency_posted``,              a bound is missed by an uncontended header
@@ -354,52 +384,60 @@ Runs and figures
 
 The results of the twelve runs of ``make bench``, with seed 1, on the RTL
 of the current working tree are given in the following table. That RTL has
-two completion credits of every bank, 10 completion slots and a verdict
-queue of 21 places in each lane. Eleven runs pass, and the resets run
-fails.
+two completion credits of every bank, 10 completion slots, a verdict queue
+of 21 places in each lane, and the core reset at the fifth core edge. All
+twelve runs pass.
 
 =========  ======  ======  ===============================================
 Run        Result  Cycles  Figures and counts
 =========  ======  ======  ===============================================
-workload   pass    9,060   3.944 headers a cycle against a goal of 4.0
-latency    pass    2,790   posted 3, request 9, completion 8 (bounds 5, 9, 9)
-setfull    pass    3,928   at the wait limit, 13 releases and 19 timeouts
-stress     pass    11,296  peak of 4,400 outstanding, 1,141 waits,
-                           1,118 set-full timeouts
-types      pass    2,100
-routing    pass    5,054   at most 11 completions in flight on each lane
-log        pass    6,092   a miss at the full log stored with a pop one
+workload   pass    9,116   3.943 headers a cycle against a goal of 4.0
+latency    pass    2,792   posted 3, request 9, completion 8 (bounds 5, 9, 9)
+setfull    pass    3,930   at the wait limit, 13 releases and 19 timeouts
+stress     pass    11,258  peak of 4,400 outstanding, 1,168 waits,
+                           1,138 set-full timeouts
+types      pass    2,102
+routing    pass    5,056   at most 11 completions in flight on each lane
+log        pass    6,094   a miss at the full log stored with a pop one
                            edge before and in its cycle, lost with one after
-duplicate  pass    1,382
-axi        pass    4,714
-fanin      pass    3,752   lane 0 took 20 posted headers with its link held
-resets     fail    8,334   a write and a read taken while the core is in
-                           reset
-npready    pass    2,752
+duplicate  pass    1,384
+axi        pass    4,816
+fanin      pass    3,730   lane 0 took 20 posted headers with its link held
+resets     pass    8,372   every access taken at the edge of the core reset
+                           tables, on both AXI phases
+npready    pass    2,754
 =========  ======  ======  ===============================================
 
-The resets run fails with the following lines.
+The resets run was written for a core that entered reset at edge 3, and
+failed on the delayed core reset with lines such as the following.
 
 .. code-block:: text
 
-   ERROR edge 1660 reset_axi_closed: AXI readies aw 1 w 1 ar 1 while core in reset and AXI runs
-   ERROR edge 2582 reset_axi_closed: AXI readies aw 1 w 1 ar 1 while core in reset and AXI runs
-   ERROR edge 5174 reset_axi_closed: AXI readies aw 1 w 1 ar 1 while core in reset and AXI runs
-   ERROR edge 5184 r9_core_reset_no_transfer: transfer taken while the core is in reset (edges 5174 to 5183): write at edge 5174, read at edge 5174
-   ERROR edge 5184 r9_core_reset_race_accept: access first sampled at edge 5174: write taken at edge 5174, read at edge 5174, expected 5186
-   ERROR edge 5594 reset_axi_closed: AXI readies aw 1 w 1 ar 1 while core in reset and AXI runs
+   ERROR edge 2608 r9_core_reset_first_access: core left reset at edge 2602, read taken at edge 2608
+   ERROR edge 5192 r9_core_reset_no_transfer: transfer taken while the core is in reset (edges 5182 to 5191): write at edge 5182, read at edge 5182
+   ERROR edge 5192 r9_core_reset_race_accept: access first sampled at edge 5182: write taken at edge 5182, read at edge 5182, expected 5194
 
-The four failing resets are those whose pin falls just after an AXI edge.
-The core then enters reset one core edge before an AXI edge, and its first
-edge in reset is that AXI edge. The early output of the synchronizer falls
-at the AXI edge before, too late to be sampled there, so the AXI readies
-see it only at the AXI edge at which the core is already in reset, and are
-still high at that edge (``reset_axi_closed``). In the trial with the access
-offered after the pin's first AXI edge the port takes both the write and
-the read at that edge. In the two other trials of this phase no access is
-sampled at that edge, and only ``reset_axi_closed`` fails. The three trials
-of the other phase pass. The run stays in the bench and is listed
-in ``signoff/pending`` until the register port closes in time.
+The testbench now holds the core in reset at edges 6 to 5' and takes the
+closed span of the AXI readies from the interface tables. The register port
+of the RTL then takes every access at the edge that the tables give. The
+following table gives the edges at which the trial pairs were taken, as the
+interface numbers them, with edge 1 the first edge after the pin's fall.
+
+===================================  ==========  ==========
+Pair                                 Phase 0     Phase 1
+===================================  ==========  ==========
+sampled before the last open edge    2           1
+sampled at the last open edge        4           3
+sampled after the last open edge     8'          9'
+second pair, offered after edge 5'   8'          9'
+===================================  ==========  ==========
+
+The write and read responses came 2 and 4 core edges after each pair, in
+the reset as after it. The updated checks were seen to fail once on a
+testbench whose first open edge was set one AXI edge early: the run then
+failed ``r9_core_reset_first_access`` six times and
+``r9_core_reset_race_accept`` twice. A closed span that also covered the
+last open edge failed ``reset_axi_closed`` four times.
 
 The check ``verdict_queue_places`` was first run on a verdict queue of 20
 places, and failed there with the following lines.
