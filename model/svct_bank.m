@@ -7,21 +7,33 @@
 -- ----------------------------------------------------------------------
 
 -- Keys 0 to 2 share set 0 and key 3 sits alone in set 1, so one waiter
--- fills the wait buffer. The queue depth equals the lane count, so a queue
--- can take one operation from every lane in one cycle. An entry holds one
--- byte unit, so every completion with data is its last one. Split
--- completions are left to the message model, because with two units the
--- three-stage pipeline runs past the time limit.
+-- fills the wait buffer. Lane 0 carries completions and owns two
+-- completion entries, as a lane does in the bank. Lane 1 carries requests
+-- and owns one request entry. An entry holds one byte unit, so
+-- every completion with data is its last one. Split completions are left
+-- to the message model, because with two units the three-stage pipeline
+-- runs past the time limit.
 const
   NUM_SETS     : 2;
   NUM_WAYS     : 2;
   WAIT_DEPTH   : 1;
   NUM_KEYS     : 4;
   SET0_KEYS    : 3;
-  QUEUE_DEPTH  : 2;
+  NUM_LANES    : 2;
+  CPL_LANES    : 1;
+  LANE_CREDITS : 2;
+  CPL_ENTRIES  : 2;
   RESULT_DEPTH : 3;
   MAX_BYTES    : 1;
   MAX_COPIES   : 2;
+
+  -- A credit registered from the pick choice at edge e can carry an
+  -- operation that the bank writes at e+4 at the earliest, so the lane
+  -- may offer it after the third edge.
+  CREDIT_DELAY : 3;
+
+  -- one place for every request entry and completion entry
+  ARRIVALS     : 4;
 
   -- reservations that start a read only when every operation in flight
   -- can still place its results and its waiter
@@ -36,18 +48,22 @@ type
   left_t    : 0..MAX_BYTES;
   wslot_t   : 0..WAIT_DEPTH-1;
   wcount_t  : 0..WAIT_DEPTH;
-  qslot_t   : 0..QUEUE_DEPTH-1;
-  qcount_t  : 0..QUEUE_DEPTH;
+  lane_t    : 0..NUM_LANES-1;
+  entry_t   : 0..CPL_ENTRIES-1;
+  credit_t  : 0..LANE_CREDITS;
+  ahead_t   : 0..CPL_ENTRIES;
+  arrival_t : 0..ARRIVALS-1;
+  acount_t  : 0..ARRIVALS;
   rcount_t  : 0..RESULT_DEPTH;
   copies_t  : 0..MAX_COPIES;
 
-  entry_t : record
+  way_entry_t : record
     valid : boolean;
     key   : key_t;
     bytes : bytes_t;
   end;
 
-  word_t : array [way_t] of entry_t;
+  word_t : array [way_t] of way_entry_t;
 
   waiter_t : record
     key     : key_t;
@@ -68,9 +84,38 @@ type
   -- WAITS is the decision's own outcome and never leaves the bank
   verdict_t : enum { FORWARD, DUPLICATE, TIMEOUT, UNEXPECTED, WAITS };
 
-  read_stage_t : record
-    valid : boolean;
+  -- request and completion queue entries
+  request_slot_t : record
+    held  : boolean;
     op    : op_t;
+    ahead : ahead_t;
+  end;
+
+  complete_slot_t : record
+    held : boolean;
+    op   : op_t;
+  end;
+
+  -- repeater register of a lane, one operation a cycle
+  offer_t : record
+    valid      : boolean;
+    completion : boolean;
+    op         : op_t;
+  end;
+
+  -- arrival order of the entries still to be picked
+  arrival_rec_t : record
+    completion : boolean;
+    index      : entry_t;
+  end;
+
+  -- The pick stage of the bank. A completion stays in its entry here, and
+  -- a request carries its fields.
+  read_stage_t : record
+    valid      : boolean;
+    completion : boolean;
+    entry      : entry_t;
+    op         : op_t;
   end;
 
   compare_stage_t : record
@@ -86,7 +131,8 @@ type
     word  : word_t;
   end;
 
-  arbiter_t : enum { IDLE, PICK_COMPLETION, PICK_REQUEST };
+  choice_t : enum { NO_PICK, QUEUED_REQUEST, QUEUED_COMPLETION,
+                    BYPASS_REQUEST, BYPASS_COMPLETION };
 
 -- ----------------------------------------------------------------------
 -- State
@@ -95,10 +141,10 @@ type
 var
   -- bank
   sram            : array [set_t] of word_t;
-  req_queue       : array [qslot_t] of op_t;
-  num_req         : qcount_t;
-  cpl_queue       : array [qslot_t] of op_t;
-  num_cpl         : qcount_t;
+  request_queue   : array [lane_t] of request_slot_t;
+  complete_queue  : array [entry_t] of complete_slot_t;
+  arrivals        : array [arrival_t] of arrival_rec_t;
+  num_arrivals    : acount_t;
   read_stage      : read_stage_t;
   compare_stage   : compare_stage_t;
   write_stage     : write_stage_t;
@@ -112,6 +158,11 @@ var
 
   -- abstract store, updated in decision order
   reference       : array [set_t] of word_t;
+
+  -- lanes
+  offers          : array [lane_t] of offer_t;
+  credits         : array [lane_t] of credit_t;
+  returning       : array [lane_t] of array [0..CREDIT_DELAY-1] of boolean;
 
   -- requesters and completers
   unanswered      : array [key_t] of copies_t;
@@ -161,7 +212,7 @@ var
   n : 0..2;
 begin
   n := 0;
-  if read_stage.valid & read_stage.op.kind = INSERT then
+  if read_stage.valid & !read_stage.completion & read_stage.op.kind = INSERT then
     n := n + 1;
   end;
   if compare_stage.valid & compare_stage.op.kind = INSERT then
@@ -170,7 +221,7 @@ begin
   return n;
 end;
 
-procedure clear_entry(var e : entry_t);
+procedure clear_entry(var e : way_entry_t);
 begin
   e.valid := false;
   undefine e.key;
@@ -479,19 +530,151 @@ begin
     & num_leave + in_flight() < RESULT_DEPTH;
 end;
 
-function can_pick(a : arbiter_t) : boolean;
-var
-  start : boolean;
+function lane_of(e : entry_t) : lane_t;
 begin
-  start := port_free() & results_fit() & !timeout_due();
-  switch a
-  case PICK_COMPLETION:
-    return start & num_cpl > 0;
-  case PICK_REQUEST:
-    return start & num_req > 0 & waiter_fits();
-  else
-    return !(start & (num_cpl > 0 | (num_req > 0 & waiter_fits())));
+  return e / LANE_CREDITS;
+end;
+
+function in_pick(e : entry_t) : boolean;
+begin
+  return read_stage.valid & read_stage.completion & read_stage.entry = e;
+end;
+
+-- Completions queued ahead of a request written at this edge. One that
+-- arrives at the same edge counts as later.
+function completions_waiting() : ahead_t;
+var
+  n : ahead_t;
+begin
+  n := 0;
+  for e : entry_t do
+    if complete_queue[e].held & !in_pick(e) then
+      n := n + 1;
+    end;
   end;
+  return n;
+end;
+
+function request_clear(l : lane_t) : boolean;
+var
+  picked : boolean;
+begin
+  picked := read_stage.valid & read_stage.completion;
+  return request_queue[l].ahead = 0 | (request_queue[l].ahead = 1 & picked);
+end;
+
+-- ----------------------------------------------------------------------
+-- Pick
+-- ----------------------------------------------------------------------
+
+-- The bank's pick choice. A request goes first when one of them has no
+-- completion queued ahead, or when no completion is queued. An idle bank
+-- takes the lowest lane's offer straight from the repeater, a request
+-- before a completion.
+procedure choose(var choice : choice_t; var index : entry_t);
+var
+  room          : boolean;
+  any_request   : boolean;
+  any_clear     : boolean;
+  any_complete  : boolean;
+  found         : boolean;
+begin
+  choice := NO_PICK;
+  index  := 0;
+  if !(port_free() & results_fit() & !timeout_due()) then
+    return;
+  end;
+
+  room         := waiter_fits();
+  any_request  := exists l : lane_t do request_queue[l].held end;
+  any_clear    := exists l : lane_t do request_queue[l].held & request_clear(l) end;
+  any_complete := exists e : entry_t do complete_queue[e].held & !in_pick(e) end;
+
+  -- oldest candidate of the chosen queue
+  if any_request & room & (any_clear | !any_complete) then
+    choice := QUEUED_REQUEST;
+  elsif any_complete then
+    choice := QUEUED_COMPLETION;
+  end;
+  if choice != NO_PICK then
+    found := false;
+    for i : arrival_t do
+      if !found & i < num_arrivals then
+        if arrivals[i].completion = (choice = QUEUED_COMPLETION) then
+          found := true;
+          index := arrivals[i].index;
+        end;
+      end;
+    end;
+    assert found "queued operation missing from the arrival order";
+    return;
+  end;
+
+  -- bypass
+  if room & exists l : lane_t do offers[l].valid & !offers[l].completion end then
+    choice := BYPASS_REQUEST;
+  elsif exists l : lane_t do offers[l].valid & offers[l].completion end then
+    choice := BYPASS_COMPLETION;
+  else
+    return;
+  end;
+  found := false;
+  for l : lane_t do
+    if !found & offers[l].valid & offers[l].completion = (choice = BYPASS_COMPLETION) then
+      found := true;
+      index := l;
+    end;
+  end;
+end;
+
+-- Reads follow arrival order. Only a request that has no room in the wait
+-- buffer may be passed.
+procedure check_order(choice : choice_t; index : entry_t);
+var
+  room : boolean;
+begin
+  room := waiter_fits();
+  for i : arrival_t do
+    if i < num_arrivals then
+      if arrivals[i].index = index & arrivals[i].completion = (choice = QUEUED_COMPLETION) then
+        return;
+      end;
+      if arrivals[i].completion then
+        error "request read ahead of an older completion";
+      end;
+      if room then
+        error "completion read ahead of an older request";
+      end;
+    end;
+  end;
+end;
+
+procedure remove_arrival(completion : boolean; index : entry_t);
+var
+  found : boolean;
+begin
+  found := false;
+  for i : arrival_t do
+    if i < num_arrivals then
+      if !found & arrivals[i].completion = completion & arrivals[i].index = index then
+        found := true;
+      end;
+      if found & i + 1 < num_arrivals then
+        arrivals[i] := arrivals[i + 1];
+      end;
+    end;
+  end;
+  assert found "picked operation missing from the arrival order";
+  num_arrivals := num_arrivals - 1;
+  undefine arrivals[num_arrivals];
+end;
+
+procedure add_arrival(completion : boolean; index : entry_t);
+begin
+  assert num_arrivals < ARRIVALS "arrival order overflow";
+  arrivals[num_arrivals].completion := completion;
+  arrivals[num_arrivals].index      := index;
+  num_arrivals := num_arrivals + 1;
 end;
 
 -- ----------------------------------------------------------------------
@@ -506,17 +689,29 @@ begin
       clear_entry(reference[s][w]);
     end;
   end;
-  undefine req_queue;
-  undefine cpl_queue;
+  undefine request_queue;
+  undefine complete_queue;
+  undefine arrivals;
+  undefine offers;
   undefine waiters;
   undefine read_stage;
   undefine compare_stage;
   undefine write_stage;
-  num_req     := 0;
-  num_cpl     := 0;
-  num_waiters := 0;
-  num_own     := 0;
-  num_leave   := 0;
+  for l : lane_t do
+    request_queue[l].held := false;
+    offers[l].valid       := false;
+    credits[l]            := (l < CPL_LANES ? LANE_CREDITS : 0);
+    for i : 0..CREDIT_DELAY-1 do
+      returning[l][i] := false;
+    end;
+  end;
+  for e : entry_t do
+    complete_queue[e].held := false;
+  end;
+  num_arrivals := 0;
+  num_waiters  := 0;
+  num_own      := 0;
+  num_leave    := 0;
   read_stage.valid    := false;
   compare_stage.valid := false;
   write_stage.valid   := false;
@@ -533,19 +728,37 @@ end;
 -- Clock edge
 -- ----------------------------------------------------------------------
 
-ruleset pick : arbiter_t; pop_own : boolean; pop_leave : boolean; expire : boolean do
+ruleset pop_own : boolean; pop_leave : boolean; expire : boolean do
   rule "clock edge"
-    can_pick(pick)
-    & (pop_own -> num_own > 0)
+    (pop_own -> num_own > 0)
     & (pop_leave -> num_leave > 0)
     & (expire -> num_waiters > 0 & !waiters[0].expired)
   ==>
   var
-    next_write   : write_stage_t;
-    next_compare : compare_stage_t;
-    s            : set_t;
-    k            : key_t;
+    choice         : choice_t;
+    index          : entry_t;
+    picked         : boolean;
+    waiting_now    : ahead_t;
+    held_before    : array [entry_t] of boolean;
+    next_write     : write_stage_t;
+    next_compare   : compare_stage_t;
+    next_read      : read_stage_t;
+    s              : set_t;
+    k              : key_t;
+    e              : entry_t;
+    returned       : array [lane_t] of boolean;
   begin
+    -- pick choice and queue state of the cycle before the edge
+    choose(choice, index);
+    if choice = QUEUED_REQUEST | choice = QUEUED_COMPLETION then
+      check_order(choice, index);
+    end;
+    picked      := read_stage.valid & read_stage.completion;
+    waiting_now := completions_waiting();
+    for f : entry_t do
+      held_before[f] := complete_queue[f].held;
+    end;
+
     -- timeout, ahead of the decision that this edge gives
     if timeout_due() then
       k := waiters[0].key;
@@ -567,8 +780,12 @@ ruleset pick : arbiter_t; pop_own : boolean; pop_leave : boolean; expire : boole
     next_compare.valid := false;
     if read_stage.valid then
       next_compare.valid := true;
-      next_compare.op    := read_stage.op;
-      s := set_of(read_stage.op.key);
+      if read_stage.completion then
+        next_compare.op := complete_queue[read_stage.entry].op;
+      else
+        next_compare.op := read_stage.op;
+      end;
+      s := set_of(next_compare.op.key);
       if next_write.valid & next_write.set = s then
         next_compare.word := next_write.word;
       elsif write_stage.valid & write_stage.set = s then
@@ -576,6 +793,13 @@ ruleset pick : arbiter_t; pop_own : boolean; pop_leave : boolean; expire : boole
       else
         next_compare.word := sram[s];
       end;
+    end;
+
+    -- A completion entry is freed as its operation leaves the pick stage.
+    -- The operation's fields travel on in the compare stage.
+    if picked then
+      complete_queue[read_stage.entry].held := false;
+      undefine complete_queue[read_stage.entry].op;
     end;
 
     -- write
@@ -597,35 +821,96 @@ ruleset pick : arbiter_t; pop_own : boolean; pop_leave : boolean; expire : boole
       waiters[0].expired := true;
     end;
 
+    -- completions ahead of each queued request
+    for l : lane_t do
+      if request_queue[l].held & picked & request_queue[l].ahead != 0 then
+        request_queue[l].ahead := request_queue[l].ahead - 1;
+      end;
+    end;
+
+    -- queued pick
+    undefine next_read;
+    next_read.valid := false;
+    for l : lane_t do
+      returned[l] := false;
+    end;
+    switch choice
+    case QUEUED_REQUEST:
+      next_read.valid      := true;
+      next_read.completion := false;
+      next_read.op         := request_queue[index].op;
+      request_queue[index].held := false;
+      undefine request_queue[index].op;
+      undefine request_queue[index].ahead;
+      remove_arrival(false, index);
+    case QUEUED_COMPLETION:
+      next_read.valid      := true;
+      next_read.completion := true;
+      next_read.entry      := index;
+      returned[lane_of(index)] := true;
+      remove_arrival(true, index);
+    else
+    end;
+
+    -- repeater into the queues, requests ahead of completions of the same
+    -- edge, lower lanes first
+    for l : lane_t do
+      if offers[l].valid & !offers[l].completion then
+        if choice = BYPASS_REQUEST & index = l then
+          next_read.valid      := true;
+          next_read.completion := false;
+          next_read.op         := offers[l].op;
+        else
+          assert !request_queue[l].held "request sent without a free entry";
+          request_queue[l].held  := true;
+          request_queue[l].op    := offers[l].op;
+          request_queue[l].ahead := waiting_now;
+          add_arrival(false, l);
+        end;
+      end;
+    end;
+    for l : 0..CPL_LANES-1 do
+      if offers[l].valid & offers[l].completion then
+        e := 0;
+        for c : 0..LANE_CREDITS-1 do
+          if !held_before[l * LANE_CREDITS + LANE_CREDITS - 1 - c] then
+            e := l * LANE_CREDITS + LANE_CREDITS - 1 - c;
+          end;
+        end;
+        assert !held_before[e] & !complete_queue[e].held "completion sent without a free entry";
+        complete_queue[e].held := true;
+        complete_queue[e].op   := offers[l].op;
+        if choice = BYPASS_COMPLETION & index = l then
+          next_read.valid      := true;
+          next_read.completion := true;
+          next_read.entry      := e;
+          returned[l] := true;
+        else
+          add_arrival(true, e);
+        end;
+      end;
+    end;
+    undefine offers;
+    for l : lane_t do
+      offers[l].valid := false;
+    end;
+
+    -- Credits registered from the pick choice reach the lane's count
+    -- CREDIT_DELAY edges later.
+    for l : lane_t do
+      if returning[l][CREDIT_DELAY - 1] then
+        credits[l] := credits[l] + 1;
+      end;
+      for i : 0..CREDIT_DELAY-2 do
+        returning[l][CREDIT_DELAY - 1 - i] := returning[l][CREDIT_DELAY - 2 - i];
+      end;
+      returning[l][0] := returned[l];
+    end;
+
     -- advance
     write_stage   := next_write;
     compare_stage := next_compare;
-    undefine read_stage;
-    read_stage.valid := false;
-
-    switch pick
-    case PICK_COMPLETION:
-      read_stage.valid := true;
-      read_stage.op    := cpl_queue[0];
-      for i : qslot_t do
-        if i + 1 < num_cpl then
-          cpl_queue[i] := cpl_queue[i + 1];
-        end;
-      end;
-      num_cpl := num_cpl - 1;
-      undefine cpl_queue[num_cpl];
-    case PICK_REQUEST:
-      read_stage.valid := true;
-      read_stage.op    := req_queue[0];
-      for i : qslot_t do
-        if i + 1 < num_req then
-          req_queue[i] := req_queue[i + 1];
-        end;
-      end;
-      num_req := num_req - 1;
-      undefine req_queue[num_req];
-    else
-    end;
+    read_stage    := next_read;
   end;
 end;
 
@@ -633,10 +918,33 @@ end;
 -- Lanes
 -- ----------------------------------------------------------------------
 
--- Lanes fill the queues between edges, in any order, up to the queue depth.
-ruleset k : key_t do
+-- Each lane places at most one operation a cycle in its repeater register.
+-- A request needs the lane's request entry free, and a completion needs a
+-- completion credit. Requests are sent on the lanes without completion
+-- entries.
+procedure offer(l : lane_t; o : op_t);
+begin
+  offers[l].valid      := true;
+  offers[l].completion := o.kind != INSERT;
+  offers[l].op         := o;
+  if o.kind != INSERT then
+    credits[l] := credits[l] - 1;
+  end;
+end;
+
+function request_free(l : lane_t) : boolean;
+begin
+  return l >= CPL_LANES & !offers[l].valid & !request_queue[l].held;
+end;
+
+function completion_free(l : lane_t) : boolean;
+begin
+  return !offers[l].valid & credits[l] > 0;
+end;
+
+ruleset k : key_t; l : lane_t do
   rule "lane offers request"
-    num_req < QUEUE_DEPTH & unanswered[k] = 0 & !open[k] & !stray_busy
+    request_free(l) & unanswered[k] = 0 & !open[k] & !stray_busy
   ==>
   var
     o : op_t;
@@ -644,14 +952,13 @@ ruleset k : key_t do
     undefine o;
     o.kind := INSERT;
     o.key  := k;
-    req_queue[num_req] := o;
-    num_req := num_req + 1;
+    offer(l, o);
     unanswered[k] := 1;
   end;
 
   -- Only key 0 reuses a tag too early, to keep the state count down.
   rule "lane offers request with a tag in use"
-    k = 0 & num_req < QUEUE_DEPTH & unanswered[k] < MAX_COPIES
+    k = 0 & request_free(l) & unanswered[k] < MAX_COPIES
     & (unanswered[k] > 0 | open[k])
   ==>
   var
@@ -660,13 +967,12 @@ ruleset k : key_t do
     undefine o;
     o.kind := INSERT;
     o.key  := k;
-    req_queue[num_req] := o;
-    num_req := num_req + 1;
+    offer(l, o);
     unanswered[k] := unanswered[k] + 1;
   end;
 
   rule "lane offers retiring completion"
-    num_cpl < QUEUE_DEPTH & open[k] & to_send[k] > 0
+    completion_free(l) & open[k] & to_send[k] > 0
   ==>
   var
     o : op_t;
@@ -676,8 +982,7 @@ ruleset k : key_t do
     o.key   := k;
     o.final := true;
     o.legal := true;
-    cpl_queue[num_cpl] := o;
-    num_cpl := num_cpl + 1;
+    offer(l, o);
     to_send[k] := 0;
   end;
 
@@ -686,7 +991,7 @@ ruleset k : key_t do
   -- Strays that find an entry with another count are left to the message
   -- model.
   rule "lane offers stray completion"
-    num_cpl < QUEUE_DEPTH & !stray_busy & unanswered[k] = 0 & !open[k]
+    completion_free(l) & !stray_busy & unanswered[k] = 0 & !open[k]
   ==>
   var
     o : op_t;
@@ -698,17 +1003,16 @@ ruleset k : key_t do
     o.carry := 1;
     o.final := true;
     o.legal := false;
-    cpl_queue[num_cpl] := o;
-    num_cpl := num_cpl + 1;
+    offer(l, o);
     stray_busy := true;
   end;
 end;
 
 -- A last completion that carries more bytes than remain ends the entry
 -- like one that carries exactly those, so it is left to the message model.
-ruleset k : key_t; n : bytes_t do
+ruleset k : key_t; n : bytes_t; l : lane_t do
   rule "lane offers completion with data"
-    num_cpl < QUEUE_DEPTH & open[k] & to_send[k] > 0 & n <= to_send[k]
+    completion_free(l) & open[k] & to_send[k] > 0 & n <= to_send[k]
   ==>
   var
     o : op_t;
@@ -720,8 +1024,7 @@ ruleset k : key_t; n : bytes_t do
     o.carry := n;
     o.final := n >= to_send[k];
     o.legal := true;
-    cpl_queue[num_cpl] := o;
-    num_cpl := num_cpl + 1;
+    offer(l, o);
     if o.final then
       to_send[k] := 0;
     else
@@ -783,10 +1086,59 @@ invariant "remaining bytes match the completions taken"
   end;
 
 -- ----------------------------------------------------------------------
+-- Credits
+-- ----------------------------------------------------------------------
+
+function credits_out(l : lane_t) : 0..LANE_CREDITS + CREDIT_DELAY + 1;
+var
+  n : 0..LANE_CREDITS + CREDIT_DELAY + 1;
+begin
+  n := credits[l];
+  for i : 0..CREDIT_DELAY-1 do
+    if returning[l][i] then
+      n := n + 1;
+    end;
+  end;
+  if offers[l].valid & offers[l].completion then
+    n := n + 1;
+  end;
+  if l < CPL_LANES then
+    for c : 0..LANE_CREDITS-1 do
+      if complete_queue[l * LANE_CREDITS + c].held & !in_pick(l * LANE_CREDITS + c) then
+        n := n + 1;
+      end;
+    end;
+  end;
+  return n;
+end;
+
+-- A credit is in the lane, on its way back, in the repeater or held by a
+-- queued entry. The entry in the pick stage has already returned its own.
+invariant "completion credits conserved"
+  forall l : lane_t do
+    credits_out(l) = (l < CPL_LANES ? LANE_CREDITS : 0)
+  end;
+
+invariant "arrival order holds every queued entry"
+  (forall l : lane_t do
+     request_queue[l].held ->
+       exists i : arrival_t do
+         i < num_arrivals & !arrivals[i].completion & arrivals[i].index = l
+       end
+   end)
+  & (forall e : entry_t do
+       (complete_queue[e].held & !in_pick(e)) ->
+         exists i : arrival_t do
+           i < num_arrivals & arrivals[i].completion & arrivals[i].index = e
+         end
+     end);
+
+-- ----------------------------------------------------------------------
 -- Progress
 -- ----------------------------------------------------------------------
 
 liveness "bank drains"
-  num_req = 0 & num_cpl = 0 & !read_stage.valid & !compare_stage.valid
-  & !write_stage.valid & num_waiters = 0 & num_own = 0 & num_leave = 0
-  & forall k : key_t do unanswered[k] = 0 & !open[k] end;
+  !read_stage.valid & !compare_stage.valid & !write_stage.valid
+  & num_arrivals = 0 & num_waiters = 0 & num_own = 0 & num_leave = 0
+  & (forall l : lane_t do !offers[l].valid & credits[l] = (l < CPL_LANES ? LANE_CREDITS : 0) end)
+  & (forall k : key_t do unanswered[k] = 0 & !open[k] end);
