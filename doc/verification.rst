@@ -281,6 +281,39 @@ plusarg ``+tag_fault_key=08044``, which makes the tag SRAM model invert the
 parity bit of every valid way written with residual key 0x08044. Without it
 the parity checks fail.
 
+Protocol models
+===============
+
+The Murphi models of the Autoharp-SVCT Protocol Models document are run
+by ``make model`` outside CI. The bank model takes one bank cycle by cycle
+with the entries and credits of the bank's queues. A completion entry is
+freed as its operation leaves the pick stage, a credit from the pick
+choice brings an operation that is written four edges after the pick at
+the earliest, and the lane writes its lowest free entry, so an entry can
+be refilled while its old operation is in flight. Reads follow the bank's
+order of requests and completions. The model checks every decision's word
+against an abstract store, the lane's credit count, the read order, and
+every verdict against its requester. It sends completions on one lane and
+requests on the other, and it leaves out request credits, purges and byte
+counts above one unit.
+
+The results of ``make model-svct_messages`` and ``make model-svct_bank``,
+each run once with 4 threads on the current models, are given in the
+following table.
+
+=============  =========  ===========  ========  ========
+Model          States     Rules fired  Run time  Result
+=============  =========  ===========  ========  ========
+messages       353,088    6,999,984    34 s      no error
+bank           1,758,599  6,936,110    118 s     no error
+=============  =========  ===========  ========  ========
+
+The bank model finds no error with the completion entries freed at the
+pick. A copy whose decision read a completion's fields from its entry
+reported a stale word when the lane refilled the entry, and that case is
+the directed test of the Autoharp-SVCT Protocol Models document (section
+Refilled completion entry). The testbench does not have it yet.
+
 Review findings and cases
 =========================
 
