@@ -384,7 +384,35 @@ requests and the requests already accepted could fill the three places.
 Requests therefore never lower ``hdrN_ready``. It falls only when the lane's
 verdict queue could not take the verdicts of the headers in flight, when all
 11 completion slots of the lane are taken, or while a completion waits for a
-credit of its bank.
+credit of its bank that no other lane lends.
+
+A completion that finds no credit for its bank is offered to another lane
+that holds both of its own credits for that bank. The offer is a register in
+the borrowing lane, and the lender loads the completion from the borrower's
+decode register into its own operation register in the next cycle, unless a
+completion of its own waits in its decode register. The operation carries
+the borrower's lane and slot. The bank writes it into one of the lender's
+entries and returns the credit to the lender, and each completion entry
+keeps the lane to which its result goes. Every lane works out from the same
+registers whether an offer is taken, so no answer travels back. A lender
+takes at most one offer a cycle, from the lowest lane, and gives up its
+operation register for that cycle to any operation but a waiting
+completion.
+
+An offer is sure when the lender has no completion waiting in its decode
+register and none without a credit in its lane register, no other lane
+offers to it in that cycle, and no lower lane may borrow. The completion
+then counts as sent as it enters the decode register, and ``hdrN_ready``
+stays high. Any other offer lowers ``hdrN_ready`` for one cycle, because the
+lane learns only in the cycle of the lend whether it is taken. A completion
+whose offer is not taken waits in the decode register and is offered again
+every other cycle.
+
+The lend signals run between the lanes across the ingress band. Each leaves
+a register of its lane or a few gates after one, the spare flags (both
+credits of a bank idle) being registered from the next credit counts. Every
+lane works out from the offer registers which lanes are asked, so no lend
+signal crosses two lanes in one cycle.
 
 Each lane keeps the header of each completion in flight in one of its 11
 completion slots until the store's result returns, so that a miss can be
@@ -455,6 +483,29 @@ in 77 lane cycles, 59 of them for a completion without a credit and 18 for
 full slots. An eleventh slot gives 3.977 to 3.993 headers a cycle over seeds
 1 to 5 (3.991 at seed 1, with 36 low cycles, all for credits), for about
 2,200 more cells (144,457 by the sign-off count).
+
+Every credit wait of that loss had both credits of the bank idle in another
+lane, so lending serves it. With lending the workload run gives the figures
+of the following table. Synthesis then counts 146,050 cells by the sign-off
+count and estimates 4 ps of slack at the core clock. Counters of the
+lane's stall causes, added to the workload run for this measurement and not
+kept, found no lane cycle lost for a credit at seeds 1 and 5. At seed 1
+three of the four low cycles had the verdict queue without room and one had
+every slot taken. At seed 5 the verdict queue caused 4 and full slots 12.
+
+====  ===============  ==================  =======================
+Seed  Headers a cycle  hdrN_ready low      Low with slots all busy
+====  ===============  ==================  =======================
+1     3.999            4                   1
+2     3.999            5                   3
+3     3.996            17                  7
+4     3.994            25                  4
+5     3.996            16                  12
+====  ===============  ==================  =======================
+
+The column "Low with slots all busy" counts lane cycles with enough
+completions in flight to take all 11 slots, as the workload run reports
+them.
 
 Error log
 =========

@@ -225,6 +225,14 @@ module svct
   logic [NUM_LANES-1:0]               result_ready;
   logic                               sweep_busy;
 
+  logic [NUM_LANES-1:0]               lend_offer;
+  logic [LANE_BITS-1:0]               lend_lender [NUM_LANES];
+  store_op_t                          lend_op [NUM_LANES];
+  logic [BANK_BITS-1:0]               lend_bank [NUM_LANES];
+  logic [NUM_BANKS-1:0]               lend_spare [NUM_LANES];
+  logic [NUM_LANES-1:0]               lend_busy;
+  logic [NUM_LANES-1:0]               lend_may_borrow;
+
   logic [NUM_LANES-1:0]               accepted;
   logic [NUM_LANES-1:0]               overlap_events;
   logic [NUM_LANES-1:0]               unexpected_events;
@@ -269,6 +277,20 @@ module svct
       .op_valid            (lane_op_valid[lane]),
       .op                  (lane_op[lane]),
       .op_bank             (lane_op_bank[lane]),
+      .lend_offer          (lend_offer[lane]),
+      .lend_lender         (lend_lender[lane]),
+      .lend_op             (lend_op[lane]),
+      .lend_bank           (lend_bank[lane]),
+      .lend_spare          (lend_spare[lane]),
+      .lend_busy           (lend_busy[lane]),
+      .lend_may_borrow     (lend_may_borrow[lane]),
+      .peer_offer          (lend_offer),
+      .peer_lender         (lend_lender),
+      .peer_op             (lend_op),
+      .peer_bank           (lend_bank),
+      .peer_spare          (lend_spare),
+      .peer_busy           (lend_busy),
+      .peer_may_borrow     (lend_may_borrow),
       .lane_verdict_valid  (lane_verdict_valid),
       .lane_verdict_handle (lane_verdict_handle),
       .lane_verdict_cause  (lane_verdict_cause),

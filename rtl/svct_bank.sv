@@ -69,8 +69,11 @@ module svct_bank
 
   // A consume keeps its Byte Count, the count that would remain after it
   // and whether it frees the entry, worked out by the request crossbar.
+  // The lane is that of the completion, which differs from the lane that
+  // owns the entry when the credit was lent.
   typedef struct packed {
     logic                     consume;
+    logic [LANE_BITS-1:0]     lane;
     logic [SLOT_BITS-1:0]     slot;
     logic [SET_BITS-1:0]      set;
     logic [RESIDUAL_BITS-1:0] residual;
@@ -274,6 +277,7 @@ module svct_bank
   logic [BYTES_BITS-1:0]         read_bytes;
   logic [BYTES_BITS-1:0]         read_remaining;
   logic [SLOT_BITS-1:0]          read_slot;
+  logic [LANE_BITS-1:0]          read_lane;
   logic                          read_consume;
   logic                          read_full;
   logic [63:0]                   sram_read_data;
@@ -312,6 +316,7 @@ module svct_bank
   logic [SLOT_BITS-1:0]          op_slot;
   logic [REQUEST_BITS-1:0]       op_entry;
   logic [LANE_BITS-1:0]          op_lane;
+  logic [LANE_BITS-1:0]          op_complete_lane;
   entry_t                        way_entry [2];
   logic [1:0]                    way_valid;
   logic [1:0]                    way_hit;
@@ -500,6 +505,7 @@ module svct_bank
     for (int e = 0; e < COMPLETE_DEPTH; e++) begin
       if (complete_write[e]) begin
         complete_entry[e].consume   <= lane_op[e/LANE_COMPLETE_CREDITS].kind == OP_CONSUME;
+        complete_entry[e].lane      <= lane_op[e/LANE_COMPLETE_CREDITS].lane;
         complete_entry[e].slot      <= lane_op[e/LANE_COMPLETE_CREDITS].slot;
         complete_entry[e].set       <= lane_op[e/LANE_COMPLETE_CREDITS].set;
         complete_entry[e].residual  <= lane_op[e/LANE_COMPLETE_CREDITS].residual;
@@ -761,6 +767,7 @@ module svct_bank
     read_bytes     = '0;
     read_remaining = '0;
     read_slot      = '0;
+    read_lane      = '0;
     read_consume   = 1'b0;
     read_full      = 1'b0;
     for (int r = 0; r < REQUEST_DEPTH; r++) begin
@@ -774,6 +781,7 @@ module svct_bank
       read_bytes     = read_bytes | (read_complete[e] ? complete_entry[e].bytes : '0);
       read_remaining = read_remaining | (read_complete[e] ? complete_entry[e].remaining : '0);
       read_slot      = read_slot | (read_complete[e] ? complete_entry[e].slot : '0);
+      read_lane      = read_lane | (read_complete[e] ? complete_entry[e].lane : '0);
       read_consume   = read_consume | (read_complete[e] && complete_entry[e].consume);
       read_full      = read_full | (read_complete[e] && complete_entry[e].full);
     end
@@ -835,6 +843,7 @@ module svct_bank
     op_residual           <= read_residual;
     op_remaining          <= read_remaining;
     op_slot               <= read_slot;
+    op_complete_lane      <= read_lane;
     merge_bytes           <= read_bytes;
     merge_insert          <= |read_request;
     merge_completion      <= |read_complete;
@@ -880,9 +889,7 @@ module svct_bank
       op_entry  = op_entry | (merge_request[r] ? REQUEST_BITS'(r) : '0);
       op_lane   = op_lane | (merge_request[r] ? LANE_BITS'(r / LANE_INSERT_CREDITS) : '0);
     end
-    for (int e = 0; e < COMPLETE_DEPTH; e++) begin
-      op_lane = op_lane | (merge_complete[e] ? LANE_BITS'(e / LANE_COMPLETE_CREDITS) : '0);
-    end
+    op_lane = op_lane | op_complete_lane;
   end
 
   assign way_entry[0] = merge_word[31:0];

@@ -33,6 +33,22 @@ module svct_ingress
   output store_op_t                          op,
   output logic [BANK_BITS-1:0]               op_bank,
 
+  // completion credits lent between lanes
+  output logic                               lend_offer,
+  output logic [LANE_BITS-1:0]               lend_lender,
+  output store_op_t                          lend_op,
+  output logic [BANK_BITS-1:0]               lend_bank,
+  output logic [NUM_BANKS-1:0]               lend_spare,
+  output logic                               lend_busy,
+  output logic                               lend_may_borrow,
+  input  logic [NUM_LANES-1:0]               peer_offer,
+  input  logic [LANE_BITS-1:0]               peer_lender [NUM_LANES],
+  input  store_op_t                          peer_op [NUM_LANES],
+  input  logic [BANK_BITS-1:0]               peer_bank [NUM_LANES],
+  input  logic [NUM_BANKS-1:0]               peer_spare [NUM_LANES],
+  input  logic [NUM_LANES-1:0]               peer_busy,
+  input  logic [NUM_LANES-1:0]               peer_may_borrow,
+
   // verdict unit
   output logic                               lane_verdict_valid,
   output logic [HANDLE_BITS-1:0]             lane_verdict_handle,
@@ -377,7 +393,7 @@ module svct_ingress
   always_ff @(posedge clk) begin
     if (e1_advance) begin
       e1_class    <= e0.class_code;
-      e1_sent     <= early_go;
+      e1_sent     <= early_go || offer_sure_open;
       e1_handle   <= e0.handle;
       e1_kind     <= e0_kind;
       e1_slot     <= free_slot;
@@ -435,6 +451,189 @@ module svct_ingress
   end
 
   // ------------------------------------------------------------------
+  // Credits lent between lanes
+  // ------------------------------------------------------------------
+
+  // A completion that enters the decode register without a credit, or
+  // still waits there, is offered to a lane that holds both credits of its
+  // bank. That lane sends it from its own operation register in the next
+  // cycle, so the entry and its returning credit are the lender's. Every
+  // lane works out from the same flops whether the offer is taken, so no
+  // answer returns.
+  //
+  // An offer is sure from the start when the lender has no completion in
+  // its lane or decode register, no other offer to it is pending and no
+  // lower lane may borrow. The completion then counts as sent when it
+  // enters the decode register, and the lane does not lower ready for it.
+  logic [NUM_LANES-1:0]     lender_asked;
+  logic [NUM_LANES-1:0]     lender_free;
+  logic                     first_borrower;
+  logic                     offer_next;
+  logic                     offer_sure_open;
+  logic                     offer_sure_next;
+  logic                     offer_q;
+  logic                     offer_sure_q;
+  logic [LANE_BITS-1:0]     offer_lender_q;
+  logic                     lend_won;
+  logic                     lend_sure;
+  logic                     lent;
+  logic [NUM_LANES-1:0]     lend_request;
+  logic [NUM_LANES-1:0]     lend_pick;
+  logic                     lend_go;
+  store_op_t                lend_chosen;
+  logic [BANK_BITS-1:0]     lend_chosen_bank;
+  logic                     complete_go;
+  logic                     e1_waiting;
+  logic                     e0_stuck_after;
+  logic                     e1_stuck_after;
+
+  // The spare flags are registered from the next credit counts, so every
+  // lend wire between lanes leaves from a flop.
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      if (core_reset)
+        lend_spare[b] <= 1'b1;
+      else
+        lend_spare[b] <= (complete_credit[b] && !complete_spend[b]
+                          && complete_count[b] == COMPLETE_COUNT_BITS'(LANE_COMPLETE_CREDITS - 1))
+                         || (complete_credit[b] == complete_spend[b]
+                             && complete_count[b] == COMPLETE_COUNT_BITS'(LANE_COMPLETE_CREDITS));
+    end
+  end
+
+  // lender side, lowest borrowing lane first
+  always_comb begin
+    for (int p = 0; p < NUM_LANES; p++)
+      lend_request[p] = p != LANE && peer_offer[p] && peer_lender[p] == LANE_BITS'(LANE);
+  end
+
+  always_comb begin
+    lend_pick = '0;
+    for (int p = NUM_LANES - 1; p >= 0; p--)
+      if (lend_request[p]) begin
+        lend_pick    = '0;
+        lend_pick[p] = 1'b1;
+      end
+  end
+
+  always_comb begin
+    lend_chosen      = '0;
+    lend_chosen_bank = '0;
+    for (int p = 0; p < NUM_LANES; p++) begin
+      lend_chosen      = lend_chosen | (lend_pick[p] ? peer_op[p] : '0);
+      lend_chosen_bank = lend_chosen_bank | (lend_pick[p] ? peer_bank[p] : '0);
+    end
+  end
+
+  // A completion waiting in the decode register keeps the register.
+  assign lend_go   = |lend_request && !complete_go;
+  assign lend_busy = complete_go;
+
+  // A completion in the lane register that has a credit goes early, unless
+  // a waiting completion or a lend takes the operation register.
+  assign lend_may_borrow = (e0_valid && e0_completion && !complete_free[e0.bank]) || e1_waiting;
+
+  // Borrower side, lenders in turn from the next lane up. A completion
+  // that stays in the decode register is offered again every other cycle.
+  // The offer is formed for both banks that it can be for, and e1_advance
+  // picks one last, because it arrives late.
+  function automatic logic [LANE_BITS-1:0] next_lender(input logic [NUM_LANES-1:0] candidate);
+    logic [LANE_BITS-1:0] lender;
+    lender = '0;
+    for (int k = NUM_LANES - 1; k >= 1; k--)
+      if (candidate[(LANE + k) % NUM_LANES])
+        lender = LANE_BITS'((LANE + k) % NUM_LANES);
+    return lender;
+  endfunction
+
+  logic [NUM_LANES-1:0] open_ok;
+  logic [NUM_LANES-1:0] open_sure;
+  logic [NUM_LANES-1:0] held_ok;
+  logic [NUM_LANES-1:0] held_sure;
+  logic [LANE_BITS-1:0] open_lender;
+  logic [LANE_BITS-1:0] held_lender;
+  logic                 open_offer;
+  logic                 held_offer;
+
+  always_comb begin
+    first_borrower = 1'b1;
+    for (int k = 0; k < LANE; k++)
+      if (peer_may_borrow[k])
+        first_borrower = 1'b0;
+  end
+
+  // Lends asked of each lane are worked out here from the offer flops,
+  // so that no lend signal crosses two lanes in one cycle.
+  always_comb begin
+    for (int m = 0; m < NUM_LANES; m++) begin
+      lender_asked[m] = 1'b0;
+      for (int p = 0; p < NUM_LANES; p++)
+        if (p != m && peer_offer[p] && peer_lender[p] == LANE_BITS'(m))
+          lender_asked[m] = 1'b1;
+    end
+  end
+
+  always_comb begin
+    for (int m = 0; m < NUM_LANES; m++) begin
+      lender_free[m] = m != LANE && !peer_may_borrow[m] && !lender_asked[m] && first_borrower;
+      open_ok[m]     = m != LANE && peer_spare[m][e0.bank];
+      held_ok[m]     = m != LANE && peer_spare[m][e1_bank];
+    end
+  end
+
+  assign open_sure   = open_ok & lender_free;
+  assign held_sure   = held_ok & lender_free;
+  assign open_lender = |open_sure ? next_lender(open_sure) : next_lender(open_ok);
+  assign held_lender = |held_sure ? next_lender(held_sure) : next_lender(held_ok);
+  assign open_offer  = e0_stuck_after && |open_ok;
+  assign held_offer  = !offer_q && !complete_credit[e1_bank] && |held_ok;
+
+  assign offer_next      = e1_advance ? open_offer : held_offer;
+  assign offer_sure_open = open_offer && |open_sure;
+  assign offer_sure_next = e1_advance && offer_sure_open;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      offer_q        <= 1'b0;
+      offer_sure_q   <= 1'b0;
+      offer_lender_q <= '0;
+    end else begin
+      offer_q        <= offer_next;
+      offer_sure_q   <= offer_sure_next;
+      offer_lender_q <= e1_advance ? open_lender : held_lender;
+    end
+  end
+
+  always_comb begin
+    lend_won = !peer_busy[offer_lender_q];
+    for (int p = 0; p < LANE; p++)
+      if (peer_offer[p] && peer_lender[p] == offer_lender_q)
+        lend_won = 1'b0;
+  end
+
+  // a sure offer has already left the decode register
+  assign lend_sure = offer_q && !offer_sure_q && lend_won;
+
+  always_ff @(posedge clk) begin
+    if (core_reset)
+      lent <= 1'b0;
+    else
+      lent <= lend_sure;
+  end
+
+  assign lend_offer       = offer_q;
+  assign lend_lender      = offer_lender_q;
+  assign lend_bank        = e1_bank;
+  assign lend_op.kind     = e1_kind;
+  assign lend_op.lane     = LANE_BITS'(LANE);
+  assign lend_op.handle   = e1_handle;
+  assign lend_op.slot     = e1_slot;
+  assign lend_op.set      = e1_set;
+  assign lend_op.residual = e1_residual;
+  assign lend_op.bytes    = e1_bytes;
+  assign lend_op.carried  = e1_carried;
+
+  // ------------------------------------------------------------------
   // Issue choice
   // ------------------------------------------------------------------
 
@@ -455,11 +654,9 @@ module svct_ingress
   aside_t                   aside_chosen;
 
   logic                     e1_completion;
-  logic                     e1_waiting;
   logic                     e1_request;
   logic                     e1_request_class;
   logic                     insert_claim;
-  logic                     complete_go;
   logic                     insert_go;
   logic                     aside_go;
   logic                     aside_write;
@@ -491,15 +688,16 @@ module svct_ingress
   // the check only decides whether the operation is valid and the place
   // taken. The register stays empty for that cycle when a request fails.
   assign e1_completion    = e1_valid && e1_class == CLASS_COMPLETION;
-  assign e1_waiting       = e1_completion && !e1_sent;
+  assign e1_waiting       = e1_completion && !e1_sent && !lent;
   assign e1_request_class = e1_valid && e1_class == CLASS_REQUEST;
   assign e1_request       = e1_request_class && source_ok;
   assign e1_advance       = !e1_waiting || complete_free[e1_bank];
 
   assign complete_go   = e1_waiting && complete_free[e1_bank];
-  assign early_go      = e0_valid && e0_completion && e0_advance && complete_free[e0.bank] && !complete_go;
-  assign aside_go      = |aside_ready && !complete_go && !early_go;
-  assign insert_claim  = e1_request_class && insert_free[e1_bank] && !(|aside_ready) && !complete_go && !early_go;
+  assign early_go      = e0_valid && e0_completion && e0_advance && complete_free[e0.bank] && !complete_go && !lend_go;
+  assign aside_go      = |aside_ready && !complete_go && !early_go && !lend_go;
+  assign insert_claim  = e1_request_class && insert_free[e1_bank] && !(|aside_ready) && !complete_go && !early_go
+                         && !lend_go;
   assign insert_go     = insert_claim && source_ok;
   assign aside_write   = e1_request_class;
   assign e1_set_aside  = e1_request && !insert_claim;
@@ -509,7 +707,8 @@ module svct_ingress
       insert_spend[b]   = (insert_go && e1_bank == BANK_BITS'(b))
                           || (aside_go && aside_chosen.bank == BANK_BITS'(b));
       complete_spend[b] = (complete_go && e1_bank == BANK_BITS'(b))
-                          || (early_go && e0.bank == BANK_BITS'(b));
+                          || (early_go && e0.bank == BANK_BITS'(b))
+                          || (lend_go && lend_chosen_bank == BANK_BITS'(b));
     end
   end
 
@@ -568,6 +767,7 @@ module svct_ingress
   // ------------------------------------------------------------------
 
   op_kind_t                 op_kind;
+  logic [LANE_BITS-1:0]     op_lane;
   logic [HANDLE_BITS-1:0]   op_handle;
   logic [SLOT_BITS-1:0]     op_slot;
   logic [SET_BITS-1:0]      op_set;
@@ -579,14 +779,23 @@ module svct_ingress
     if (core_reset)
       op_valid <= 1'b0;
     else
-      op_valid <= complete_go || insert_go || early_go || aside_go;
+      op_valid <= complete_go || insert_go || early_go || aside_go || lend_go;
   end
 
   // The fields load in every cycle and count only with op_valid, so the
   // late issue choice meets just a multiplexer in front of each flop.
   always_ff @(posedge clk) begin
-    if (early_go) begin
+    if (lend_go) begin
+      op_kind     <= lend_chosen.kind;
+      op_lane     <= lend_chosen.lane;
+      op_handle   <= lend_chosen.handle;
+      op_set      <= lend_chosen.set;
+      op_residual <= lend_chosen.residual;
+      op_bytes    <= lend_chosen.bytes;
+      op_bank     <= lend_chosen_bank;
+    end else if (early_go) begin
       op_kind     <= e0_kind;
+      op_lane     <= LANE_BITS'(LANE);
       op_handle   <= e0.handle;
       op_set      <= index[INDEX_BITS-1:BANK_BITS];
       op_residual <= {key_bus, key_devfn, key_tag[13:12]};
@@ -594,6 +803,7 @@ module svct_ingress
       op_bank     <= e0.bank;
     end else if (aside_go) begin
       op_kind     <= OP_INSERT;
+      op_lane     <= LANE_BITS'(LANE);
       op_handle   <= aside_chosen.handle;
       op_set      <= aside_chosen.set;
       op_residual <= aside_chosen.residual;
@@ -601,6 +811,7 @@ module svct_ingress
       op_bank     <= aside_chosen.bank;
     end else begin
       op_kind     <= e1_kind;
+      op_lane     <= LANE_BITS'(LANE);
       op_handle   <= e1_handle;
       op_set      <= e1_set;
       op_residual <= e1_residual;
@@ -611,7 +822,10 @@ module svct_ingress
 
   // slot and carried count matter to completions only
   always_ff @(posedge clk) begin
-    if (early_go) begin
+    if (lend_go) begin
+      op_slot    <= lend_chosen.slot;
+      op_carried <= lend_chosen.carried;
+    end else if (early_go) begin
       op_slot    <= free_slot;
       op_carried <= carried;
     end else begin
@@ -621,7 +835,7 @@ module svct_ingress
   end
 
   assign op.kind     = op_kind;
-  assign op.lane     = LANE_BITS'(LANE);
+  assign op.lane     = op_lane;
   assign op.handle   = op_handle;
   assign op.slot     = op_slot;
   assign op.set      = op_set;
@@ -665,13 +879,11 @@ module svct_ingress
   // One that stays in the decode register waits for a returning credit.
   // One from the lane register waits when it did not go early and its
   // bank is left without a credit.
-  logic e0_stuck_after;
-  logic e1_stuck_after;
-
   assign e0_stuck_after = e0_valid && e0_completion && slot_free && !complete_credit[e0.bank]
                           && (!complete_free[e0.bank]
-                              || (complete_count[e0.bank] == COMPLETE_COUNT_BITS'(1) && complete_go && e1_bank == e0.bank));
-  assign e1_stuck_after = e1_advance ? e0_stuck_after : !complete_credit[e1_bank];
+                              || (complete_count[e0.bank] == COMPLETE_COUNT_BITS'(1)
+                                  && ((complete_go && e1_bank == e0.bank) || (lend_go && lend_chosen_bank == e0.bank))));
+  assign e1_stuck_after = e1_advance ? e0_stuck_after && !offer_sure_open : !complete_credit[e1_bank] && !lend_sure;
 
   // A completion left in the lane register needs a slot at the next edge.
   // One that arrives then is held there if it finds none, and ready falls
@@ -707,7 +919,8 @@ module svct_ingress
   logic       ready_next;
   logic       np_ready_next;
 
-  assign e1_may_aside   = e1_request_class && !(insert_free[e1_bank] && !(|aside_ready) && !(e0_valid && e0_completion));
+  assign e1_may_aside   = e1_request_class && !(insert_free[e1_bank] && !(|aside_ready) && !(e0_valid && e0_completion)
+                                              && !(|lend_request));
   assign requests_after = 3'(aside_valid[0]) + 3'(aside_valid[1]) + 3'(aside_valid[2]) + 3'(e1_may_aside)
                           + 3'(e0_valid && e0.class_code == CLASS_REQUEST)
                           + 3'(pin_taken && np_ready_q && pin_class == CLASS_REQUEST);
@@ -754,7 +967,11 @@ module svct_ingress
       assert (!e0_valid || e0.bank == index[BANK_BITS-1:0]);
       assert (!(e1_set_aside && &aside_valid));
       assert (!(slot_allocate && slot_busy[free_slot]));
-      assert (32'(complete_go) + 32'(insert_go) + 32'(early_go) + 32'(aside_go) <= 1);
+      assert (32'(complete_go) + 32'(insert_go) + 32'(early_go) + 32'(aside_go) + 32'(lend_go) <= 1);
+      assert (!(lend_go && !complete_free[lend_chosen_bank]));
+      assert (!(offer_q && !offer_sure_q && (!e1_waiting || complete_free[e1_bank])));
+      assert (!(offer_sure_q && !(e1_completion && e1_sent)));
+      assert (!(offer_sure_q && !lend_won));
       for (int b = 0; b < NUM_BANKS; b++) begin
         assert (!(insert_credit[b] && !insert_spend[b]
                   && insert_count[b] == INSERT_COUNT_BITS'(LANE_INSERT_CREDITS)));
