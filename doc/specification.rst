@@ -313,9 +313,9 @@ Results and verdicts
 
 Each bank puts its results into a result FIFO of its own. The response
 crossbar moves at most one result a cycle into each lane's verdict queue,
-which holds 21 verdicts. One place is kept for a result that may arrive at
+which holds 24 verdicts. One place is kept for a result that may arrive at
 the edge at which the lane takes a header, so the queue takes the verdicts
-of 20 headers in flight. A
+of 23 headers in flight. A
 bank whose result FIFO cannot take the results of another operation stops
 starting reads, and never holds back a write-back. A waiter reserves no
 verdict-queue slot until it is released.
@@ -506,6 +506,31 @@ Seed  Headers a cycle  hdrN_ready low      Low with slots all busy
 The column "Low with slots all busy" counts lane cycles with enough
 completions in flight to take all 11 slots, as the workload run reports
 them.
+
+The link of a lane moves one verdict a cycle, which is the rate at which
+the lane takes headers, so the queue holds the verdicts by which the store's
+output has run behind its own earlier peak. That shortfall grows when
+waiters and queued operations are released together. The places of the
+queue that remove it as a cause at seed 1 were found in the workload run
+with lending and 11 slots, with the stall-cause counters above. The lane
+cycles in which the queue lacked room are given in the following table.
+
+=============  ======  ======  ======  ======  ======
+Queue places   Seed 1  Seed 2  Seed 3  Seed 4  Seed 5
+=============  ======  ======  ======  ======  ======
+21             3       ..      ..      ..      4
+22             5       ..      ..      ..      1
+23             0       0       4       2       0
+24             0       0       2       1       0
+26 and 28      0       0       0       0       0
+=============  ======  ======  ======  ======  ======
+
+Dots mark figures that were not taken. Each place costs a 21-bit entry in
+each of the four lanes. With 24 places the workload run gives 3.999, 3.994,
+3.997, 3.994 and 3.999 headers a cycle at seeds 1 to 5, and at seed 1 the 4
+low lane cycles fall equally on full slots and on completions whose bank
+had no idle credit in any lane. Synthesis counts 146,346 cells by the
+sign-off count and estimates 1 ps of slack.
 
 Error log
 =========

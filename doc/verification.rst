@@ -262,13 +262,14 @@ posted headers offered, ``hdrN_ready`` must not fall.
 In the fanin run lane 0 is offered 40 posted headers, one a cycle, while
 its link is held. Posted headers take no completion slot and no credit, so
 only the verdict queue may lower ``hdrN_ready``. The Autoharp-SVCT
-Specification, section Results and verdicts, gives the queue 21 places, one
+Specification, section Results and verdicts, gives the queue 24 places, one
 of them kept for a result that arrives at the edge at which the lane takes a
-header, so the queue takes the verdicts of 20 headers. The lane must take
-exactly 20, in consecutive cycles, and no further header while the link
+header, so the queue takes the verdicts of 23 headers. The lane must take
+exactly 23, in consecutive cycles, and no further header while the link
 stays held, 100 cycles from the first offer (check
 ``verdict_queue_places``). The check was seen to fail once with the
-expected count raised to 21 in a copy of the testbench that was not kept.
+expected count raised to 21 in a copy of the testbench that was not kept,
+when the queue had 21 places.
 
 At the end of the routing run every lane is sent 20 completions whose
 entries are in the store but whose buses no range holds. Their requests came

@@ -50,7 +50,7 @@ module svct_verdict
   output logic                               unexpected_event
 );
 
-  localparam int DEPTH        = 21;
+  localparam int DEPTH        = 24;
   localparam int POINTER_BITS = $clog2(DEPTH);
   localparam int COUNT_BITS   = POINTER_BITS + 1;
   localparam int CLAIM_BITS   = COUNT_BITS + 1;

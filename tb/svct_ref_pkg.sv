@@ -14,7 +14,7 @@ package svct_ref_pkg;
   localparam int SETS             = 256;
   localparam int WAYS             = 2;
   localparam int COMPLETION_SLOTS = 11;
-  localparam int VERDICT_PLACES   = 20;
+  localparam int VERDICT_PLACES   = 23;
   localparam int LOG_DEPTH        = 128;
   localparam int LOG_CYCLES       = 10;
   localparam int SWEEP_CYCLES     = 256;
