@@ -383,7 +383,7 @@ once its credit returns. It lowers ``hdrN_np_ready`` when the set-aside
 requests and the requests already accepted could fill the three places.
 Requests therefore never lower ``hdrN_ready``. It falls only when the lane's
 verdict queue could not take the verdicts of the headers in flight, when all
-11 completion slots of the lane are taken, or while a completion waits for a
+12 completion slots of the lane are taken, or while a completion waits for a
 credit of its bank that no other lane lends.
 
 A completion that finds no credit for its bank is offered to another lane
@@ -414,7 +414,7 @@ credits of a bank idle) being registered from the next credit counts. Every
 lane works out from the offer registers which lanes are asked, so no lend
 signal crosses two lanes in one cycle.
 
-Each lane keeps the header of each completion in flight in one of its 11
+Each lane keeps the header of each completion in flight in one of its 12
 completion slots until the store's result returns, so that a miss can be
 logged.
 
@@ -515,22 +515,45 @@ queue that remove it as a cause at seed 1 were found in the workload run
 with lending and 11 slots, with the stall-cause counters above. The lane
 cycles in which the queue lacked room are given in the following table.
 
-=============  ======  ======  ======  ======  ======
-Queue places   Seed 1  Seed 2  Seed 3  Seed 4  Seed 5
-=============  ======  ======  ======  ======  ======
-21             3       ..      ..      ..      4
-22             5       ..      ..      ..      1
-23             0       0       4       2       0
-24             0       0       2       1       0
-26 and 28      0       0       0       0       0
-=============  ======  ======  ======  ======  ======
+=============  =======  =======  =======  =======  =======
+Queue places   Seed 1   Seed 2   Seed 3   Seed 4   Seed 5
+=============  =======  =======  =======  =======  =======
+21             3        not run  not run  not run  4
+22             5        not run  not run  not run  1
+23             0        0        4        2        0
+24             0        0        2        1        0
+26 and 28      0        0        0        0        0
+=============  =======  =======  =======  =======  =======
 
-Dots mark figures that were not taken. Each place costs a 21-bit entry in
+Each place costs a 21-bit entry in
 each of the four lanes. With 24 places the workload run gives 3.999, 3.994,
 3.997, 3.994 and 3.999 headers a cycle at seeds 1 to 5, and at seed 1 the 4
 low lane cycles fall equally on full slots and on completions whose bank
 had no idle credit in any lane. Synthesis counts 146,346 cells by the
 sign-off count and estimates 1 ps of slack.
+
+A twelfth slot then removes the full slots at seed 1. The workload run
+gives the figures of the following table with lending, 24 queue places and
+12 slots. The stall-cause counters found at seed 1 no low lane cycle, and at
+seed 5 18 cycles for completions without a credit (10 of them with no idle
+credit of the bank in any lane), 4 for full slots and 2 for queue room.
+
+====  ===============  ==================  =======================
+Seed  Headers a cycle  hdrN_ready low      Low with slots all busy
+====  ===============  ==================  =======================
+1     4.000            0                   0
+2     3.999            4                   4
+3     3.997            12                  5
+4     3.999            2                   0
+5     3.994            24                  8
+====  ===============  ==================  =======================
+
+The slot costs a 128-bit header, a handle and a route in each lane.
+Synthesis gives 151,639 cells, which the sign-off count puts at 148,950
+with buffers and ties aside, under the ceiling of 150,000, and estimates no
+slack to spare at the core clock. The latency run still gives 3, 9 and 8
+cycles. Twelve slots with the earlier 21 places lost 7 lane cycles at seed
+1, mostly for queue room, so the two sizes are set together.
 
 Error log
 =========

@@ -209,7 +209,7 @@ routing    upstream port 5 over buses 1 to 100, overlapping downstream          
            ranges, source violations, ports 48 to 63, no route, no upstream
            port, the ``overlap`` bit, then every port as the upstream port
            with completions on every lane to it, to its own range and to
-           each port one bit away, then 20 completions without a route on
+           each port one bit away, then 30 completions without a route on
            every lane at once, for five banks, which take every completion
            slot
 log        misses and wrong byte counts through ``LOG_DATA0`` to
@@ -271,19 +271,22 @@ stays held, 100 cycles from the first offer (check
 expected count raised to 21 in a copy of the testbench that was not kept,
 when the queue had 21 places.
 
-At the end of the routing run every lane is sent 20 completions whose
+At the end of the routing run every lane is sent 30 completions whose
 entries are in the store but whose buses no range holds. Their requests came
 from port 40, whose range is then emptied by a register write, and no port
 is upstream. Each completion must be dropped with cause no route
-(``slot_no_route``). All 80 are for five banks, which read 2.5 operations a
-cycle between them while the four lanes offer four, so every lane backs up.
-A completion queued in a bank holds both a credit and a slot, and a lane has
-ten credits for five banks. When they run out, at least ten of the 11 slots
-of the lane are taken, and completions in the bank pipelines, which have
-given back their credits, take the rest, each a completion without a route.
-A slot that records the route wrongly then shows in a verdict. The run also
-checks that every lane had at least 11 completions without a verdict at once
-(``slot_burst``). How many completions a lane takes beyond its slots is not
+(``slot_no_route``). All 120 are for five banks, which read 2.5 operations
+a cycle between them while the four lanes offer four, so every lane backs
+up. A completion queued in a bank holds both a credit and a slot, and a lane
+has ten credits of its own for five banks and may borrow more. When they run
+out, at least ten of the 12 slots of the lane are taken, and completions in
+the bank pipelines, which have given back their credits, take the rest, each
+a completion without a route. A slot that records the route wrongly then
+shows in a verdict. The run also checks that every lane had at least 12
+completions without a verdict at once (``slot_burst``). With 20 completions
+a lane, as before lending, lane 0 borrowed enough credits that it never held
+more than 11, and the check failed with 12 slots. The burst is now 30
+completions a lane, and every lane reaches 13. How many completions a lane takes beyond its slots is not
 judged, because the specification does not give the edge at which a result
 frees its slot.
 
@@ -386,26 +389,26 @@ Runs and figures
 
 The results of the twelve runs of ``make bench``, with seed 1, on the RTL
 of the current working tree are given in the following table. That RTL has
-two completion credits of every bank, 10 completion slots, a verdict queue
-of 21 places in each lane, and the core reset at the fifth core edge. All
-twelve runs pass.
+two completion credits of every bank for each lane, lent between lanes,
+12 completion slots, a verdict queue of 24 places in each lane, and the
+core reset at the fifth core edge. All twelve runs pass.
 
 =========  ======  ======  ===============================================
 Run        Result  Cycles  Figures and counts
 =========  ======  ======  ===============================================
-workload   pass    9,116   3.943 headers a cycle against a goal of 4.0
+workload   pass    9,420   4.000 headers a cycle against a goal of 4.0
 latency    pass    2,792   posted 3, request 9, completion 8 (bounds 5, 9, 9)
 setfull    pass    3,930   at the wait limit, 13 releases and 19 timeouts
-stress     pass    11,258  peak of 4,400 outstanding, 1,168 waits,
-                           1,138 set-full timeouts
+stress     pass    11,290  peak of 4,400 outstanding, 1,130 waits,
+                           1,096 set-full timeouts
 types      pass    2,102
-routing    pass    5,056   at most 11 completions in flight on each lane
+routing    pass    5,086   at most 13 completions in flight on each lane
 log        pass    6,094   a miss at the full log stored with a pop one
                            edge before and in its cycle, lost with one after
 duplicate  pass    1,384
 axi        pass    4,816
-fanin      pass    3,730   lane 0 took 20 posted headers with its link held
-resets     pass    8,372   every access taken at the edge of the core reset
+fanin      pass    3,804   lane 0 took 23 posted headers with its link held
+resets     pass    8,388   every access taken at the edge of the core reset
                            tables, on both AXI phases
 npready    pass    2,754
 =========  ======  ======  ===============================================
@@ -460,32 +463,24 @@ The workload run printed the following lines.
 
 .. code-block:: text
 
-   workload: 15964 headers in 4000 cycles, 67.7% for the tag store, 1142 requests outstanding
-   workload: hdr_ready low in 36 of 16000 lane cycles (0.23%)
-   workload: 8 of them with enough completions in flight to take all 11 completion slots
-   workload: np_ready low in 3768 of 16000 lane cycles (23.6%)
-   FIGURE headers_per_cycle 3.991
+   workload: 16000 headers in 4000 cycles, 66.5% for the tag store, 1146 requests outstanding
+   workload: hdr_ready low in 0 of 16000 lane cycles (0.00%)
+   workload: 0 of them with enough completions in flight to take all 12 completion slots
+   workload: np_ready low in 2255 of 16000 lane cycles (14.1%)
+   FIGURE headers_per_cycle 4.000
 
-The rate of 3.991 headers a cycle passes the run's threshold of 3.8 but
-misses the goal of 4.0. ``hdrN_np_ready`` was low in 23.6% of the lane
-cycles and cost no header, because each lane then offered a posted header
-or a completion. It is low so often because a lane holds one request entry
-of each bank, whose credit returns only when the bank frees the entry, and
-because every request already accepted counts against the three set-aside
-places.
+The rate of 4.000 headers a cycle meets the goal of 4.0 at seed 1.
+``hdrN_np_ready`` was low in 14.1% of the lane cycles and cost no header,
+because each lane then offered a posted header or a completion. It is low
+so often because a lane holds one request entry of each bank, whose credit
+returns only when the bank frees the entry, and because every request
+already accepted counts against the three set-aside places.
 
-The whole loss comes from ``hdrN_ready``, which was low in 36 of 16,000
-lane cycles (0.23%), one header for each. In 8 of them the lane had at
-least 11 completions without a verdict, so its completion slots could have
-been full. In the other 28 the slots cannot have been full, which leaves a
-completion waiting for a credit of its bank, or the verdict queue. The
-Autoharp-SVCT Specification, section Lane flow control, gives the reason
-for the shortfall. Most of the rest is lost while a completion waits for
-one of the two credits of its bank, most often for split completions of
-one request, which reach one bank one after another on one lane. With the
-credit returned from the pick choice the credit loop is 4 cycles, so the
-wait is now mostly the time that a completion spends in its bank's queue.
-The run gives 3.977 to 3.993 headers a cycle over seeds 1 to 5.
+Other seeds still lose lane cycles. The run gives 3.999, 3.997, 3.999 and
+3.994 headers a cycle at seeds 2 to 5. At seed 5 most of the 24 low lane
+cycles are completions that wait for a credit, 10 of them while no lane
+had an idle credit of the bank. The Autoharp-SVCT Specification, section
+Lane flow control, gives these figures and the sizes that they set.
 
 Coverage and mutants
 --------------------

@@ -19,7 +19,7 @@ package svct_pkg;
   localparam int HANDLE_BITS    = 12;
   localparam int PORT_BITS      = 6;
   localparam int LANE_BITS      = 2;
-  localparam int CPL_SLOTS      = 11;
+  localparam int CPL_SLOTS      = 12;
   localparam int SLOT_BITS      = 4;
 
   // Queue entries of every bank that each lane owns, held by the lane as

@@ -13,7 +13,7 @@ package svct_ref_pkg;
   localparam int BANKS            = 16;
   localparam int SETS             = 256;
   localparam int WAYS             = 2;
-  localparam int COMPLETION_SLOTS = 11;
+  localparam int COMPLETION_SLOTS = 12;
   localparam int VERDICT_PLACES   = 23;
   localparam int LOG_DEPTH        = 128;
   localparam int LOG_CYCLES       = 10;

@@ -261,11 +261,12 @@
     audit("routing");
   endtask
 
-  // Every lane sends 20 completions that find their entries but no route,
+  // Every lane sends 30 completions that find their entries but no route,
   // all for five banks. The banks read fewer than the four lanes send, so
-  // each lane fills its ten completion slots with them.
+  // each lane fills its completion slots with them. Lending drains the
+  // lowest lane faster, so 20 a lane no longer fill all 12.
   int slot_banks [5] = '{1, 4, 7, 10, 13};
-  int slot_burst     = 20;
+  int slot_burst     = 30;
 
   task automatic routing_slots();
     svct_header requests[$];
