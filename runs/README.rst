@@ -70,6 +70,9 @@ Records
 * route-10: the frozen RTL with the port buffers of the ECO and the shorter
   grid stacks, rebuilt by ``make`` from a clean checkout, with the whole
   sign-off run on it (``SIGNOFF OPEN``, the throughput goal only).
+* credit-4: completion credits lent between lanes on the shorter credit
+  loop, 24 verdict-queue places and 12 completion slots, judged at the
+  testbench and synthesis only; 4.000 headers a cycle at seed 1.
 * b0-1: the B0 stepping, a hold and transition ECO on the routed database
   of route-10 under the 10 ps hold uncertainty and 75 ps data transition of
   B0, with the whole sign-off of B0 run on it (``SIGNOFF OPEN``, the
