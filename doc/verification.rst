@@ -247,7 +247,7 @@ The workload measures its figure over 4,000 cycles after a warm-up of
 offers a header in every cycle, and a posted header or a completion while
 ``hdrN_np_ready`` is low, so only a low ``hdrN_ready`` loses a cycle. The
 run prints how many lane cycles had ``hdrN_ready`` low, and how many of
-those had at least 11 completions of the lane without a verdict, enough to
+those had at least 12 completions of the lane without a verdict, enough to
 take all of its completion slots. A completion frees its slot when its
 result returns, which can be before its verdict transfers, so the slots of
 such a cycle could have been full but need not have been. The rate is
