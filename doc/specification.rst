@@ -313,9 +313,9 @@ Results and verdicts
 
 Each bank puts its results into a result FIFO of its own. The response
 crossbar moves at most one result a cycle into each lane's verdict queue,
-which holds 21 verdicts. One place is kept for a result that may arrive at
+which holds 24 verdicts. One place is kept for a result that may arrive at
 the edge at which the lane takes a header, so the queue takes the verdicts
-of 20 headers in flight. A
+of 23 headers in flight. A
 bank whose result FIFO cannot take the results of another operation stops
 starting reads, and never holds back a write-back. A waiter reserves no
 verdict-queue slot until it is released.
@@ -383,10 +383,38 @@ once its credit returns. It lowers ``hdrN_np_ready`` when the set-aside
 requests and the requests already accepted could fill the three places.
 Requests therefore never lower ``hdrN_ready``. It falls only when the lane's
 verdict queue could not take the verdicts of the headers in flight, when all
-11 completion slots of the lane are taken, or while a completion waits for a
-credit of its bank.
+12 completion slots of the lane are taken, or while a completion waits for a
+credit of its bank that no other lane lends.
 
-Each lane keeps the header of each completion in flight in one of its 11
+A completion that finds no credit for its bank is offered to another lane
+that holds both of its own credits for that bank. The offer is a register in
+the borrowing lane, and the lender loads the completion from the borrower's
+decode register into its own operation register in the next cycle, unless a
+completion of its own waits in its decode register. The operation carries
+the borrower's lane and slot. The bank writes it into one of the lender's
+entries and returns the credit to the lender, and each completion entry
+keeps the lane to which its result goes. Every lane works out from the same
+registers whether an offer is taken, so no answer travels back. A lender
+takes at most one offer a cycle, from the lowest lane, and gives up its
+operation register for that cycle to any operation but a waiting
+completion.
+
+An offer is sure when the lender has no completion waiting in its decode
+register and none without a credit in its lane register, no other lane
+offers to it in that cycle, and no lower lane may borrow. The completion
+then counts as sent as it enters the decode register, and ``hdrN_ready``
+stays high. Any other offer lowers ``hdrN_ready`` for one cycle, because the
+lane learns only in the cycle of the lend whether it is taken. A completion
+whose offer is not taken waits in the decode register and is offered again
+every other cycle.
+
+The lend signals run between the lanes across the ingress band. Each leaves
+a register of its lane or a few gates after one, the spare flags (both
+credits of a bank idle) being registered from the next credit counts. Every
+lane works out from the offer registers which lanes are asked, so no lend
+signal crosses two lanes in one cycle.
+
+Each lane keeps the header of each completion in flight in one of its 12
 completion slots until the store's result returns, so that a miss can be
 logged.
 
@@ -455,6 +483,77 @@ in 77 lane cycles, 59 of them for a completion without a credit and 18 for
 full slots. An eleventh slot gives 3.977 to 3.993 headers a cycle over seeds
 1 to 5 (3.991 at seed 1, with 36 low cycles, all for credits), for about
 2,200 more cells (144,457 by the sign-off count).
+
+Every credit wait of that loss had both credits of the bank idle in another
+lane, so lending serves it. With lending the workload run gives the figures
+of the following table. Synthesis then counts 146,050 cells by the sign-off
+count and estimates 4 ps of slack at the core clock. Counters of the
+lane's stall causes, added to the workload run for this measurement and not
+kept, found no lane cycle lost for a credit at seeds 1 and 5. At seed 1
+three of the four low cycles had the verdict queue without room and one had
+every slot taken. At seed 5 the verdict queue caused 4 and full slots 12.
+
+====  ===============  ==================  =======================
+Seed  Headers a cycle  hdrN_ready low      Low with slots all busy
+====  ===============  ==================  =======================
+1     3.999            4                   1
+2     3.999            5                   3
+3     3.996            17                  7
+4     3.994            25                  4
+5     3.996            16                  12
+====  ===============  ==================  =======================
+
+The column "Low with slots all busy" counts lane cycles with enough
+completions in flight to take all 11 slots, as the workload run reports
+them.
+
+The link of a lane moves one verdict a cycle, which is the rate at which
+the lane takes headers, so the queue holds the verdicts by which the store's
+output has run behind its own earlier peak. That shortfall grows when
+waiters and queued operations are released together. The places of the
+queue that remove it as a cause at seed 1 were found in the workload run
+with lending and 11 slots, with the stall-cause counters above. The lane
+cycles in which the queue lacked room are given in the following table.
+
+=============  =======  =======  =======  =======  =======
+Queue places   Seed 1   Seed 2   Seed 3   Seed 4   Seed 5
+=============  =======  =======  =======  =======  =======
+21             3        not run  not run  not run  4
+22             5        not run  not run  not run  1
+23             0        0        4        2        0
+24             0        0        2        1        0
+26 and 28      0        0        0        0        0
+=============  =======  =======  =======  =======  =======
+
+Each place costs a 21-bit entry in
+each of the four lanes. With 24 places the workload run gives 3.999, 3.994,
+3.997, 3.994 and 3.999 headers a cycle at seeds 1 to 5, and at seed 1 the 4
+low lane cycles fall equally on full slots and on completions whose bank
+had no idle credit in any lane. Synthesis counts 146,346 cells by the
+sign-off count and estimates 1 ps of slack.
+
+A twelfth slot then removes the full slots at seed 1. The workload run
+gives the figures of the following table with lending, 24 queue places and
+12 slots. The stall-cause counters found at seed 1 no low lane cycle, and at
+seed 5 18 cycles for completions without a credit (10 of them with no idle
+credit of the bank in any lane), 4 for full slots and 2 for queue room.
+
+====  ===============  ==================  =======================
+Seed  Headers a cycle  hdrN_ready low      Low with slots all busy
+====  ===============  ==================  =======================
+1     4.000            0                   0
+2     3.999            4                   4
+3     3.997            12                  5
+4     3.999            2                   0
+5     3.994            24                  8
+====  ===============  ==================  =======================
+
+The slot costs a 128-bit header, a handle and a route in each lane.
+Synthesis gives 151,639 cells, which the sign-off count puts at 148,950
+with buffers and ties aside, under the ceiling of 150,000, and estimates no
+slack to spare at the core clock. The latency run still gives 3, 9 and 8
+cycles. Twelve slots with the earlier 21 places lost 7 lane cycles at seed
+1, mostly for queue room, so the two sizes are set together.
 
 Error log
 =========
