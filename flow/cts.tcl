@@ -93,8 +93,11 @@ dict for {root drivers} $leaves {
 # Each SRAM gets a copy of the nearest leaf driver of its own branch, on
 # that driver's input net, so that it is clocked at the level of the flops
 # beside it. The SRAM clock pin loads 25 fF, as much as 40 flops, which no
-# leaf net can take on top of its own.
+# leaf net can take on top of its own. Two SRAMs never share a driver's
+# input net, because two copies and their wires on one tree net took it
+# past the clock slew limit.
 set index 0
+set fed_nets {}
 foreach {pin root} $sram_pins {
     set sram [$pin getInst]
     lassign [$pin getAvgXY] found pin_x pin_y
@@ -102,12 +105,15 @@ foreach {pin root} $sram_pins {
     set best_distance 1e30
     foreach leaf [dict get $leaves $root] {
         lassign $leaf driver x y
+        set input_net [[[$driver findITerm A] getNet] getName]
+        if {[dict exists $fed_nets $input_net]} continue
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$distance < $best_distance} {
             set best $driver
             set best_distance $distance
         }
     }
+    dict set fed_nets [[[$best findITerm A] getNet] getName] 1
 
     set buffer [odb::dbInst_create $block [$best getMaster] "sram_clock_buffer_$index"]
     set net    [odb::dbNet_create $block "sram_clock_$index"]
