@@ -14,10 +14,14 @@ package svct_ref_pkg;
   localparam int SETS             = 256;
   localparam int WAYS             = 2;
   localparam int COMPLETION_SLOTS = 12;
-  localparam int VERDICT_PLACES   = 23;
+  localparam int VERDICT_PLACES   = 24;
   localparam int LOG_DEPTH        = 128;
   localparam int LOG_CYCLES       = 10;
   localparam int SWEEP_CYCLES     = 256;
+
+  // One verdict-queue place is kept for a result that arrives at the edge
+  // at which the lane takes a header, so one header fewer is in flight.
+  localparam int VERDICT_HEADERS  = VERDICT_PLACES - 1;
 
   localparam int CAUSE_NONE        = 0;
   localparam int CAUSE_SOURCE      = 1;

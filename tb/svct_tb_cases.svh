@@ -262,9 +262,14 @@
   endtask
 
   // Every lane sends 30 completions that find their entries but no route,
-  // all for five banks. The banks read fewer than the four lanes send, so
-  // each lane fills its completion slots with them. Lending drains the
-  // lowest lane faster, so 20 a lane no longer fill all 12.
+  // all for five banks, which read at most 2.5 a cycle against the 4 that
+  // the lanes send. Lending serves the lowest lane first and drains it
+  // faster, so the burst must be long enough for lane 0 to fill its slots
+  // too (with 20 a lane it held at most 11 completions).
+  //
+  // The bench sees a completion until its verdict transfers, not until its
+  // result frees the slot, so slot_burst is a floor and cannot hold a lane
+  // to COMPLETION_SLOTS from above.
   int slot_banks [5] = '{1, 4, 7, 10, 13};
   int slot_burst     = 30;
 

@@ -690,20 +690,21 @@
 
     // Posted headers take no completion slot and no credit, so with the
     // link held only the verdict queue may close the lane. It takes one
-    // header a cycle until its 20 places are claimed, and no more while the
-    // link stays held.
+    // header a cycle until the verdicts of VERDICT_HEADERS headers are in
+    // flight, and no more while the link stays held.
     ready_percent[0] = 0;
     wait_cycles(2);
-    for (int number = 0; number < 2 * VERDICT_PLACES; number++)
+    for (int number = 0; number < 2 * VERDICT_HEADERS; number++)
       held.push_back(send(0, make_write(8'd20, 8'(number), 64), 5));
-    wait_cycles(5 * VERDICT_PLACES);
+    wait_cycles(5 * VERDICT_HEADERS);
     taken = count_accepted(held);
     $display("fanin: lane 0 took %0d posted headers with its link held", taken);
-    check(taken == VERDICT_PLACES, "verdict_queue_places",
-          $sformatf("lane 0 took %0d posted headers with its link held, expected %0d", taken, VERDICT_PLACES));
-    if (taken >= VERDICT_PLACES)
-      check(held[VERDICT_PLACES - 1].accept_edge - held[0].accept_edge == VERDICT_PLACES - 1, "verdict_queue_places",
-            $sformatf("hdr0_ready fell before the first %0d posted headers were taken", VERDICT_PLACES));
+    check(taken == VERDICT_HEADERS, "verdict_queue_places",
+          $sformatf("lane 0 took %0d posted headers with its link held, expected %0d", taken, VERDICT_HEADERS));
+    if (taken >= VERDICT_HEADERS)
+      check(held[VERDICT_HEADERS - 1].accept_edge - held[0].accept_edge == VERDICT_HEADERS - 1,
+            "verdict_queue_places",
+            $sformatf("hdr0_ready fell before the first %0d posted headers were taken", VERDICT_HEADERS));
     ready_percent[0] = 100;
     wait_all(held, 300, "verdict_queue_places");
     expect_forwarded(held, "verdict_queue_places");
