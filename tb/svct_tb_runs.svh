@@ -621,6 +621,104 @@
   // Results of many banks for one lane, and link back-pressure
   // ------------------------------------------------------------------
 
+  // A burst of split completions of one request for one bank on each of
+  // one or two lanes, the second starting offset cycles after the first.
+  // Each lane has two credits of the bank, and the rest of a burst goes
+  // out on credits lent by the other lanes. Every part must be forwarded,
+  // which also holds the store to the order of the parts on their lane,
+  // because a part taken early finds the wrong byte count. The order of
+  // the verdicts on the links is free. With busy_lenders, each lane without
+  // a burst sends its own completions for other banks at the same time,
+  // one for each bank, so it never borrows.
+  task automatic lend_burst(int first_lane, int second_lane, int offset, int parts, int bank, int set,
+                            bit busy_lenders, string name);
+    svct_header requests[$];
+    svct_header lender_requests [LANES][$];
+    svct_header bursts [LANES][$];
+    svct_header own [LANES][$];
+    int         burst_lanes[$];
+    int         idle_lanes;
+    int         low_cycles [LANES];
+    int         sure_parts;
+    key_t       key;
+
+    burst_lanes.push_back(first_lane);
+    if (second_lane >= 0)
+      burst_lanes.push_back(second_lane);
+    idle_lanes = LANES - burst_lanes.size();
+
+    foreach (burst_lanes[position]) begin
+      key = key_in(bank, set + position, 2000 + 8 * set + position);
+      requests.push_back(read_request(burst_lanes[position], key, 64 * parts));
+    end
+    for (int lane = 0; lane < LANES; lane++)
+      if (busy_lenders && lane != first_lane && lane != second_lane)
+        for (int part = 0; part < parts; part++) begin
+          key = key_in((bank + 1 + part) % BANKS, set, 2100 + 8 * set + lane * parts + part);
+          lender_requests[lane].push_back(read_request(lane, key));
+        end
+    foreach (requests[position])
+      expect_verdict(requests[position], 1'b1, 0, 0, {name, "_setup"});
+    foreach (lender_requests[lane])
+      foreach (lender_requests[lane][position])
+        expect_verdict(lender_requests[lane][position], 1'b1, 0, 0, {name, "_setup"});
+    wait_idle(300, {name, "_setup"});
+
+    foreach (low_cycles[lane])
+      low_cycles[lane] = 0;
+    foreach (burst_lanes[position]) begin
+      if (position == 1)
+        wait_cycles(offset);
+      for (int part = 0; part < parts; part++)
+        bursts[burst_lanes[position]].push_back(
+            send(burst_lanes[position], make_data_completion(requests[position].key, 64 * (parts - part), 64, 0),
+                 $urandom() % 48));
+      if (position == 0)
+        foreach (lender_requests[lane])
+          foreach (lender_requests[lane][part])
+            own[lane].push_back(read_completion(lane, lender_requests[lane][part].key));
+    end
+    for (int waited = 0; waited < 400; waited++) begin
+      @(posedge clk);
+      foreach (low_cycles[lane])
+        if (!hdr_ready[lane])
+          low_cycles[lane]++;
+      if (count_done(bursts[first_lane]) == parts && (second_lane < 0 || count_done(bursts[second_lane]) == parts)
+          && count_done({own[0], own[1], own[2], own[3]}) == (LANES - burst_lanes.size()) * (busy_lenders ? parts : 0))
+        break;
+    end
+
+    foreach (burst_lanes[position])
+      foreach (bursts[burst_lanes[position]][part])
+        expect_verdict(bursts[burst_lanes[position]][part], 1'b1, port_of(requests[position].key), 0,
+                       {name, "_verdict"});
+    foreach (own[lane])
+      foreach (own[lane][part])
+        expect_verdict(own[lane][part], 1'b1, port_of(lender_requests[lane][part].key), 0, {name, "_verdict"});
+
+    // Lanes without a burst never wait for a credit, so lending must leave
+    // their hdrN_ready high.
+    for (int lane = 0; lane < LANES; lane++)
+      if (bursts[lane].size() == 0)
+        check(low_cycles[lane] == 0, {name, "_lender_ready"},
+              $sformatf("hdr%0d_ready low in %0d cycles while the lane only lent", lane, low_cycles[lane]));
+
+    // The lower burst lane, or the only one, spends its own two credits
+    // and then gets a sure offer from each idle lane, so hdrN_ready stays
+    // high until all of these parts are taken.
+    sure_parts = 2 + idle_lanes;
+    if (!busy_lenders && (second_lane < 0 || offset == 0)) begin
+      int lower;
+      lower = (second_lane >= 0 && second_lane < first_lane) ? second_lane : first_lane;
+      check(bursts[lower][sure_parts - 1].accepted
+            && bursts[lower][sure_parts - 1].accept_edge - bursts[lower][0].accept_edge == sure_parts - 1,
+            {name, "_sure_offers"},
+            $sformatf("lane %0d did not take its first %0d parts on consecutive edges", lower, sure_parts));
+    end
+    $display("%s: hdr_ready low in %0d, %0d, %0d and %0d cycles on lanes 0 to 3", name, low_cycles[0],
+             low_cycles[1], low_cycles[2], low_cycles[3]);
+  endtask
+
   task automatic run_fanin();
     svct_header waiter;
     svct_header entries[$];
@@ -633,6 +731,16 @@
     start_run(40000);
     configure_switch();
     set_wait_limit(60000);
+
+    // credit lending
+    lend_burst(0, -1, 0, 8, 5, 150, 1'b0, "lend_single");
+    lend_burst(0, 1, 0, 8, 5, 152, 1'b0, "lend_pair");
+    lend_burst(1, 0, 1, 8, 5, 154, 1'b0, "lend_pair_late");
+    lend_burst(0, 2, 0, 8, 5, 156, 1'b0, "lend_apart");
+    lend_burst(1, 3, 0, 8, 5, 158, 1'b0, "lend_upper");
+    lend_burst(2, 1, 2, 8, 5, 160, 1'b0, "lend_upper_late");
+    for (int offset = 0; offset < 6; offset++)
+      lend_burst(1, 0, offset, 8, 5, 162 + 2 * offset, 1'b1, $sformatf("lend_busy_%0d", offset));
 
     // Keys A and B of the protocol models retire in one cycle with the
     // links held, A releasing C, while further completions fill bank 0's
