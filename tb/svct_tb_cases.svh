@@ -682,6 +682,29 @@
     expect_verdict(third, 1'b1, 0, 0, "forward_third");
     one_header(0, make_data_completion(model_keys[1], 64, 64, 0), 0, 1'b1, 1, 0, "forward_third");
     one_header(1, make_data_completion(model_keys[2], 64, 64, 0), 0, 1'b1, 1, 0, "forward_third");
+
+    // The completion for A frees its queue entry at the pick, and the one
+    // for C, which has no entry, arrives while A is still in the bank. A
+    // must not be decided with C's fields. The protocol model's trace has C
+    // two cycles after A. Later gaps let C reach the bank on the credit
+    // that A returns, which refills A's own entry.
+    for (int gap = 2; gap <= 6; gap++) begin
+      wait_cycles(6);
+      one_header(0, make_read(model_keys[0], 64), 1, 1'b1, 0, 0, "refilled_entry");
+      wait_cycles(6);
+      first = send(0, make_data_completion(model_keys[0], 64, 64, 0), 0);
+      if (gap > 2)
+        void'(send(0, make_data_completion(model_keys[3], 64, 64, 0), 0));
+      wait_cycles(gap);
+      second = send(0, make_data_completion(model_keys[2], 64, 64, 0), 0);
+      expect_verdict(first, 1'b1, 1, 0, "refilled_entry");
+      expect_verdict(second, 1'b0, 0, CAUSE_UNEXPECTED, "refilled_entry");
+      check(second.accept_edge - first.accept_edge == gap, "refilled_entry_setup",
+            $sformatf("the completions for A and C were taken %0d edges apart, not %0d",
+                      second.accept_edge - first.accept_edge, gap));
+      one_header(0, make_read(model_keys[0], 64), 1, 1'b1, 0, 0, "refilled_entry");
+      one_header(1, make_data_completion(model_keys[0], 64, 64, 0), 0, 1'b1, 1, 0, "refilled_entry");
+    end
     set_range(1, 4, 7);
 
     // one key on two lanes in one cycle: the lower lane inserts it
