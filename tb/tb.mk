@@ -11,7 +11,7 @@ BENCH_HEADERS := $(wildcard tb/*.svh)
 BENCH_PERIOD  := 0.88889
 BENCH_RUNS    := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 
-BENCH_FLAGS   := --binary --timing -j 4 --timescale 1ns/1ps -Irtl -Itb --top-module $(BENCH_TOP) \
+BENCH_FLAGS   := --binary --timing --assert -j 4 --timescale 1ns/1ps -Irtl -Itb --top-module $(BENCH_TOP) \
                  -Wno-fatal --Mdir $(BENCH_DIR)/obj -o ../$(BENCH_TOP)
 
 .PHONY: bench bench-build bench-one
