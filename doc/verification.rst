@@ -219,17 +219,19 @@ log        misses and wrong byte counts through ``LOG_DATA0`` to
            SRAM model, pops at 16 offsets from a log write
 duplicate  duplicates against a way and against a waiter, a completion and a    re-sent request,
            purge of a waiting key, a purge that releases a waiter, two lanes    stale entry,
-           meeting on one set and on one key, two and three operations on one   same-set forward
-           set in one group
+           meeting on one set and on one key, two and three operations on one   same-set forward,
+           set in one group, a completion without an entry two to six cycles    refilled entry
+           behind a retire on one lane
 axi        reset values of every register, unmapped and read-only addresses,    R5, AXI clock phase
            byte strobes, RW1C, exact counts and clears, one pop per write,
            a write and a read taken at one edge, a read beside a held write
            response with a second write held back
-fanin      two retires in one cycle with the links held, one releasing a        R3, result FIFO
-           waiter, 32 waiters of lane 0 released in eight cycles from 16        reservation
-           banks, posted headers on lane 0 with its link held until the
-           verdict queue closes it, random ``vrdN_ready``, a lane whose link
-           is held off
+fanin      bursts of split completions for one bank on one and two lanes,       R3, result FIFO
+           which borrow credits, then two retires in one cycle with the links   reservation,
+           held, one releasing a waiter, 32 waiters of lane 0 released in       credit lending
+           eight cycles from 16 banks, posted headers on lane 0 with its link
+           held until the verdict queue closes it, random ``vrdN_ready``, a
+           lane whose link is held off
 resets     a one-cycle core reset while every lane holds requests set aside,    R9
            two longer core resets and an AXI reset, each alone in
            mid-traffic with an access offered from inside it, the longer
@@ -264,8 +266,9 @@ its link is held. Posted headers take no completion slot and no credit, so
 only the verdict queue may lower ``hdrN_ready``. The Autoharp-SVCT
 Specification, section Results and verdicts, gives the queue 24 places, one
 of them kept for a result that arrives at the edge at which the lane takes a
-header, so the queue takes the verdicts of 23 headers. The lane must take
-exactly 23, in consecutive cycles, and no further header while the link
+header, so the queue takes the verdicts of 23 headers. The testbench holds
+the 24 places as ``VERDICT_PLACES`` and derives the 23 headers from it. The
+lane must take exactly 23, in consecutive cycles, and no further header while the link
 stays held, 100 cycles from the first offer (check
 ``verdict_queue_places``). The check was seen to fail once with the
 expected count raised to 21 in a copy of the testbench that was not kept,
@@ -283,12 +286,90 @@ out, at least ten of the 12 slots of the lane are taken, and completions in
 the bank pipelines, which have given back their credits, take the rest, each
 a completion without a route. A slot that records the route wrongly then
 shows in a verdict. The run also checks that every lane had at least 12
-completions without a verdict at once (``slot_burst``). With 20 completions
-a lane, as before lending, lane 0 borrowed enough credits that it never held
-more than 11, and the check failed with 12 slots. The burst is now 30
-completions a lane, and every lane reaches 13. How many completions a lane takes beyond its slots is not
-judged, because the specification does not give the edge at which a result
-frees its slot.
+completions without a verdict at once (``slot_burst``). The 12 are the
+slot count of the Autoharp-SVCT Specification, section Lane flow control,
+and the burst length only has to exceed what the banks and the lent credits
+drain. With 20 completions a lane, lane 0, which is served first by the
+lenders, never held more than 11, and the check failed. With 30 every lane
+reaches 13. The check is a floor. The testbench sees a completion until its
+verdict transfers, and the specification does not give the edge at which a
+result frees its slot, so no check holds a lane to 12 completions from
+above.
+
+The fanin run starts with twelve bursts of credit lending, each of eight
+split completions of one 512-byte read for bank 5, sent on one lane in
+consecutive cycles. Each lane holds two completion credits of the bank, so
+the rest of a burst must go out on lent credits. The bursts are given in
+the following table.
+
+=================  ======================  =======  ==========================
+Case               Burst lanes             Offset   Lanes without a burst
+=================  ======================  =======  ==========================
+lend_single        0                       none     idle
+lend_pair          0 and 1                 0        idle
+lend_pair_late     1, then 0               1        idle
+lend_apart         0 and 2                 0        idle
+lend_upper         1 and 3                 0        idle
+lend_upper_late    2, then 1               2        idle
+lend_busy_0 to _5  1, then 0               0 to 5   own completions, one for
+                                                    each of eight other banks
+=================  ======================  =======  ==========================
+
+Every part must be forwarded to its requester's port (check
+``lend_*_verdict``). A part that the store took ahead of an earlier one of
+its lane would find the wrong byte count, so this also holds the store to
+the order of the parts on their lane. The order of the verdicts on a link is
+free under load, and it is not checked. A lane without a burst never waits
+for a credit, so its ``hdrN_ready`` must stay high while it lends
+(``lend_*_lender_ready``). Where the lanes without a burst are idle and the
+bursts start together, the lower burst lane spends its own two credits and
+then gets a sure offer from every idle lane, so it must take its first
+2 + *n* parts on consecutive edges, *n* being the number of idle lanes
+(``lend_*_sure_offers``). The low cycles of every lane are printed. At seed
+1, lend_single lowered ``hdr0_ready`` once, and the pairs lowered it in 4
+to 15 cycles of each burst lane.
+
+Two faults were put into copies of the lanes outside the repository and the
+fanin run was run on each. The RTL's assertion that a sure offer is taken
+stopped both copies. With assertions turned off at run time the
+testbench's own checks failed as the following table gives. Before these
+cases both copies passed the workload, routing, fanin and stress runs at
+seed 1.
+
+=======================================  ==============================================
+Fault                                    First failure
+=======================================  ==============================================
+a lender already asked by another        lend_busy_1: lane 0's part accepted at edge 971
+lane's offer counts as free for a sure   gets no verdict, and its next four parts are
+offer                                    dropped as unexpected
+a sure offer is made while a lower       lend_pair: lane 1's third part gets no verdict,
+lane may borrow                          and its later parts are unexpected
+=======================================  ==============================================
+
+The lines of the second copy were the following.
+
+.. code-block:: text
+
+   ERROR edge 651 verdict: verdict fwd 0 egress 0 cause 3, expectedforward to 6, for lane 1 handle 4 accepted at edge 633, header 0f6dd423000d1119400107971030814a from port 37
+   ERROR edge 1229 lend_pair_verdict: no verdict within 200 cycles for lane 1 handle 3 accepted at edge 632, header c2f9f292000d11198011fa5a1084414a from port 43
+
+Only the cases with busy lenders catch the first fault. A lender that is
+asked twice lends both of its credits, which is harmless unless its own
+completion then takes its operation register.
+
+The duplicate run has the directed test of the refilled completion entry
+from the Autoharp-SVCT Protocol Models document. A is inserted in bank 0,
+set 0, and lane 0 sends the completion for A and, a gap of two to six cycles
+later, a completion for C, which has no entry. For gaps above two a
+completion for D, which has no entry either, follows A at once, so that C
+goes out on the credit that A returns. A must be forwarded and C dropped as
+unexpected (``refilled_entry``), the two must be taken the given number of
+edges apart (``refilled_entry_setup``), and a new request for A must then be
+forwarded. A copy of the bank whose merge stage took the residual key,
+remaining count, slot and lane of a completion from its queue entry failed
+at the gap of two, with C forwarded in place of A and A without a verdict.
+A copy that took only the residual key from the entry passed the duplicate
+run.
 
 In the log run a miss is sent three times to a full log, and a pop is
 driven so that it acts one cycle before, in, and one cycle after the cycle
@@ -345,7 +426,7 @@ The bank model finds no error with the completion entries freed at the
 pick. A copy whose decision read a completion's fields from its entry
 reported a stale word when the lane refilled the entry, and that case is
 the directed test of the Autoharp-SVCT Protocol Models document (section
-Refilled completion entry). The testbench does not have it yet.
+Refilled completion entry). The duplicate run holds it (section Runs).
 
 Review findings and cases
 =========================
@@ -420,11 +501,12 @@ Results
 Runs and figures
 ----------------
 
-The results of the twelve runs of ``make bench``, with seed 1, on the RTL
-of the current working tree are given in the following table. That RTL has
-two completion credits of every bank for each lane, lent between lanes,
-12 completion slots, a verdict queue of 24 places in each lane, and the
-core reset at the fifth core edge. All twelve runs pass.
+The results of the twelve runs of ``make bench``, with seed 1, at commit
+a8f0a0c are given in the following table. The testbench is built with the
+RTL's assertions enabled, and none of them fired. That RTL has two
+completion credits of every bank for each lane, lent between lanes, 12
+completion slots, a verdict queue of 24 places in each lane, and the core
+reset at the fifth core edge. All twelve runs pass.
 
 =========  ======  ======  ===============================================
 Run        Result  Cycles  Figures and counts
@@ -438,9 +520,10 @@ types      pass    2,102
 routing    pass    5,086   at most 13 completions in flight on each lane
 log        pass    6,094   a miss at the full log stored with a pop one
                            edge before and in its cycle, lost with one after
-duplicate  pass    1,384
+duplicate  pass    1,696   A forwarded and C unexpected at gaps of 2 to 6
 axi        pass    4,816
-fanin      pass    3,804   lane 0 took 23 posted headers with its link held
+fanin      pass    4,636   lane 0 took 23 posted headers with its link held,
+                           every lent part forwarded
 resets     pass    8,388   every access taken at the edge of the core reset
                            tables, on both AXI phases
 npready    pass    2,754
@@ -486,8 +569,9 @@ places, and failed there with the following lines.
    ERROR edge 1177 verdict_queue_places: lane 0 closed after 19 posted headers with its link held
 
 The lane kept one place for a result of the store that may arrive beside a
-header, and so closed one header early. The queue now has 21 places, one of
-them kept for that result, and the lane takes 20 headers.
+header, and so closed one header early. The queue then got 21 places, one
+of them kept for that result, and the lane took 20 headers. It now has 24,
+and the lane takes 23.
 
 Throughput
 ----------
@@ -509,8 +593,21 @@ so often because a lane holds one request entry of each bank, whose credit
 returns only when the bank frees the entry, and because every request
 already accepted counts against the three set-aside places.
 
-Other seeds still lose lane cycles. The run gives 3.999, 3.997, 3.999 and
-3.994 headers a cycle at seeds 2 to 5. At seed 5 most of the 24 low lane
+Other seeds still lose lane cycles. The workload run at commit a8f0a0c,
+with the RTL's assertions enabled, gives the figures of the following
+table.
+
+====  ===============  ==============  =======================
+Seed  Headers a cycle  hdrN_ready low  Low with slots all busy
+====  ===============  ==============  =======================
+1     4.000            0               0
+2     3.999            4               4
+3     3.997            12              5
+4     3.999            2               0
+5     3.994            24              8
+====  ===============  ==============  =======================
+
+At seed 5 most of the 24 low lane
 cycles are completions that wait for a credit, 10 of them while no lane
 had an idle credit of the bank. The Autoharp-SVCT Specification, section
 Lane flow control, gives these figures and the sizes that they set.
@@ -533,7 +630,8 @@ mutants, control      20 of 20   70%     100%
 ====================  =========  ======  ===========================================
 
 The branch that is not reached holds a waiter's age at its top value, which
-takes 65,535 cycles of waiting.
+takes 65,535 cycles of waiting. Coverage and mutants were not run again
+with the lending cases and the refilled-entry test.
 
 Surviving mutants
 -----------------
@@ -600,7 +698,12 @@ them on the netlists as well (gate simulation, route-10). The runs from
 random and all-ones register and memory states were made on the RTL of
 the second pass, before the completion slots and the verdict queue were
 resized, and were not repeated on the current RTL. The number of headers that a lane takes beyond
-its slots is not judged. Log
+its slots is not judged, and no check holds a lane to 12 completions
+without a result from above. The order of verdicts on a link is not
+checked, because it is free under load. The rule that a lender already
+asked gives no sure offer is caught only by the lending cases with busy
+lenders and by the RTL's assertion on sure offers. The lending cases and
+the refilled-entry test were run on the RTL only, not on a netlist. Log
 entries of unexpected completions in flight together are not checked for
 order.
 
