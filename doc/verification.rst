@@ -357,6 +357,16 @@ Only the cases with busy lenders catch the first fault. A lender that is
 asked twice lends both of its credits, which is harmless unless its own
 completion then takes its operation register.
 
+The new checks were each seen to fail on a bad expectation in a copy of the
+testbench that was not kept: ``verdict_queue_places`` with 25 places,
+``lend_*_lender_ready`` when applied to the burst lanes as well,
+``lend_*_sure_offers`` in lend_apart and lend_upper when all eight parts
+were expected on consecutive edges, and ``refilled_entry_setup`` with the
+gap one edge longer. With one part more than 2 + *n* expected,
+``lend_*_sure_offers`` still passed, because in every case the lane took
+at least one more part on the next edge, so the check holds fewer edges
+than the RTL gives.
+
 The duplicate run has the directed test of the refilled completion entry
 from the Autoharp-SVCT Protocol Models document. A is inserted in bank 0,
 set 0, and lane 0 sends the completion for A and, a gap of two to six cycles
