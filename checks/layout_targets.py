@@ -15,7 +15,7 @@ from pathlib import Path
 
 ASPECT               = 2.0
 ASPECT_TOLERANCE     = 0.02
-START_UTILIZATION    = 46.0
+START_UTILIZATION    = 47.0
 UTILIZATION_TOLERANCE = 1.5
 TAG_BANKS            = 16
 LOG_MACROS           = 2

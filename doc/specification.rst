@@ -644,23 +644,27 @@ Outline
 -------
 
 The block is a 2:1 rectangle, wide from west to east. Its core is sized so
-that the synthesized standard cells and the 18 macros fill 46% of it at the
-floorplan. The area figures of the frozen netlist are given in the
-following table (run route-8 of the run table).
+that the synthesized standard cells and the 18 macros fill 47% of it at the
+floorplan. The area figures of the netlist are given in the following table
+(run route-12 of the run table).
 
 ============================  ============
 Item                          Area (um2)
 ============================  ============
 16 tag banks (16.72 x 42)     11,236
 2 log macros (16.72 x 21.6)   722
-standard cells, after scan    23,663
-core at 46%                   77,707
+standard cells, after scan    24,639
+core at 47%                   78,111
 ============================  ============
 
-The core is then 394.3 by 197.1 um, with a 2.16 um margin to a die of
-398.6 by 201.4 um (80,281 um2). The plan's estimate of 295 by 147 um
-assumed 50,000 cells of about 0.16 um2, against 147,653 cells of the
-frozen netlist.
+The core is then 395.3 by 197.6 um, with a 2.16 um margin to a die of
+399.7 by 202.0 um (80,739 um2), within the outline bound of 81,000 um2.
+The first layouts filled 46% of the core. With credit lending, 12
+completion slots and 24 verdict-queue places the cells grew by 976 um2,
+and 46% gave a die of 404.0 by 204.1 um (82,456 um2, run route-11), over
+the bound, so the share was raised to 47%. The plan's estimate of 295 by
+147 um assumed 50,000 cells of about 0.16 um2, against 151,639 cells of
+the synthesized netlist.
 
 Placement of units
 ------------------
