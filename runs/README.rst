@@ -34,6 +34,13 @@ route-7   ca172e6, 2026-12-21   GDS         +39.0 ps   0 ps        10.6 ps   0  
 route-8   f097307, 2026-12-21   GDS         +48.8 ps   0 ps        8.6 ps    0         0      40,217 um2
 route-10  9921dd0, 2026-12-21   GDS         +39.3 ps   0 ps        10.6 ps   0         0      40,213 um2
 b0-1      5655fec, 2026-12-21   ECO, GDS    +39.3 ps   0 ps        8.8 ps    n/a       0      n/a
+credit-1  3e63bb3, 2026-12-22   synthesis   +4 ps      n/a         not run   n/a       n/a    n/a
+credit-2  572264d, 2026-12-22   synthesis   +4 ps      n/a         not run   n/a       n/a    n/a
+credit-3  0756e7a, 2026-12-22   synthesis   +3 ps      n/a         not run   n/a       n/a    n/a
+credit-4  7dc9c8e, 2026-12-22   synthesis   0 ps       n/a         not run   n/a       n/a    n/a
+route-11  73b3924, 2026-12-22   GDS         +41.1 ps   0 ps        10.8 ps   0         0      n/a
+route-12  d25fc65, 2026-12-22   GDS         +55.7 ps   0 ps        10.3 ps   0         0      40,929 um2
+b0-2      d25fc65, 2026-12-22   ECO, GDS    +55.7 ps   0 ps        8.7 ps    n/a       0      41,067 um2
 ========  ====================  ==========  =========  ==========  ========  ========  =====  ===========
 
 The commit ``a87dd46+`` is that commit with the RTL of its working tree,
@@ -43,7 +50,10 @@ working tree on top of commit 27e18e6. DRC is counted from routing on, as
 the markers that the router leaves. Run b0-1 is judged under the B0 constraints,
 with 10 ps of hold uncertainty in place of 5; its router ran incrementally
 on the cleared nets alone, so no overflow figure is given, and its design
-area was not reported.
+area was not reported. The credit runs were judged by the
+testbench and synthesis alone: their WNS is the synthesis estimate of the
+layout, and their workload figures are in their record. Run b0-2 is the B0
+ECO on route-12.
 
 Records
 =======
@@ -70,9 +80,19 @@ Records
 * route-10: the frozen RTL with the port buffers of the ECO and the shorter
   grid stacks, rebuilt by ``make`` from a clean checkout, with the whole
   sign-off run on it (``SIGNOFF OPEN``, the throughput goal only).
+* credit-1 to credit-3: three changes of the lane and bank flow control
+  for the throughput goal, judged at the testbench and synthesis (one
+  record, ``credit-1.rst``); credit-2, entries freed at the pick, was kept.
 * credit-4: completion credits lent between lanes on the shorter credit
   loop, 24 verdict-queue places and 12 completion slots, judged at the
   testbench and synthesis only; 4.000 headers a cycle at seed 1.
+* route-11: the first two layouts of that RTL, which moved the second log
+  SRAM's clock to a tree net of its own and found the die over the
+  outline bound at 46% utilization.
+* route-12: the layout of release 1.0 at 47% utilization, built by
+  ``make`` from a clean checkout, with the whole sign-off and the release
+  run of the sign-off command on it.
+* b0-2: the B0 ECO on route-12, with its whole sign-off and release run.
 * b0-1: the B0 stepping, a hold and transition ECO on the routed database
   of route-10 under the 10 ps hold uncertainty and 75 ps data transition of
   B0, with the whole sign-off of B0 run on it (``SIGNOFF OPEN``, the

@@ -103,9 +103,10 @@ The synthesis log of the last ends as follows.
 The latency run gave 3, 9 and 8 cycles on every variant. On the last, all
 twelve runs of ``make bench`` pass, and ``signoff run --only
 lock,design,bench`` passes with ``bench_headers_per_cycle=4``. The
-testbench build has no assertions enabled, so the twelve runs and the
-workload at seeds 1 to 5 were also run once in a build with them, and none
-failed. With the lower-lane rule of the sure offer removed in a copy of the
+twelve runs and the workload at seeds 1 to 5 were also run once in a
+build with the simulator's assertion option, and none failed; the bench
+build was later found to hold the same 15 RTL assertion sites without the
+option, and now names it. With the lower-lane rule of the sure offer removed in a copy of the
 RTL, the sure-offer assertion failed in the workload run at seed 2. With
 the term for lanes already asked removed instead, it failed at seeds 5 and
 8, and seeds 1 to 4 passed, so that rule is rarely exercised by the
@@ -120,9 +121,9 @@ which the queue caused no loss at seeds 1, 2 and 5 with 11 slots.
 Not run
 =======
 
-No variant was placed or routed, so the lend wires between lanes have not
-been timed with real wires, and the estimate of the last leaves no slack.
-The busy and may-borrow signals of a lane leave a few gates after its
-flops, and the lend inputs pass logic in the receiving lane before a flop,
-so the wires are not registered at both ends. The size check of 942f6f0
-was not repeated. The design review table was not extended for lending.
+No variant was placed or routed here. The last was taken to layout as
+runs route-11 and route-12, where timing closed with real wires. The busy
+and may-borrow signals of a lane leave a few gates after its flops, and
+the lend inputs pass logic in the receiving lane before a flop, so the
+wires are not registered at both ends. The size check of 942f6f0 was not
+repeated.
