@@ -222,5 +222,19 @@ the RTL was written, in the same form.
        and all 10 completion slots of a lane are taken in 18 of the 77 lane
        cycles lost at seed 1.
      - low
-     - Each lane has 11 completion slots.
+     - Each lane has 12 completion slots (11 with the loop of row C2, 12
+       once credits are lent, row C4).
      - ``workload``, ``routing``
+   * - C4
+     - With two credits a lane and the loop of 4 cycles, a lane still
+       lowers ``hdrN_ready`` in 25 lane cycles at seed 1, and in every
+       credit wait another lane holds a free credit of the same bank. Once
+       that is mended, the verdict queue of 21 places lacks room in 3 of
+       the 4 cycles left.
+     - medium
+     - A completion that finds no credit is offered, through a register,
+       to a lane with a free credit of its bank, which takes it into its
+       own operation register. The bank entry keeps the completion's own
+       lane for the result. Each verdict queue has 24 places.
+     - ``workload``, ``fanin`` (lending bursts), ``routing``, the RTL's
+       sure-offer assertion

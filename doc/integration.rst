@@ -14,14 +14,16 @@ Autoharp-SVCT Interface document and the function in the Autoharp-SVCT
 Specification.
 
 The block is delivered in two steppings. A0 is the routed layout of run
-route-10 and B0 is the hold and transition ECO of run b0-1 on that layout.
+route-12 and B0 is the hold and transition ECO of run b0-2 on that layout,
+both of release 1.0 at commit d25fc65.
 Both have the same outline, pins, macros, clock tree and supply straps, so
 the chip's floorplan and grid serve either. They differ in timing only.
 
 Unless a figure names a sign-off run, it was printed by
-``make integration-figures`` at commit a79a306, on a build of commit
-be96fda whose A0 and B0 layouts are those of route-10 and b0-1 (the DEF
-files are identical to the ones that their sign-off read). That report,
+``make integration-figures`` in the release build of commit d25fc65, whose
+A0 and B0 layouts are those of route-12 and b0-2 and the ones that their
+sign-off read. The working tree of that build differed from the commit in
+the layout picture alone, which the build writes again. The report,
 ``build/svct/integration/figures.txt``, is written again from any later
 layout by the same command.
 
@@ -48,10 +50,10 @@ constraints, func   views/svct_func.sdc   b0/views/svct_func.sdc   functional mo
 constraints, shift  views/svct_shift.sdc  b0/views/svct_shift.sdc  scan shift mode, resolved
 ==================  ====================  =======================  =============================
 
-The LEF abstracts of A0 and B0 are identical, byte for byte, in the build
-above as in run b0-1. The B0 Liberty, netlist, parasitics and constraints
-differ from those of A0 because B0 adds 1,507 buffers and resizes 172
-cells on data nets, and times hold with 10 ps of uncertainty and data
+The LEF abstracts of A0 and B0 are identical, byte for byte, in the
+release build. The B0 Liberty, netlist, parasitics and constraints differ
+from those of A0 because B0 adds 1,829 buffers and resizes 198 cells on
+data nets, and times hold with 10 ps of uncertainty and data
 transition against 75 ps (Autoharp-SVCT Specification, section B0
 stepping). A chip that moves from A0 to B0 takes the B0 GDS and these four
 views and keeps its floorplan, grid and abstract.
@@ -71,29 +73,29 @@ its reason as a comment above it. Times are in ps and capacitances in fF.
 
 The SDC views are written with the SS and FF libraries loaded together,
 so every port delay of a clock names one register for both corners. That
-register lies within 1.0 ps of the mean register arrival for ``clk`` and
-within 1.3 ps for ``axi_clk``, at SS and at FF (section Clocks). A session
+register lies within 4.0 ps of the mean register arrival for ``clk`` and
+within 0.5 ps for ``axi_clk``, at SS and at FF (section Clocks). A session
 of one corner that reads the constraints in ``constraints/`` counts from a
 register of that corner instead, and its slack differed from that of the
-SDC view by up to 2.5 ps in the build above.
+SDC view by up to 2.5 ps in the build of commit be96fda.
 
 Each SDC view was read back in a fresh session on the same database and
 parasitics. It loaded with no warning and no query that matched nothing,
 and the worst slack of the SDC view equalled that of the constraints it
-came from at every corner, as the following table gives (ps, views
-written by the flow of commit b9c148f on the build above).
+came from at every corner, as the following table gives (ps, release
+build of commit d25fc65).
 
 ========  =====  ======  ===============  ===============  ===============  ===============
 Stepping  Mode   Corner  Setup, source    Setup, view      Hold, source     Hold, view
 ========  =====  ======  ===============  ===============  ===============  ===============
-A0        func   SS      +38.330          +38.330          +28.922          +28.922
-A0        func   FF      +202.734         +202.734         +9.623           +9.623
-A0        shift  SS      +322.520         +322.520         +28.922          +28.922
-A0        shift  FF      +370.311         +370.311         +6.978           +6.978
-B0        func   SS      +38.341          +38.341          +29.881          +29.881
-B0        func   FF      +202.733         +202.733         +7.781           +7.781
-B0        shift  SS      +322.531         +322.531         +28.600          +28.600
-B0        shift  FF      +370.316         +370.316         +5.131           +5.131
+A0        func   SS      +57.563          +57.563          +24.385          +24.385
+A0        func   FF      +209.172         +209.172         +10.176          +10.176
+A0        shift  SS      +232.630         +232.630         +24.385          +24.385
+A0        shift  FF      +327.877         +327.877         +9.026           +9.026
+B0        func   SS      +56.763          +56.763          +25.008          +25.008
+B0        func   FF      +209.169         +209.169         +8.397           +8.397
+B0        shift  SS      +232.647         +232.647         +25.008          +25.008
+B0        shift  FF      +327.888         +327.888         +7.301           +7.301
 ========  =====  ======  ===============  ===============  ===============  ===============
 
 These are the flow's figures on its own extraction. The sign-off command
@@ -127,21 +129,19 @@ arrival). B0 reads the same to 0.1 ps.
 ========  ======  =========  =======  =======  =======  ==============  ==================
 Clock     Corner  Registers  Min      Mean     Max      Mean, all       Mean, all, sign-off
 ========  ======  =========  =======  =======  =======  ==============  ==================
-clk       SS      857        252.2    258.7    262.6    258.1 (33,085)  262.8
-clk       FF      857        155.0    161.8    168.3    160.6           164.4
-axi_clk   SS      93         260.1    262.1    263.8    262.0 (96)      266.1
-axi_clk   FF      93         163.2    165.2    167.5    165.1           168.2
+clk       SS      855        267.4    276.8    286.1    275.8 (35,463)  @CLK_SS@
+clk       FF      855        160.1    169.0    176.3    168.1           @CLK_FF@
+axi_clk   SS      93         275.0    276.4    277.9    276.4 (96)      @AXI_SS@
+axi_clk   FF      93         167.7    169.1    170.7    169.1           @AXI_FF@
 ========  ======  =========  =======  =======  =======  ==============  ==================
 
-The last column is that of the route-10 sign-off at commit 5655fec, on the
+The last column is that of the route-12 sign-off at commit d25fc65, on the
 sign-off command's own extraction. In scan shift every register is clocked
-from ``clk`` (950 port registers, mean 259.0 ps at SS and 162.1 ps at FF).
+from ``clk`` (948 port registers, mean 276.7 ps at SS and 169.0 ps at FF).
 The reference registers of the SDC views are
-``u_store.g_bank[10].u_bank.complete_entry[0][30]$_DFFE_PP_`` for ``clk``
-(259.1 ps at SS, 161.6 ps at FF) and ``u_axi_reset_sync.stage_1$_DFF_P_``
-for ``axi_clk`` (260.7 ps and 164.3 ps). The route-10 sign-off found the
-port registers within 6.7 ps of the mean at every corner, against its
-limit of 30 ps.
+``g_lane[3].u_verdict.queue[19][11]$_DFFE_PP_`` for ``clk`` (271.8 ps at
+SS, 167.3 ps at FF) and ``u_regs.read_word[0]$_DFFE_PP_`` for ``axi_clk``
+(276.5 ps and 168.6 ps). @PORTSKEW@
 
 Skew at the clock pin
 ---------------------
@@ -208,23 +208,23 @@ Every signal pin lies on the die edge, on M5 on the north and south edges
 and on M4 on the east and west edges. Pins of a group on the north, south
 and east edges stand at a pitch of 0.096 um. The pin groups of each edge
 are given in the following table (positions in um from the south-west
-corner of the 398.574 by 201.420 um die, x along the north and south
+corner of the 399.654 by 201.960 um die, x along the north and south
 edges and y along the east and west).
 
 =====  ==================================================================  ====  =====  ==================
 Edge   Signals                                                             Pins  Layer  Span
 =====  ==================================================================  ====  =====  ==================
-south  ``hdr0_*``                                                          149   M5     84.396 to 98.604
-south  ``hdr1_*``                                                          149   M5     184.044 to 198.252
-south  ``hdr2_*``                                                          149   M5     200.364 to 297.900
-south  ``hdr3_*``                                                          149   M5     300.012 to 362.028
-north  ``vrd0_*``                                                          24    M5     96.396 to 98.604
-north  ``vrd1_*``                                                          24    M5     196.044 to 198.252
-north  ``clk``                                                             1     M5     199.308
-north  ``vrd2_*``                                                          24    M5     200.364 to 292.428
-north  ``vrd3_*``                                                          24    M5     313.932 to 322.572
-east   ``s_axi_*``, ``err_irq``, ``axi_clk_en``, ``axi_rst_n``             109   M4     2.028 to 109.740
-west   ``scan_in[35:0]``, ``scan_out[35:0]``, ``scan_en``, ``core_rst_n``  74    M4     3.516 to 197.868
+south  ``hdr0_*``                                                          149   M5     84.684 to 98.892
+south  ``hdr1_*``                                                          149   M5     184.524 to 198.732
+south  ``hdr2_*``                                                          149   M5     211.308 to 298.668
+south  ``hdr3_*``                                                          149   M5     300.780 to 336.588
+north  ``vrd0_*``                                                          24    M5     96.684 to 98.892
+north  ``vrd1_*``                                                          24    M5     196.524 to 198.732
+north  ``clk``                                                             1     M5     199.836
+north  ``vrd2_*``                                                          24    M5     296.460 to 298.668
+north  ``vrd3_*``                                                          24    M5     302.700 to 322.956
+east   ``s_axi_*``, ``err_irq``, ``axi_clk_en``, ``axi_rst_n``             109   M4     2.028 to 199.884
+west   ``scan_in[35:0]``, ``scan_out[35:0]``, ``scan_en``, ``core_rst_n``  74    M4     3.516 to 198.444
 =====  ==================================================================  ====  =====  ==================
 
 The clock, reset and scan pins enter at the places of the following table
@@ -233,19 +233,20 @@ The clock, reset and scan pins enter at the places of the following table
 ================  =====  =====  =======  =======
 Pin               Edge   Layer  x        y
 ================  =====  =====  =======  =======
-``clk``           north  M5     199.308  201.378
-``axi_clk_en``    east   M4     398.532  109.740
-``axi_rst_n``     east   M4     398.532  109.548
-``core_rst_n``    west   M4     0.042    101.100
-``scan_en``       west   M4     0.042    93.708
+``clk``           north  M5     199.836  201.918
+``axi_clk_en``    east   M4     399.612  52.044
+``axi_rst_n``     east   M4     399.612  55.308
+``core_rst_n``    west   M4     0.042    109.452
+``scan_en``       west   M4     0.042    95.916
 ``scan_in[0]``    west   M4     0.042    3.516
-``scan_out[0]``   west   M4     0.042    6.252
-``scan_in[35]``   west   M4     0.042    195.132
-``scan_out[35]``  west   M4     0.042    197.868
+``scan_out[0]``   west   M4     0.042    6.300
+``scan_in[35]``   west   M4     0.042    195.660
+``scan_out[35]``  west   M4     0.042    198.444
 ================  =====  =====  =======  =======
 
-``scan_in[n]`` lies at y = 3.516 + 5.472 n um, and ``scan_out[n]`` 2.736 um
-above it, one pair in each band of rows in which a chain is stitched.
+The scan pins stand in pairs up the west edge, one pair in each band of
+rows in which a chain is stitched, and ``scan_out[n]`` lies 2.784 um above
+``scan_in[n]``.
 
 Routing and power
 =================
@@ -253,8 +254,8 @@ Routing and power
 Routing
 -------
 
-The block routes signals on M2 to M7 and leaves 2,080 of the 6,228
-vertical M7 tracks (33.4%) to the chip. They lie in 65 stripes of 32
+The block routes signals on M2 to M7 and leaves 2,080 of the 6,245
+vertical M7 tracks (33.3%) to the chip. They lie in 65 stripes of 32
 tracks (2.048 um), one every 96 tracks (6.144 um) across the whole die,
 the first from x = 0.048 um. The abstract obstructs M7 only in the gaps
 between the stripes, so a chip router can use them, and the figures
@@ -266,14 +267,14 @@ Supply straps
 -------------
 
 The supply pins are the M9 straps of the following table, which run
-north to south over the core (y 2.151 to 199.269 um). The chip's bumps or
+north to south over the core (y 2.151 to 199.809 um). The chip's bumps or
 its own M9 grid must feed them.
 
 ====  ======  =====  ==============  ========  ========
 Net   Straps  Width  First x         Last x    Pitch
 ====  ======  =====  ==============  ========  ========
 VDD   73      1.6    5.760           394.560   5.4
-VSS   73      1.6    3.160           391.960   5.4
+VSS   74      1.6    3.160           397.360   5.4
 ====  ======  =====  ==============  ========  ========
 
 Static drop and power
