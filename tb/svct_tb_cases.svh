@@ -716,6 +716,7 @@
     check(first.accept_edge == second.accept_edge, "lane_order_setup", "the two requests were not taken together");
     one_header(1, make_data_completion(key, 64, 64, 0), 0, 1'b1, port_of(key), 0, "lane_order_duplicate");
 
+    credit_audit("duplicate_audit");
     audit("duplicate");
   endtask
 

@@ -86,6 +86,77 @@
     wait_idle(2000, name);
   endtask
 
+  // ------------------------------------------------------------------
+  // Completion credits and entry pairs
+  // ------------------------------------------------------------------
+
+  // Every lane sends two completions for one bank on consecutive edges,
+  // all four lanes together. No lane then has both credits of the bank
+  // idle to lend, so a lane short of its own two credits must lower
+  // hdrN_ready. The eight completions arrive faster than the bank picks
+  // them, so both entries of every lane are held at once, with a split
+  // data part in one and a last part without data in the other.
+  task automatic entry_pairs(int bank, string name);
+    svct_header requests [LANES][2];
+    svct_header parts [LANES][2];
+    svct_header last_parts[$];
+    svct_header waiting[$];
+    key_t       keys [LANES][2];
+    int         low_cycles [LANES];
+
+    for (int lane = 0; lane < LANES; lane++)
+      for (int number = 0; number < 2; number++) begin
+        keys[lane][number]     = key_in(bank, 240 + 2 * lane + number, 3100 + 2 * lane + number);
+        requests[lane][number] = read_request(lane, keys[lane][number], (number == 0) ? 128 : 4);
+      end
+    foreach (requests[lane, number])
+      expect_verdict(requests[lane][number], 1'b1, 0, 0, {name, "_setup"});
+    wait_idle(300, {name, "_setup"});
+
+    // odd lanes put the part without data into their first entry
+    foreach (low_cycles[lane])
+      low_cycles[lane] = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      for (int position = 0; position < 2; position++) begin
+        if ((position ^ (lane % 2)) == 0)
+          parts[lane][position] = send(lane, make_data_completion(keys[lane][0], 128, 64, 0), $urandom() % 48);
+        else
+          parts[lane][position] = send(lane, make_completion(keys[lane][1], 1'b0, 3'b001, 4, 0, 0),
+                                       $urandom() % 48);
+        waiting.push_back(parts[lane][position]);
+      end
+    for (int waited = 0; waited < 20 && count_accepted(waiting) < 2 * LANES; waited++) begin
+      @(posedge clk);
+      foreach (low_cycles[lane])
+        if (!hdr_ready[lane])
+          low_cycles[lane]++;
+    end
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      check(low_cycles[lane] == 0, {name, "_credits"},
+            $sformatf("hdr%0d_ready low in %0d cycles while the lane sent two completions for bank %0d", lane,
+                      low_cycles[lane], bank));
+      check(parts[lane][1].accepted && parts[lane][1].accept_edge - parts[lane][0].accept_edge == 1
+            && parts[lane][0].accept_edge == parts[0][0].accept_edge, {name, "_credits"},
+            $sformatf("lane %0d did not take its two completions for bank %0d with the other lanes", lane, bank));
+      for (int position = 0; position < 2; position++)
+        expect_verdict(parts[lane][position], 1'b1, port_of(keys[lane][(position ^ (lane % 2)) == 0 ? 0 : 1]), 0,
+                       {name, "_pairs"});
+    end
+
+    for (int lane = 0; lane < LANES; lane++)
+      last_parts.push_back(send(lane, make_data_completion(keys[lane][0], 64, 64, 64), $urandom() % 48));
+    foreach (last_parts[lane])
+      expect_verdict(last_parts[lane], 1'b1, port_of(keys[lane][0]), 0, {name, "_pairs"});
+    wait_idle(300, {name, "_pairs"});
+  endtask
+
+  // Run on a quiet block, after the run's own traffic has drained.
+  task automatic credit_audit(string name);
+    for (int bank = 0; bank < BANKS; bank++)
+      entry_pairs(bank, name);
+  endtask
+
   function automatic void print_figure(string name, real value);
     $display("FIGURE %s %0.3f", name, value);
   endfunction
@@ -272,6 +343,7 @@
     check(waits > 0, "stress_waits", "no request waited");
     check(timeouts > 0, "stress_timeouts", "no waiter timed out");
     check(np_low > 0, "stress_backpressure", "np_ready never fell");
+    credit_audit("stress_audit");
     audit("stress");
   endtask
 
@@ -836,6 +908,7 @@
     foreach (ready_percent[lane])
       ready_percent[lane] = 100;
     finish_traffic(3000, "fanin_drain");
+    credit_audit("fanin_audit");
     audit("fanin");
   endtask
 
