@@ -125,7 +125,9 @@
                                        $urandom() % 48);
         waiting.push_back(parts[lane][position]);
       end
-    for (int waited = 0; waited < 20 && count_accepted(waiting) < 2 * LANES; waited++) begin
+    // Ready is watched past the pair, because a completion taken while
+    // its lane has no credit lowers it only once it waits in the lane.
+    for (int waited = 0; waited < 16; waited++) begin
       @(posedge clk);
       foreach (low_cycles[lane])
         if (!hdr_ready[lane])
