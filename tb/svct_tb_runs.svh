@@ -106,7 +106,7 @@
 
     for (int lane = 0; lane < LANES; lane++)
       for (int number = 0; number < 2; number++) begin
-        keys[lane][number]     = key_in(bank, 240 + 2 * lane + number, 3100 + 2 * lane + number);
+        keys[lane][number]     = key_in(bank, 240 + 2 * lane + number, 3100 + 8 * lane + 4 * number);
         requests[lane][number] = read_request(lane, keys[lane][number], (number == 0) ? 128 : 4);
       end
     foreach (requests[lane, number])
@@ -151,6 +151,45 @@
     foreach (last_parts[lane])
       expect_verdict(last_parts[lane], 1'b1, port_of(keys[lane][0]), 0, {name, "_pairs"});
     wait_idle(300, {name, "_pairs"});
+  endtask
+
+  // The lender takes a part of the next lane's split completion and then
+  // one of its own for the same bank, so its two entries hold results for
+  // different lanes. The other two lanes spend a credit of the bank first,
+  // which leaves the lender as the only lane with both credits idle.
+  task automatic lend_entries(int bank, int lender, string name);
+    svct_header requests [LANES];
+    svct_header parts[$];
+    svct_header own[$];
+    int         own_lanes[$];
+    key_t       keys [LANES];
+    int         borrower;
+
+    borrower = (lender + 1) % LANES;
+    for (int lane = 0; lane < LANES; lane++) begin
+      keys[lane]     = key_in(bank, 230 + lane, 3200 + 8 * lane);
+      requests[lane] = read_request(lane, keys[lane], (lane == borrower) ? 256 : 64);
+    end
+    foreach (requests[lane])
+      expect_verdict(requests[lane], 1'b1, 0, 0, {name, "_setup"});
+    wait_idle(300, {name, "_setup"});
+
+    for (int lane = 0; lane < LANES; lane++)
+      if (lane != lender && lane != borrower) begin
+        own.push_back(send(lane, make_data_completion(keys[lane], 64, 64, 0), $urandom() % 48));
+        own_lanes.push_back(lane);
+      end
+    for (int part = 0; part < 4; part++)
+      parts.push_back(send(borrower, make_data_completion(keys[borrower], 64 * (4 - part), 64, 0), $urandom() % 48));
+    wait_cycles(3);
+    own.push_back(send(lender, make_data_completion(keys[lender], 64, 64, 0), $urandom() % 48));
+    own_lanes.push_back(lender);
+
+    foreach (parts[part])
+      expect_verdict(parts[part], 1'b1, port_of(keys[borrower]), 0, name);
+    foreach (own[position])
+      expect_verdict(own[position], 1'b1, port_of(keys[own_lanes[position]]), 0, name);
+    wait_idle(300, name);
   endtask
 
   // Run on a quiet block, after the run's own traffic has drained.
@@ -910,6 +949,9 @@
     foreach (ready_percent[lane])
       ready_percent[lane] = 100;
     finish_traffic(3000, "fanin_drain");
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int lender = 0; lender < LANES; lender++)
+        lend_entries(bank, lender, "lend_entries");
     credit_audit("fanin_audit");
     audit("fanin");
   endtask
