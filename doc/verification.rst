@@ -199,8 +199,9 @@ setfull    two requests meeting a wait buffer with one free place, 64           
            to 19 cycles after the wait limit, then in every bank: waiters
            joining the places of timed-out ones, three inserts meeting two
            free places, and a join beside a release in another set
-stress     random keys at about 4,096 outstanding with a wait limit of 100      R7
-           cycles, showing waits, timeouts and a low ``hdrN_np_ready``
+stress     random keys at about 4,096 outstanding with a wait limit of 100      R7, credit audit
+           cycles, showing waits, timeouts and a low ``hdrN_np_ready``, then
+           the credit audit
 types      every request type of the class table with its completions, byte     R2
            enables, zero-length and 4,096-byte reads, split completions with
            Lower Address, UR and CA status, a wrong Byte Count, messages and
@@ -220,8 +221,8 @@ log        misses and wrong byte counts through ``LOG_DATA0`` to
 duplicate  duplicates against a way and against a waiter, a completion and a    re-sent request,
            purge of a waiting key, a purge that releases a waiter, two lanes    stale entry,
            meeting on one set and on one key, two and three operations on one   same-set forward,
-           set in one group, a completion without an entry two to six cycles    refilled entry
-           behind a retire on one lane
+           set in one group, a completion without an entry two to six cycles    refilled entry,
+           behind a retire on one lane, then the credit audit                   credit audit
 axi        reset values of every register, unmapped and read-only addresses,    R5, AXI clock phase
            byte strobes, RW1C, exact counts and clears, one pop per write,
            a write and a read taken at one edge, a read beside a held write
@@ -230,8 +231,9 @@ fanin      bursts of split completions for one bank on one and two lanes,       
            which borrow credits, then two retires in one cycle with the links   reservation,
            held, one releasing a waiter, 32 waiters of lane 0 released in       credit lending
            eight cycles from 16 banks, posted headers on lane 0 with its link
-           held until the verdict queue closes it, random ``vrdN_ready``, a
-           lane whose link is held off
+           held until the verdict queue closes it, random ``vrdN_ready``, a     credit audit
+           lane whose link is held off, then a lent part and the lender's own
+           completion in every bank from every lane, and the credit audit
 resets     a one-cycle core reset while every lane holds requests set aside,    R9
            two longer core resets and an AXI reset, each alone in
            mid-traffic with an access offered from inside it, the longer
@@ -397,6 +399,28 @@ the miss then acted before it.
 
    ERROR edge 2518 log_full_pop_after: register 050 reads 00000080, expected 0000007f
 
+The duplicate, stress and fanin runs end with a credit audit, once their
+own traffic has drained. It takes the banks one at a time. Every lane first
+inserts two requests for the bank, a read of 128 bytes and a read of 4
+bytes, each in a set of its own. Every lane is then sent two completions
+for the bank in one go: the first 64 bytes of the longer read, and a
+completion without data and with UR status for the shorter one. Odd lanes
+send the one without data first. Every lane holds both completion credits
+of the bank, so the eight completions must be taken at one edge and the
+next, and ``hdrN_ready`` must stay high on every lane for 16 cycles
+(``*_audit_credits``). Once the first completions of the pair are spent, no lane has both
+credits idle, so none can lend for the second. A lane short of a credit borrows for its first completion at
+most, and lowers ``hdrN_ready`` only once its second waits, after both
+have been taken, which is why the check watches past the pair. A bank reads
+at most one operation a cycle, so the eight completions queue, and each lane
+holds both of its entries of the bank at once, with different slot, set,
+residual key, byte count, remaining count and consume flag. Each
+completion must be forwarded to its requester's port, and the last 64 bytes
+of every longer read are then sent and must be forwarded as well
+(``*_audit_pairs``). Both entries of a lane carry the lane's own number,
+because nothing is lent. The audit adds 1,072 cycles to each of the three
+runs, and the lent parts before it add 2,624 to the fanin run.
+
 Every run ends with an audit over the register port while the block is
 quiet. It reads every counter, ``IRQ_STATUS``, ``STATUS``, ``LOG_COUNT`` and
 ``LOG_DATA0`` to ``LOG_DATA3``, and compares them with the model. It also
@@ -503,6 +527,11 @@ waiting key       ``waiting_key_unmatched``        a completion or a purge match
 timeout state     ``setfull_rejoin``               a waiter that takes the place of a timed-out one is dropped at once
 waiter set        ``setfull_beside``               a way freed in one set takes a waiter of another set
 set-aside reset   ``verdict_handle``               a request set aside before a core reset is sent after it
+lent entry        ``lend_entries``                 a lender's two entries hold results for two lanes, and one entry's
+                                                   lane field is written into the other
+credit audit      ``*_audit_credits``,             a lane that has lost completion credits borrows in their place, so
+                  ``*_audit_pairs``                no verdict shows the loss, and a field written into the other entry
+                                                   of the lane's pair is read with the wrong completion
 ================  ===============================  ====================================================================
 
 Results
@@ -512,7 +541,7 @@ Runs and figures
 ----------------
 
 The results of the twelve runs of ``make bench``, with seed 1, at commit
-a8f0a0c are given in the following table. The testbench is built with the
+d388ca0 are given in the following table. The testbench is built with the
 RTL's assertions enabled, and none of them fired. That RTL has two
 completion credits of every bank for each lane, lent between lanes, 12
 completion slots, a verdict queue of 24 places in each lane, and the core
@@ -524,15 +553,15 @@ Run        Result  Cycles  Figures and counts
 workload   pass    9,420   4.000 headers a cycle against a goal of 4.0
 latency    pass    2,792   posted 3, request 9, completion 8 (bounds 5, 9, 9)
 setfull    pass    3,930   at the wait limit, 13 releases and 19 timeouts
-stress     pass    11,290  peak of 4,400 outstanding, 1,130 waits,
+stress     pass    12,362  peak of 4,400 outstanding, 1,130 waits,
                            1,096 set-full timeouts
 types      pass    2,102
 routing    pass    5,086   at most 13 completions in flight on each lane
 log        pass    6,094   a miss at the full log stored with a pop one
                            edge before and in its cycle, lost with one after
-duplicate  pass    1,696   A forwarded and C unexpected at gaps of 2 to 6
+duplicate  pass    2,768   A forwarded and C unexpected at gaps of 2 to 6
 axi        pass    4,816
-fanin      pass    4,636   lane 0 took 23 posted headers with its link held,
+fanin      pass    8,332   lane 0 took 23 posted headers with its link held,
                            every lent part forwarded
 resets     pass    8,388   every access taken at the edge of the core reset
                            tables, on both AXI phases
@@ -646,9 +675,103 @@ with the lending cases and the refilled-entry test.
 Surviving mutants
 -----------------
 
-The mutant check of the whole sign-off run of route-10 left the two
-mutants of the following table alive. In the run again at commit 3d90eff
-only mutant 15 lived.
+The mutant check of the release sign-off left the three mutants of the
+following table alive.
+
+======  ==============================================  ==================================
+Mutant  Fault                                           Status
+======  ==============================================  ==================================
+15      bit 2 of the reset value of ``request_ahead``   equivalent
+        set in bank 1
+16      bit 0 of one write address of the completion    not reproduced, lane field caught
+        queue in bank 14 inverted, so one field group   by ``lend_entries`` in a copy of
+        of entry *e* is written into entry *e* xor 1,   the RTL
+        the other entry of the same lane
+97      ``!complete_spend[b]`` inverted in the          killed by ``*_audit_credits`` in
+        completion credit counter of lane 1, so a       a copy of the RTL
+        credit that returns without a spend is lost
+        and one that returns beside a spend adds one
+======  ==============================================  ==================================
+
+Mutant 15 is equivalent. ``request_ahead`` counts the completions queued
+ahead of the request in one entry of a bank's request queue, and it is
+loaded at the edge at which a request is written into the entry, the only
+edge at which the entry becomes held. The reset value is its only constant
+input. It is read only through ``request_clear``, which the pick uses only
+together with ``request_held``, so the reset value is always overwritten
+before it is read and cannot reach a port. The count may also step down
+while its entry is free, but the next write overwrites that value too.
+
+Mutants 16 and 97 were put into a copy of the RTL outside the repository,
+each selected at run time, and all twelve runs were run on the copy with
+the testbench before and after the credit audit (section Runs). The RTL's
+assertions were left out, because the mutant check reads the RTL without
+them. With them, the credit assertion of lane 1 stops every copy of mutant
+97. The mutant check was not run again.
+
+The name of mutant 97 does not give the bank whose counter it changes, so
+the fault was put into each of the 16 counters of lane 1 in turn. Before
+the audit five of them failed a run. The audit fails every one, as the
+following table gives.
+
+==============================  ======================  ==========================
+Bank of the faulty counter      Runs failed before      Runs failed after
+==============================  ======================  ==========================
+1, 7, 10                        routing                 routing, duplicate (10),
+                                                        stress, fanin
+5                               fanin                   stress, fanin
+9                               npready                 npready, stress, fanin
+0, 8                            none                    duplicate, stress, fanin
+2, 3, 4, 6, 11 to 15            none                    stress, fanin
+==============================  ======================  ==========================
+
+A probe of the counters in a scratch copy of the testbench found lane 1
+with no credit of the faulty bank at the end of the stress run, for banks
+0 and 3. The lane then borrows for every completion of that bank, so no
+verdict goes wrong. In the audit no lane can lend for its second
+completion, and the lane waits. The stress run with the fault in bank 4
+failed with the following lines. Lane 2 also lowered ``hdr2_ready``,
+which fits a lender that gave up a credit for the first completion of
+lane 1.
+
+.. code-block:: text
+
+   ERROR edge 11461 stress_audit_credits: hdr1_ready low in 10 cycles while the lane sent two completions for bank 4
+   ERROR edge 11468 stress_audit_credits: hdr2_ready low in 3 cycles while the lane sent two completions for bank 4
+   2 failures
+   BENCH FAIL
+
+For mutant 16 each of the eight field groups of a completion entry
+(consume, lane, slot, set, residual, bytes, remaining, full) was written
+into the other entry of its lane's pair, in bank 14 only, for one entry at
+a time, since the name does not give the entry either. All twelve runs on
+the testbench before the audit caught 63 of these 64 copies, most of them
+in the workload, stress and resets runs. Only the lane field of entry 1 (the
+second entry of lane 0) passed every run, and the lane field of entry 0
+failed the stress run alone. Both entries of a lane carry the same lane
+number unless one of them holds a lent completion, which is why the lane
+field hides. The sign-off's copy of the mutant evidently differs from
+these, for example in how the field groups are split, and it was not
+reproduced.
+
+The credit audit adds the duplicate run to the runs that catch most of the
+copies (at commit d4d043d with the keys of each lane on two ports, run on
+the duplicate, stress and fanin runs only). It does not reach the lane
+field, because nothing is lent in it. The fanin run therefore lends, in
+every bank and from every lane in turn, one part of the next lane's split
+completion while the other two lanes spend a credit of the bank, and the
+lender then sends a completion of its own (``lend_entries``). The lender's
+two entries then hold results for two lanes. At commit d388ca0 the fanin
+run fails on the lane field of every one of the eight entries of bank 14,
+with lines such as the following for entry 1.
+
+.. code-block:: text
+
+   ERROR edge 6812 verdict_handle: lane 0 verdict for handle 1980 that has no header in flight
+
+The other field groups were not run again on that commit.
+
+The route-10 sign-off left mutant 19 alive, which the routing run now kills.
 
 ======  ==============================================  ==================================
 Mutant  Fault                                           Status
@@ -656,8 +779,6 @@ Mutant  Fault                                           Status
 19      ``slot_routed`` of slot 9 in lane 2 written     killed by ``slot_no_route`` in the
         as 1, so a completion without a route is        routing run
         forwarded
-15      bit 2 of the reset value of ``request_ahead``   equivalent
-        set in bank 1
 ======  ==============================================  ==================================
 
 Mutant 19 lived because no run put a completion without a route into the
@@ -679,13 +800,6 @@ routing run now fails with the following lines.
 
 The same fault in any other one of the 40 slots of the four lanes, tried one
 at a time, also fails ``slot_no_route``.
-
-Mutant 15 is equivalent. ``request_ahead`` counts the completions queued
-ahead of the request in one entry of a bank's request queue, and it is
-loaded at the edge at which a request is written into the entry, the only
-edge at which the entry becomes held. It is read only through
-``request_clear``, which counts only for a held entry, so the reset value is
-always overwritten before it is read and cannot reach a port.
 
 B0 netlist
 ----------
@@ -712,8 +826,11 @@ its slots is not judged, and no check holds a lane to 12 completions
 without a result from above. The order of verdicts on a link is not
 checked, because it is free under load. The rule that a lender already
 asked gives no sure offer is caught only by the lending cases with busy
-lenders and by the RTL's assertion on sure offers. The lending cases and
-the refilled-entry test were run on the RTL only, not on a netlist. Log
+lenders and by the RTL's assertion on sure offers. The lending cases, the
+refilled-entry test, the credit audit and ``lend_entries`` were run on the
+RTL only, not on a netlist. Mutants 16 and 97 were checked only on copies
+of the RTL that emulate them, and the sign-off's mutant and coverage checks
+were not run again with the new checks. Log
 entries of unexpected completions in flight together are not checked for
 order.
 
