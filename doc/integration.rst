@@ -100,8 +100,8 @@ B0        shift  FF      +327.888         +327.888         +7.301           +7.3
 
 These are the flow's figures on its own extraction. The sign-off command
 extracts again and reads each corner alone, so its figures differ by a
-few ps (route-10 sign-off: +40.5 ps setup at SS, +10.9 ps hold at FF in
-the functional mode).
+few ps (route-12 sign-off: +58.2 ps setup at SS, +10.1 ps hold at FF in
+the functional mode; b0-2 sign-off: +58.3 ps and +7.9 ps).
 
 Clocks
 ======
@@ -129,10 +129,10 @@ arrival). B0 reads the same to 0.1 ps.
 ========  ======  =========  =======  =======  =======  ==============  ==================
 Clock     Corner  Registers  Min      Mean     Max      Mean, all       Mean, all, sign-off
 ========  ======  =========  =======  =======  =======  ==============  ==================
-clk       SS      855        267.4    276.8    286.1    275.8 (35,463)  @CLK_SS@
-clk       FF      855        160.1    169.0    176.3    168.1           @CLK_FF@
-axi_clk   SS      93         275.0    276.4    277.9    276.4 (96)      @AXI_SS@
-axi_clk   FF      93         167.7    169.1    170.7    169.1           @AXI_FF@
+clk       SS      855        267.4    276.8    286.1    275.8 (35,463)  277.8
+clk       FF      855        160.1    169.0    176.3    168.1           169.9
+axi_clk   SS      93         275.0    276.4    277.9    276.4 (96)      281.4
+axi_clk   FF      93         167.7    169.1    170.7    169.1           173.1
 ========  ======  =========  =======  =======  =======  ==============  ==================
 
 The last column is that of the route-12 sign-off at commit d25fc65, on the
@@ -141,7 +141,9 @@ from ``clk`` (948 port registers, mean 276.7 ps at SS and 169.0 ps at FF).
 The reference registers of the SDC views are
 ``g_lane[3].u_verdict.queue[19][11]$_DFFE_PP_`` for ``clk`` (271.8 ps at
 SS, 167.3 ps at FF) and ``u_regs.read_word[0]$_DFFE_PP_`` for ``axi_clk``
-(276.5 ps and 168.6 ps). @PORTSKEW@
+(276.5 ps and 168.6 ps). The route-12 sign-off found the port
+registers within 11.5 ps of the mean at every corner, against its limit
+of 44.4 ps for ``clk``.
 
 Skew at the clock pin
 ---------------------
@@ -158,28 +160,23 @@ are already taken off these slacks.
 ========  =============  ===========================================  ===========================================
 Stepping  Check          Late clock                                   Early clock
 ========  =============  ===========================================  ===========================================
-A0        input paths    hold +5.5, shift FF, ``s_axi_wdata[5]``      setup +40.5, func SS, ``hdr2_tlp[3]``
-A0        output paths   setup +126.8, func SS, ``vrd2_cause[2]``     hold +46.4, func FF, ``s_axi_rvalid``
-A0        skew allowed   5.5                                          40.5
-B0        input paths    hold +4.6, shift FF, ``s_axi_araddr[4]``     setup +40.7, func SS, ``hdr2_tlp[3]``
-B0        output paths   setup +126.5, func SS, ``vrd2_cause[2]``     hold +41.4, func FF, ``s_axi_rvalid``
-B0        skew allowed   4.6                                          40.7
+A0        input paths    hold +8.1, shift FF, ``s_axi_wstrb[1]``      setup +58.2, func SS, ``vrd0_ready``
+A0        output paths   setup +156.6, func SS, ``vrd0_valid``        hold +47.8, func FF, ``s_axi_rdata[5]``
+A0        skew allowed   8.1                                          47.8
+B0        input paths    hold +5.7, shift FF, ``s_axi_araddr[6]``     setup +58.3, func SS, ``vrd0_ready``
+B0        output paths   setup +156.6, func SS, ``vrd0_valid``        hold +42.8, func FF, ``s_axi_rdata[5]``
+B0        skew allowed   5.7                                          42.8
 ========  =============  ===========================================  ===========================================
 
-The A0 figures are those of the route-10 sign-off at commit 5655fec and
-the B0 figures those of the b0-1 sign-off at the same commit. In the
-functional mode alone the late bound is 16.7 ps for A0 and 11.9 ps for
-B0, both at FF from ``scan_in[2]``, and 18.2 ps on the data ports of
-both. In scan shift the register port inputs at FF bind. The figures
-report derives the same
-bounds on the flow's extraction and timer, and gives 7.0 ps late and
-31.4 ps early for A0. Its port slacks lie up to 9 ps under those of
-sign-off on inputs and up to 31 ps under them on outputs (+95.7 ps of
-setup on ``vrd2_cause[2]`` at SS), with one input figure 1.5 ps above.
-The output difference comes from how that timer counts an output delay
-from its reference register (Tools of the svct flow, section Written
-constraints). The input difference has not been traced. The allowances
-above therefore take the figures of sign-off.
+The A0 figures are those of the route-12 sign-off and the B0 figures
+those of the b0-2 sign-off, both at commit d25fc65. The figures report
+derives the same bounds on the flow's extraction and timer, and gives
+9.0 ps late and 30.8 ps early for A0 and 7.3 ps and 25.8 ps for B0. Its
+port slacks differ from those of sign-off, on outputs by the way that
+timer counts an output delay from its reference register (Tools of the
+svct flow, section Written constraints), and on inputs by a few ps that
+have not been traced. The allowances above therefore take the figures of
+sign-off.
 
 Resets
 ======
@@ -292,16 +289,16 @@ the 0.63 V supply.
 ========  ====  ==================  =======  ==================
 Stepping  Rail  Block drop          Limit    Left to the chip
 ========  ====  ==================  =======  ==================
-A0        VDD   8.70 mV (1.38%)     18.9 mV  10.2 mV (1.62%)
-A0        VSS   12.0 mV (1.90%)     18.9 mV  6.9 mV (1.10%)
-B0        VDD   8.71 mV (1.38%)     18.9 mV  10.2 mV (1.62%)
-B0        VSS   12.1 mV (1.92%)     18.9 mV  6.8 mV (1.08%)
+A0        VDD   8.58 mV (1.36%)     18.9 mV  10.3 mV (1.64%)
+A0        VSS   10.9 mV (1.74%)     18.9 mV  8.0 mV (1.26%)
+B0        VDD   8.58 mV (1.36%)     18.9 mV  10.3 mV (1.64%)
+B0        VSS   10.9 mV (1.74%)     18.9 mV  8.0 mV (1.26%)
 ========  ====  ==================  =======  ==================
 
-The A0 figures are those of the route-10 sign-off at commit 5655fec and
-the B0 figures those of the b0-1 sign-off at the same commit. The block
-draws 179.0 mW at SS over the testbench's sustained workload (8,046 ns)
-in both steppings, of which 5.1 mW is leakage and 107.0 mW the SRAMs.
+The A0 figures are those of the route-12 sign-off and the B0 figures
+those of the b0-2 sign-off, both at commit d25fc65. A0 draws 181.6 mW at
+SS over the testbench's sustained workload (8,365 ns), of which 5.3 mW is
+leakage and 107.0 mW the SRAMs; B0 draws 181.7 mW.
 The drop figures rest on the SRAM power of the specification and on the
 pad model, not on the chip's bumps, so the chip must compute its own
 share with its bump map.
