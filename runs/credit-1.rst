@@ -38,8 +38,7 @@ credit-1, credits lent between lanes (branch ``thru-a``, commit 3e63bb3)
   Each bank entry also stores the borrower's lane, so that the result goes
   back to it. The lend wires cross the ingress band between lanes.
 
-credit-2, entries freed at the pick (branch ``thru-b``, commits 1f57600,
-a7729a0 and 572264d)
+credit-2, entries freed at the pick (branch ``thru-b``, commits 1f57600, a7729a0 and 572264d)
   A completion entry is freed, and its credit returned, as the operation
   leaves the pick stage instead of at the decision in the merge stage. The
   read and merge stages carry the operation's set, key, remaining count and
@@ -50,8 +49,7 @@ a7729a0 and 572264d)
   seed 1; mean 7.67 to 4.72). The last commit gives each lane 11
   completion slots instead of 10, for the slot-full cycles that remained.
 
-credit-3, narrower queue entries and a third credit (branch ``thru-c``,
-commits 5a4e90a, 0a0a8bb and 0756e7a)
+credit-3, narrower queue entries and a third credit (branch ``thru-c``, commits 5a4e90a, 0a0a8bb and 0756e7a)
   The merge stage takes its set and key from read-stage registers, a
   completion result names only its bank (the lane finds the slot from its
   own order of sends to that bank), and the room made is spent on a third
@@ -106,8 +104,9 @@ Chosen RTL after integration
 ============================
 
 Merged with the other RTL changes of the day (the delayed core reset and
-the lint fixes), credit-2 gave the following figures, which stand in the
-README and the verification notes until the whole sign-off repeats them.
+the lint fixes), credit-2 gave the following figures. Credit lending was
+then added on top of it, with 24 verdict-queue places and 12 completion
+slots (run credit-4), which gave 4.000 at seed 1.
 
 ======  ================
 Seed    headers a cycle
