@@ -654,23 +654,23 @@ Lane flow control, gives these figures and the sizes that they set.
 Coverage and mutants
 --------------------
 
-The sign-off coverage and mutant checks over all twelve runs, run again
-with the routing run's slot burst (``signoff run --only
-lock,design,bench,coverage,mutants`` at commit 3d90eff), gave the results
-in the following table.
+The sign-off coverage and mutant checks over all twelve runs gave the
+results of the following table, in the whole sign-off of route-12 with the
+testbench of commit d25fc65 and in the release run of A0 with that of
+commit 264ae6a, which adds the credit audits and the lent-entry case.
 
-====================  =========  ======  ===========================================
-Measure               Result     Bar     Note
-====================  =========  ======  ===========================================
-lines                 100%       90%     1,169 of 1,169
-branches              99.77%     90%     434 of 435
-mutants, all          29 of 30   85%     96.7%, one more proved equivalent
-mutants, control      20 of 20   70%     100%
-====================  =========  ======  ===========================================
+====================  ==================  ==================  ======
+Measure               d25fc65             264ae6a             Bar
+====================  ==================  ==================  ======
+lines                 100%, 1,257         100%, 1,257         90%
+branches              99.78%, 456 of 457  99.78%, 456 of 457  90%
+mutants, all          28 of 30            28 of 30            85%
+mutants, control      19 of 20            20 of 20            70%
+====================  ==================  ==================  ======
 
-The branch that is not reached holds a waiter's age at its top value, which
-takes 65,535 cycles of waiting. Coverage and mutants were not run again
-with the lending cases and the refilled-entry test.
+One more mutant of the draw over all modules was proved equivalent by the
+sign-off command in both runs. The branch that is not reached holds a
+waiter's age at its top value, which takes 65,535 cycles of waiting.
 
 Surviving mutants
 -----------------
@@ -707,7 +707,8 @@ each selected at run time, and all twelve runs were run on the copy with
 the testbench before and after the credit audit (section Runs). The RTL's
 assertions were left out, because the mutant check reads the RTL without
 them. With them, the credit assertion of lane 1 stops every copy of mutant
-97. The mutant check was not run again.
+97. The release run of A0 then caught mutant 97 with these checks, and
+mutant 16 survived it again.
 
 The name of mutant 97 does not give the bank whose counter it changes, so
 the fault was put into each of the 16 counters of lane 1 in turn. Before
@@ -829,8 +830,8 @@ asked gives no sure offer is caught only by the lending cases with busy
 lenders and by the RTL's assertion on sure offers. The lending cases, the
 refilled-entry test, the credit audit and ``lend_entries`` were run on the
 RTL only, not on a netlist. Mutants 16 and 97 were checked only on copies
-of the RTL that emulate them, and the sign-off's mutant and coverage checks
-were not run again with the new checks. Log
+of the RTL that emulate them, and the sign-off's form of mutant 16 still
+survives. Log
 entries of unexpected completions in flight together are not checked for
 order.
 
