@@ -132,17 +132,29 @@ control logic: the inverted term of lane 1's credit counter is caught,
 and the reset value of ``request_ahead`` in bank 1 and the address bit of
 the completion entry write in bank 14 survive again.
 
-The release run of B0, ``signoff run signoff/svct_b0.toml --release``, was
-started beside it at 05:20, so as to fit the session, and was stopped six
-minutes later by a guard of the session when free memory fell under 3 GB.
-A run alone after the A0 release run would not have ended within the
-session, so B0 has no release run. It rests on its whole sign-off with
-``--record``, which passed.
+A first start of the B0 release run, beside the A0 release run, was
+stopped six minutes in by a guard of the session when free memory fell
+under 3 GB. The B0 release run was then made alone on a second build: a
+clean clone of commit 264ae6a, with ``build/`` linked to an empty cache
+folder, built by ``make -j2 all`` with 8 threads in about five minutes.
+``signoff run signoff/svct_b0.toml -j 4 --release`` started at 14:14 and
+ended after 76 minutes with the following line.
+
+.. code-block:: text
+
+   SIGNOFF PASS svct_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its record check passed all 20 items against the B0 rows of
+``runs/signoff.csv``; its figures line gives setup +58.3 ps, hold +5.7 ps
+(the scan shift mode at FF, the worst of all modes and corners), 181.7 mW
+and a die of 80,714 um2, as the record run. The mutant check left the
+same two survivors as the A0 release run (the reset value of
+``request_ahead`` in bank 1 and the address bit of the completion entry
+write in bank 14), and the DRC deck ran on 168 of the 840 windows.
 
 Not run
 =======
 
 No further DRC draw (``--seed``) was run on route-12 or b0-2, so 168 of
-the 840 windows were checked in each run. The release run of B0 was not
-run to its end. The release run of A0 was not alone on the machine for
+the 840 windows were checked in each run. The release run of A0 was not alone on the machine for
 its first six minutes.
