@@ -120,8 +120,8 @@ max    = 9
 # Outline
 # ----------------------------------------------------------------------
 
-# 2:1 die at 46% starting utilization for a netlist at the size ceiling
-# of 150,000 synthesized cells; the frozen netlist gives 80,281 um2
+# 2:1 die at 46% starting utilization; the netlist of the RTL freeze
+# gave 80,281 um2
 [[goal]]
 figure = "die_area_um2"
 max    = 81000
