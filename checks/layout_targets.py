@@ -15,8 +15,8 @@ from pathlib import Path
 
 ASPECT               = 2.0
 ASPECT_TOLERANCE     = 0.02
-START_UTILIZATION    = 47.0
-UTILIZATION_TOLERANCE = 1.5
+START_UTILIZATION    = 46.0
+UTILIZATION_TOLERANCE = 0.5
 TAG_BANKS            = 16
 LOG_MACROS           = 2
 LEGAL_ORIENTS        = {"N", "FN"}

@@ -644,9 +644,28 @@ Outline
 -------
 
 The block is a 2:1 rectangle, wide from west to east. Its core is sized so
-that the synthesized standard cells and the 18 macros fill 47% of it at the
-floorplan. The area figures of the netlist are given in the following table
-(run route-12 of the run table).
+that the synthesized standard cells, with their scan flops, and the 18
+macros fill 46% of it at the floorplan. The core is rounded up to an even
+number of rows and to whole sites, twice as wide as high, and the die adds
+a margin of 2.16 um on every side.
+
+The die of at most 81,000 um2 bounds the area that the netlist may take.
+A core of height *h* gives a die of (2 *h* + 4.32) by (*h* + 4.32) um, which
+stays within 81,000 um2 up to *h* = 198.0 um. The tallest core of an even
+number of 0.27 um rows within that is 732 rows, 197.64 by 395.28 um
+(78,127 um2), with a die of 399.6 by 201.8 um (80,640 um2). At 46% it holds
+35,938 um2 of cells and macros. The 18 macros take 11,958 um2, which leaves
+23,980 um2 to the standard cells after scan. The netlist of release 1.0 had
+24,639 um2 of them, 659 um2 (2.7%) over that budget, so its floorplan filled
+47% of the core, 46.8% as built (run route-12).
+
+Rounding the core up adds less than one row pair, 0.54 um, to its height
+and twice that to its width, at most 0.55% of its area, which moves the
+share below 46% by at most 0.25 points.
+The layout target check accepts 46% within half a point, twice that step.
+
+The area figures of the netlist of release 1.0 are given in the following
+table (run route-12 of the run table).
 
 ============================  ============
 Item                          Area (um2)
@@ -657,14 +676,10 @@ standard cells, after scan    24,639
 core at 47%                   78,111
 ============================  ============
 
-The core is then 395.3 by 197.6 um, with a 2.16 um margin to a die of
-399.7 by 202.0 um (80,739 um2), within the outline bound of 81,000 um2.
-The first layouts filled 46% of the core. With credit lending, 12
-completion slots and 24 verdict-queue places the cells grew by 976 um2,
-and 46% gave a die of 404.0 by 204.1 um (82,456 um2, run route-11), over
-the bound, so the share was raised to 47%. The plan's estimate of 295 by
-147 um assumed 50,000 cells of about 0.16 um2, against 151,639 cells of
-the synthesized netlist.
+At 46% this netlist needs a die of 404.0 by 204.1 um (82,456 um2, run
+route-11), over the bound, so release 1.0 does not meet the 46% target.
+The plan's estimate of 295 by 147 um assumed 50,000 cells of about
+0.16 um2, against 151,639 cells of the synthesized netlist.
 
 Placement of units
 ------------------
