@@ -12,10 +12,14 @@ create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold  5  [get_clocks clk]
 
-# The AXI clock is the one ICG in the design. Its enable register passes
-# every other core pulse, so the gate output rises on edges 1 and 5 and
-# falls on edge 2 of clk.
-set axi_gate [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+# The AXI clock comes from the clock gate u_axi_clock_gate of the RTL.
+# Its enable register passes every other core pulse, so the gate output
+# rises on edges 1 and 5 and falls on edge 2 of clk. The other clock gates,
+# which synthesis puts in before the completion entries, pass clk itself.
+set axi_gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *u_axi_clock_gate*]
+if {[llength $axi_gate] != 1} {
+    error "svct_func.sdc: [llength $axi_gate] cells taken for the AXI clock gate"
+}
 create_generated_clock -name axi_clk -source [get_ports clk] -edges {1 2 5} \
     [get_pins -of_objects $axi_gate -filter "direction == output"]
 set_clock_uncertainty -setup 40 [get_clocks axi_clk]

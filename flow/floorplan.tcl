@@ -15,12 +15,13 @@ file mkdir $results/floorplan
 
 # Scan flops go in first, so that the outline is sized with their area.
 swap_scan_flops
+join_gate_test_enables
 
 # ----------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------
 
-# Standard cells, with their scan flops, and macros fill 47% of a 2:1
+# Standard cells, with their scan flops, and macros fill 46% of a 2:1
 # core.
 set cell_area  0.0
 set macro_area 0.0
@@ -33,7 +34,7 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / 0.47}]
+set core_area [expr {($cell_area + $macro_area) / 0.46}]
 
 set row_height 0.270
 set site_width 0.054

@@ -38,6 +38,51 @@ proc swap_scan_flops {} {
 }
 
 # ----------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------
+
+# Synthesis ties the test enable of the clock gates that it puts in low.
+# It joins scan_en here, as that of the AXI clock gate does in the RTL, so
+# that every gated flop takes the shift clock. A tie cell that then drives
+# nothing goes.
+proc join_gate_test_enables {} {
+    set block [ord::get_db_block]
+    set scan_enable [$block findNet scan_en]
+    set gates  0
+    set joined 0
+    set tied {}
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        incr gates
+        set pin [$inst findITerm SE]
+        set net [$pin getNet]
+        if {$net ne "NULL" && [$net getName] eq "scan_en"} continue
+        if {$net ne "NULL"} {
+            $pin disconnect
+            dict set tied [$net getName] $net
+        }
+        $pin connect $scan_enable
+        incr joined
+    }
+    dict for {name net} $tied {
+        remove_dead_net $net
+    }
+
+    # Every gate must end with its test enable on scan_en, or its flops
+    # would leave their chains in shift.
+    set open 0
+    foreach inst [$block getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm SE] getNet] ne $scan_enable} {
+            incr open
+        }
+    }
+    if {$open} {
+        error "scan: $open clock gates have a test enable off scan_en"
+    }
+    puts "scan: $joined of $gates clock gate test enables joined to scan_en"
+}
+
+# ----------------------------------------------------------------------
 # Stitch
 # ----------------------------------------------------------------------
 

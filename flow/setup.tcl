@@ -68,8 +68,8 @@ proc design_settings {} {
     set_routing_layers -signal M2-M7 -clock M4-M7
 
     # Small drive strengths crowd the routes, and every sequential cell
-    # but the scan twins of scan.tcl is kept out. The one ICG is placed by
-    # the netlist and is barred only from new use.
+    # but the scan twins of scan.tcl is kept out. The clock gates come with
+    # the netlist and are barred only from new use.
     set_dont_use {
         *x1p*_ASAP7* *xp*_ASAP7*
         DFFHQx4_* DFFL* DFFASRHQN* DHL* DLL* ICG*
