@@ -32,6 +32,10 @@ set_dont_use {
     DFFHQN*_ASAP7_75t_SL
 }
 
+# Synthesis may put in ICGx2 in LVT, the cell of the AXI clock gate, and
+# no other gate.
+unset_dont_use ICGx2_ASAP7_75t_L
+
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
 # ----------------------------------------------------------------------
@@ -53,6 +57,17 @@ read_sdc -read_dir /opt/signoff $sdc_file
 
 # The AXI clock gate is instantiated by hand and must survive as is.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+
+# ----------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------
+
+# The fields of a completion entry are written only when the entry is
+# taken and read only while it is held, so their write enable goes to
+# clock gates in place of a hold multiplexer before every bit. Synthesis
+# ties the test enable of these gates low, and the scan step of the layout
+# joins it to scan_en.
+set_clock_gating -cells ICGx2_ASAP7_75t_L {u_store.g_bank*.u_bank.complete_entry*}
 
 # ----------------------------------------------------------------------
 # Build and reports
