@@ -238,3 +238,115 @@ the RTL was written, in the same form.
        lane for the result. Each verdict queue has 24 places.
      - ``workload``, ``fanin`` (lending bursts), ``routing``, the RTL's
        sure-offer assertion
+   * - C5
+     - Release 1.0 fills 46.8% of its core, where the specification asks
+       for 46%. At 46% its netlist needs a die of 82,456 um2, over the
+       outline bound of 81,000 um2.
+     - medium
+     - Synthesis turns the write enables of the completion-entry fields
+       into 512 clock gates in place of a hold multiplexer and an inverter
+       before each of the 7,424 bits. The standard cells shrink by
+       1,106 um2, and 46% gives a die of 79,838 um2. The RTL is unchanged.
+     - layout target check (utilization), runs place-5 and route-13,
+       equivalence proofs
+
+Review of the completion-entry clock gates
+==========================================
+
+The change of row C5 was reviewed before it landed, from the statement of
+work, the specification and the change alone, apart from its making. Each
+finding is given in the following table in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 14
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The clock-tree stage hangs each SRAM clock pin on a nearby leaf
+       driver. A gated leaf beside a bank would clock its SRAM only when a
+       completion entry is written.
+     - high
+     - No change. A driver is taken only among the leaves whose tree root
+       is the SRAM's own clock net, and the walk to the root stops at a
+       gate, so a gated leaf has another root. The stage's log names the
+       root of each of the 18 SRAMs, ``clk`` for all.
+     - clock-tree log of route-13, sign-off timing
+   * - G2
+     - The AXI clock was taken as the output of every ICG cell, which now
+       puts ``axi_clk`` on all 513 gates. A pattern by instance name could
+       instead match none where the design is still hierarchical.
+     - medium
+     - The functional constraints take the one ICG under
+       ``u_axi_clock_gate`` and stop with an error unless exactly one cell
+       matches. Synthesis, the layout and the sign-off timer each found
+       the one gate.
+     - synthesis and layout logs, sign-off timing (two clocks)
+   * - G3
+     - The B0 ECO could buffer, size or move a gate or a gated clock net.
+     - medium
+     - No change. The ECO holds every ICG cell and every clock net with its
+       driver, and all 513 gate outputs are clock nets.
+     - ``make check-b0``, sign-off frozen check of B0
+   * - G4
+     - An equivalence proof that pairs registers could fail on gated flops
+       without hold feedback, or leave their clocks unproven.
+     - medium
+     - No change. The proof of the placed netlist against the RTL passes
+       with the gates.
+     - CI equivalence, ``make b0-equiv``, sign-off equivalence
+   * - G5
+     - The gates stand in no RTL wrapper. They come from a synthesis
+       setting, and a synthesis without it gives the larger netlist.
+     - medium
+     - Kept in synthesis. The RTL writes the enable, and the gates
+       implement it with exactly its cycles. Gates in the RTL would give
+       the locked testbench 128 more clock domains in the banks without a
+       change of function. A netlist without the gates fails the
+       utilization target at its first floorplan.
+     - layout target check (utilization), equivalence proofs
+   * - G6
+     - A scan hop from an ungated flop into a gated one, whose clock comes
+       later, can miss hold in the shift mode at FF.
+     - medium
+     - No change. The layout repairs hold with ``scan_en`` free after the
+       tree, so shift paths into gated flops are repaired under the same
+       clock arrivals. Sign-off times the shift mode at SS and FF.
+     - sign-off timing, shift mode
+   * - G7
+     - The entry inputs lost their multiplexer and may need many hold
+       buffers, against the 10% bound.
+     - low
+     - No change. The bound is checked on A0 and on B0.
+     - layout target check (hold buffers), ``make check-b0``
+   * - G8
+     - A late write enable at a gate would leave the fields of the previous
+       completion in its entry.
+     - low
+     - No change. The enable of each gate is a timed endpoint of the core
+       clock.
+     - sign-off timing
+   * - G9
+     - A gate whose test enable synthesis left open would keep it off
+       ``scan_en``, and its flops would leave their chains in shift.
+     - low
+     - The scan step joins an open test enable too, and stops with an
+       error unless every gate's test enable is on ``scan_en``.
+     - floorplan stage, scan shift simulation of A0 and B0
+   * - G10
+     - Four outline figures of the specification were wrong by a few um2,
+       and the core row gave 46% for a rounded core at 45.9%.
+     - low
+     - Corrected (Autoharp-SVCT Specification, section Outline).
+     - reading
+   * - G11
+     - The clock-gate text read as if synthesis put in the AXI gate, did
+       not say how the saving was counted, and the B0 section did not name
+       the gates.
+     - low
+     - Rewritten. The synthesis setting lands in a commit of its own.
+     - reading

@@ -581,6 +581,16 @@ boundary. The enable register has no reset, so the AXI clock keeps its rate
 through either reset. In the ``shift`` mode ``scan_en`` opens the gate
 through its test enable, so every scan flop shifts on the same edge.
 
+The fields of each completion entry of a bank's completion queue are
+written only in the cycle that takes the entry and are read only while the
+entry is held, and they have no reset. Synthesis therefore turns their
+write enables into integrated clock gates, in place of a hold multiplexer
+before each of the 7,424 bits. It puts in 512 gates on ``clk``, four to
+each entry of 58 bits, of the same cell as the AXI gate. Each gate's test
+enable is ``scan_en``, so in the ``shift`` mode every gated flop shifts on
+the same edge as the others. A gated flop loads exactly when its
+multiplexer would have loaded, so no port sees a change.
+
 The two clocks share one tree root and every path between them is timed as
 a synchronous path. A signal from the AXI domain stays stable for two core
 cycles, so the core acts on it once, in the core cycle that follows an AXI
@@ -653,33 +663,37 @@ The die of at most 81,000 um2 bounds the area that the netlist may take.
 A core of height *h* gives a die of (2 *h* + 4.32) by (*h* + 4.32) um, which
 stays within 81,000 um2 up to *h* = 198.0 um. The tallest core of an even
 number of 0.27 um rows within that is 732 rows, 197.64 by 395.28 um
-(78,127 um2), with a die of 399.6 by 201.8 um (80,640 um2). At 46% it holds
-35,938 um2 of cells and macros. The 18 macros take 11,958 um2, which leaves
-23,980 um2 to the standard cells after scan. The netlist of release 1.0 had
-24,639 um2 of them, 659 um2 (2.7%) over that budget, so its floorplan filled
-47% of the core, 46.8% as built (run route-12).
+(78,123 um2), with a die of 399.60 by 201.96 um (80,703 um2). At 46% it
+holds 35,937 um2 of cells and macros. The 18 macros take 11,958 um2, which
+leaves 23,979 um2 to the standard cells after scan. The netlist of release
+1.0 had 24,639 um2 of them, 660 um2 (2.7%) over that budget, so its
+floorplan filled 47% of the core, 46.8% as built (run route-12).
 
 Rounding the core up adds less than one row pair, 0.54 um, to its height
 and twice that to its width, at most 0.55% of its area, which moves the
 share below 46% by at most 0.25 points.
 The layout target check accepts 46% within half a point, twice that step.
 
-The area figures of the netlist of release 1.0 are given in the following
-table (run route-12 of the run table).
+The area figures of the netlist are given in the following table (run
+place-5 of the run table).
 
 ============================  ============
 Item                          Area (um2)
 ============================  ============
 16 tag banks (16.72 x 42)     11,236
 2 log macros (16.72 x 21.6)   722
-standard cells, after scan    24,639
-core at 47%                   78,111
+standard cells, after scan    23,533
+core, rounded up, at 45.9%    77,272
 ============================  ============
 
-At 46% this netlist needs a die of 404.0 by 204.1 um (82,456 um2, run
-route-11), over the bound, so release 1.0 does not meet the 46% target.
-The plan's estimate of 295 by 147 um assumed 50,000 cells of about
-0.16 um2, against 151,639 cells of the synthesized netlist.
+The core is then 393.1 by 196.6 um, with a 2.16 um margin to a die of
+397.44 by 200.88 um (79,838 um2), within the outline bound of 81,000 um2.
+The standard cells come to 446 um2 under the budget above. The clock
+gates of the completion entries (Clocks) make the difference: the netlist
+of place-5 has 1,106 um2 less standard-cell area than that of route-12,
+the gates' 142 um2 counted. The plan's estimate of 295 by 147 um assumed
+50,000 cells of about 0.16 um2, against 137,126 cells of the synthesized
+netlist.
 
 Placement of units
 ------------------
@@ -759,7 +773,8 @@ B0 stepping
 ===========
 
 The B0 stepping is A0 judged by a revised sign-off recipe. Its function,
-RTL, floorplan, clock tree, macros, pins and registers are those of A0. It
+RTL, floorplan, clock tree with its clock gates, macros, pins and registers
+are those of A0. It
 is made by an ECO on the routed A0 database, and both steppings are
 delivered. The limits that B0 changes are given in the following table.
 All other limits are those of A0.
