@@ -7,14 +7,16 @@ Runs route-12 and b0-2: release 1.0 of A0 and B0
 Setup
 =====
 
-Release 1.0 is commit d25fc65. Its RTL holds every change of the day:
+Release 1.0 is commit 264ae6a (tag ``release-1.0``). Its layouts were
+built from commit d25fc65, whose RTL, constraints and flow the release
+commit holds unchanged. That RTL holds every change of the day:
 the delayed core reset, the simulator lint fixes, completion entries freed
 at the bank's pick with the credit registered from the pick choice,
 credits lent between lanes, 12 completion slots and 24 verdict-queue
 places in each lane. Its flow fills 47% of the core and hangs each SRAM
 clock on a tree net of its own.
 
-A clean clone of that commit, with ``build/`` linked to an empty cache
+A clean clone of commit d25fc65, with ``build/`` linked to an empty cache
 folder, was built by ``make -j2 all`` with 8 threads in 4 minutes 39
 seconds: synthesis, floorplan, grid, scan, placement, clock tree, routing,
 the ECO stage, fill, GDS, views, picture, the B0 ECO and its views. The
