@@ -27,7 +27,7 @@ include tools/logs.mk
 export FLOW_DIR    := $(CURDIR)/flow
 export RESULTS_DIR := $(CURDIR)/$(BUILD)
 
-.PHONY: all synth floorplan place timing cts route eco final gds views picture b0 b0-views signoff ci-flow clean-flow FORCE
+.PHONY: all synth area floorplan place timing cts route eco final gds views picture b0 b0-views signoff ci-flow clean-flow FORCE
 .DEFAULT_GOAL := all
 
 all: gds views picture b0 b0-views
@@ -72,6 +72,10 @@ $(BUILD)/final/inputs.sum: $(BUILD)/eco/$(DESIGN).odb FORCE
 synth: $(BUILD)/synth/$(DESIGN).v
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb
 place: $(BUILD)/place/$(DESIGN).odb
+
+# Standard-cell area of the synthesized netlist, by module and class
+area: $(BUILD)/synth/$(DESIGN).v flow/area_breakdown.py
+	python3 flow/area_breakdown.py $< $(addprefix --lef ,$(LEF_FILES))
 
 $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sum
 	$(call run_synth,$(@D),$(SDC_FUNC),$(DESIGN),$(RTL_FILES))
