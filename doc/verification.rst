@@ -656,17 +656,19 @@ Coverage and mutants
 
 The sign-off coverage and mutant checks over all twelve runs gave the
 results of the following table, in the whole sign-off of route-12 with the
-testbench of commit d25fc65 and in the release run of A0 with that of
-commit 264ae6a, which adds the credit audits and the lent-entry case.
+testbench of commit d25fc65, in the release run of A0 with that of
+commit 264ae6a, which adds the credit audits and the lent-entry case, and
+in the whole sign-off of route-13 (release 1.1, commit 2dd3b12), whose RTL
+and testbench are those of 264ae6a.
 
-====================  ==================  ==================  ======
-Measure               d25fc65             264ae6a             Bar
-====================  ==================  ==================  ======
-lines                 100%, 1,257         100%, 1,257         90%
-branches              99.78%, 456 of 457  99.78%, 456 of 457  90%
-mutants, all          28 of 30            28 of 30            85%
-mutants, control      19 of 20            20 of 20            70%
-====================  ==================  ==================  ======
+====================  ==================  ==================  ==================  ======
+Measure               d25fc65             264ae6a             2dd3b12             Bar
+====================  ==================  ==================  ==================  ======
+lines                 100%, 1,257         100%, 1,257         100%, 1,257         90%
+branches              99.78%, 456 of 457  99.78%, 456 of 457  99.78%, 456 of 457  90%
+mutants, all          28 of 30            28 of 30            28 of 30            85%
+mutants, control      19 of 20            20 of 20            20 of 20            70%
+====================  ==================  ==================  ==================  ======
 
 One more mutant of the draw over all modules was proved equivalent by the
 sign-off command in both runs. The branch that is not reached holds a
@@ -814,6 +816,14 @@ shift simulation (``make check-scan-b0``) pushed a pattern through all 36
 chains of the B0 netlist, and the equivalence proof (``make b0-equiv``)
 found the B0 netlist equivalent to the RTL. The four-state simulation runs
 on the RTL and was not run on either netlist.
+
+From release 1.1 the netlists hold 512 clock gates that synthesis puts on
+the completion entries, which the RTL writes as enables. The whole
+sign-off of route-13 ran all twelve runs on the synthesized and the routed
+netlist with these gates, from three random start states and from all
+ones, and all 24 passed. The scan shift simulation pushed a pattern
+through all 36 chains of the placed netlist, 35,559 flops with the gated
+ones among them.
 
 Not checked
 -----------
