@@ -1,6 +1,6 @@
-==========================================
+============================================
 Run place-1: first placement of the full RTL
-==========================================
+============================================
 
 .. sectnum::
 

@@ -1,6 +1,6 @@
-==========================================
+=============================================
 Run place-2: denser placement, wider channels
-==========================================
+=============================================
 
 .. sectnum::
 

@@ -48,21 +48,21 @@ The worst path of each group is given in the following table. All of them
 come from the RTL: single-cycle loops across the die, or 20 to 28 gates in
 one cycle.
 
-===============================================  ============================================  =======  =====  =======
-Startpoint                                       Endpoint                                      Slack    Gates  Wire
-===============================================  ============================================  =======  =====  =======
-u_store.u_req_xbar.complete_room                 u_store.g_bank[*].u_bank.complete_entry       -177 ps  10     705 um
-u_store.now                                      u_store.g_bank[*].u_bank.waiter_expired       -156 ps  22     188 um
-g_lane[*].u_ingress.u_route.source_ok            u_store.g_bank[*].u_bank.complete_ahead       -145 ps  16     449 um
-u_store.g_bank[*].u_bank.waiter_order            u_store.g_bank[*].u_bank.waiter_expired       -139 ps  28     82 um
-u_store.u_req_xbar.bank_purge_set                u_store.g_bank[*].u_bank.u_sram.u_macro/wd_in -125 ps  18     291 um
-u_store.g_bank[*].u_bank.merge_source            u_store.g_bank[*].u_bank.u_sram.u_macro/wd_in -124 ps  22     250 um
-u_store.g_bank[*].u_bank.merge_source            u_store.g_bank[*].u_bank.merge_word           -119 ps  22     283 um
-u_store.g_bank[*].u_bank.waiter_valid            u_store.g_bank[*].u_bank.waiter_expired       -102 ps  27     41 um
-u_store.g_bank[*].u_bank.result_read             u_store.g_bank[*].u_bank.result_count         -96 ps   20     307 um
-hdr0_tlp                                         g_lane[0].u_ingress.accepted                  -81 ps   7      303 um
-vrd1_ready                                       g_lane[1].u_verdict.count                     -61 ps   10     234 um
-===============================================  ============================================  =======  =====  =======
+===============================================  ==============================================  =======  =====  =======
+Startpoint                                       Endpoint                                        Slack    Gates  Wire
+===============================================  ==============================================  =======  =====  =======
+u_store.u_req_xbar.complete_room                 u_store.g_bank[*].u_bank.complete_entry         -177 ps  10     705 um
+u_store.now                                      u_store.g_bank[*].u_bank.waiter_expired         -156 ps  22     188 um
+g_lane[*].u_ingress.u_route.source_ok            u_store.g_bank[*].u_bank.complete_ahead         -145 ps  16     449 um
+u_store.g_bank[*].u_bank.waiter_order            u_store.g_bank[*].u_bank.waiter_expired         -139 ps  28     82 um
+u_store.u_req_xbar.bank_purge_set                u_store.g_bank[*].u_bank.u_sram.u_macro/wd_in   -125 ps  18     291 um
+u_store.g_bank[*].u_bank.merge_source            u_store.g_bank[*].u_bank.u_sram.u_macro/wd_in   -124 ps  22     250 um
+u_store.g_bank[*].u_bank.merge_source            u_store.g_bank[*].u_bank.merge_word             -119 ps  22     283 um
+u_store.g_bank[*].u_bank.waiter_valid            u_store.g_bank[*].u_bank.waiter_expired         -102 ps  27     41 um
+u_store.g_bank[*].u_bank.result_read             u_store.g_bank[*].u_bank.result_count           -96 ps   20     307 um
+hdr0_tlp                                         g_lane[0].u_ingress.accepted                    -81 ps   7      303 um
+vrd1_ready                                       g_lane[1].u_verdict.count                       -61 ps   10     234 um
+===============================================  ==============================================  =======  =====  =======
 
 Diagnosis
 =========

@@ -12,8 +12,10 @@ utilization of the specification within the outline bound of 81,000 um2.
 Synthesis puts clock gates on the write enables of the completion entries
 in place of hold multiplexers (run place-5). The RTL, the testbench and
 the ports are those of release 1.0. The layouts were built from commit
-2dd3b12, and the release commit adds to it only the run records, the
-recorded figures, the layout picture and the documents.
+2dd3b12. The release commit, tagged ``release-1.1``, adds to it the run records, the
+recorded figures, the layout picture, the documents, the removal of the
+met item from the open-item list and a make target that prints the area
+breakdown, none of which the build reads.
 
 A clean clone of commit 2dd3b12, with ``build/`` linked to an empty cache
 folder, was built by ``make -j2 all`` with 8 threads in 3 minutes 38

@@ -1,6 +1,6 @@
-==========================================
+============================================
 Run route-2: scan enable timed in the layout
-==========================================
+============================================
 
 .. sectnum::
 
