@@ -46,7 +46,7 @@ pin positions               section Pins of 1.0       section Pins
 M7 tracks, open to chip     2,080 of 6,245            2,080 of 6,210
 M9 straps, VDD and VSS      73 and 74                 73 and 73
 views                       release 1.0               all written anew
-skew allowed at ``clk``     8.1 late, 47.8 early                 7.3 late, 50.4 early
+skew allowed at ``clk``     8.1 late, 47.8 early      7.3 late, 50.4 early
 ==========================  ========================  ========================
 
 Views
@@ -157,14 +157,14 @@ axi_clk   SS      93         270.7    272.4    274.4    272.4 (96)      274.9
 axi_clk   FF      93         170.5    171.7    173.1    171.7           174.3
 ========  ======  =========  =======  =======  =======  ==============  ==================
 
-The last column is the mean arrival from which the route-13 sign-off
-counts its port register skew, on the sign-off command's own extraction. In scan shift every register is clocked from
-``clk`` (950 port registers, mean 273.4 ps at SS and 173.1 ps at FF).
-The reference registers of the SDC views are
-``u_store.g_bank[5].u_bank.merge_hit[0]$_DFF_P_`` for ``clk`` (271.8 ps at
-SS, 172.7 ps at FF) and ``u_axi_reset_sync.delay$_DFF_P_`` for ``axi_clk``
-(270.7 ps and 170.6 ps). The route-13 sign-off found the port registers
-within 6.9 ps of the mean at every corner, against its limit of
+The last column is the mean arrival from which the route-13 sign-off counts
+its port register skew, on the sign-off command's own extraction. In scan
+shift every register is clocked from ``clk`` (950 port registers, mean
+273.4 ps at SS and 173.1 ps at FF). The reference registers of the SDC
+views are ``u_store.g_bank[5].u_bank.merge_hit[0]$_DFF_P_`` for ``clk``
+(271.8 ps at SS, 172.7 ps at FF) and ``u_axi_reset_sync.delay$_DFF_P_`` for
+``axi_clk`` (270.7 ps and 170.6 ps). The route-13 sign-off found the port
+registers within 6.9 ps of the mean at every corner, against its limit of
 44.4 ps for ``clk``. The 512 clock gates of the completion entries sit
 inside the block on ``clk`` and add no clock at the boundary.
 

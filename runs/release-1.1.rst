@@ -7,15 +7,15 @@ Runs route-13 and b0-3: release 1.1 of A0 and B0
 Setup
 =====
 
-Release 1.1 fits the netlist of release 1.0 to the 46% starting
-utilization of the specification within the outline bound of 81,000 um2.
-Synthesis puts clock gates on the write enables of the completion entries
-in place of hold multiplexers (run place-5). The RTL, the testbench and
-the ports are those of release 1.0. The layouts were built from commit
-2dd3b12. The release commit, tagged ``release-1.1``, adds to it the run records, the
-recorded figures, the layout picture, the documents, the removal of the
-met item from the open-item list and a make target that prints the area
-breakdown, none of which the build reads.
+Release 1.1 fits the netlist of release 1.0 to the 46% starting utilization
+of the specification within the outline bound of 81,000 um2. Synthesis puts
+clock gates on the write enables of the completion entries in place of hold
+multiplexers (run place-5). The RTL, the testbench and the ports are those
+of release 1.0. The layouts were built from commit 2dd3b12. The release
+commit, tagged ``release-1.1``, adds to it the run records, the recorded
+figures, the layout picture, the documents, the removal of the met item
+from the open-item list and a make target that prints the area breakdown,
+none of which the build reads.
 
 A clean clone of commit 2dd3b12, with ``build/`` linked to an empty cache
 folder, was built by ``make -j2 all`` with 8 threads in 3 minutes 38
@@ -177,6 +177,24 @@ minutes and ended with exit status 0.
 * The equivalence proof of the B0 netlist against the RTL passed
   (``Verdict: EQUIVALENT (exit 0)``).
 
+Further DRC draws
+=================
+
+The rule deck of the sign-off command checks 168 of the die's 840
+windows in each run, drawn by a seed. On the release layouts of A0 and
+B0, ``signoff run --only drc --seed N`` ran with seeds 2 and 3, each with
+its own ``--out``, after the record runs and before the release runs.
+The four draws ran side by side, two at a time at first and four at once
+for 15 minutes, with 3 or 4 cores each, and took 26 to 35 minutes. All
+four passed, with 90,436 to 92,786 markers in the 13 rules that stock
+blocks break too, which are not judged.
+
+The windows of each draw were told apart by the extent of their cell
+layers in the window GDS that the command writes. Seeds 2 and 3 drew the
+same windows in A0 as in B0, and the default draw of the record runs
+drew the same windows in both. The three draws of each stepping checked
+@WIN@ distinct windows of 840.
+
 Release runs
 ============
 
@@ -191,5 +209,5 @@ Not run
   release 1.0, so its figures stand (verification notes, section Runs and
   figures), and the sign-off ran it at seed 1.
 * ``.ci/run`` was not run on a clean checkout of release 1.1.
-* Only the default draw of the rule deck's windows ran in the record
-  runs.
+* The rule deck checked @WIN@ of the 840 windows of each stepping over
+  three draws. The others were not checked.
