@@ -193,7 +193,7 @@ The windows of each draw were told apart by the extent of their cell
 layers in the window GDS that the command writes. Seeds 2 and 3 drew the
 same windows in A0 as in B0, and the default draw of the record runs
 drew the same windows in both. The three draws of each stepping checked
-@WIN@ distinct windows of 840.
+349 distinct windows of 840.
 
 Release runs
 ============
@@ -209,5 +209,5 @@ Not run
   release 1.0, so its figures stand (verification notes, section Runs and
   figures), and the sign-off ran it at seed 1.
 * ``.ci/run`` was not run on a clean checkout of release 1.1.
-* The rule deck checked @WIN@ of the 840 windows of each stepping over
+* The rule deck checked 349 of the 840 windows of each stepping over
   three draws. The others were not checked.
