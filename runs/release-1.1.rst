@@ -191,16 +191,32 @@ blocks break too, which are not judged.
 
 The windows of each draw were told apart by the extent of their cell
 layers in the window GDS that the command writes. Seeds 2 and 3 drew the
-same windows in A0 as in B0, and the default draw of the record runs
-drew the same windows in both. The three draws of each stepping checked
-349 distinct windows of 840.
+same windows in A0 as in B0, and the default draw did not. The default
+draw of B0 was read from its record run and that of A0 from its release
+run, whose folder replaced that of the record run. The three draws
+checked 350 distinct windows of 840 in A0 and 349 in B0.
 
 Release runs
 ============
 
-The release runs, ``signoff run --release`` on A0 and on B0, are made on
-the release commit in the same build, each alone on the machine. Their
-verdicts are added to this record when they end.
+The release runs were made on the release commit bcd5522 (tag
+``release-1.1``), pulled into the same checkout and build, where ``make``
+then found nothing to rebuild. Each ran alone on the machine with 6
+cores.
+
+The release run of A0, ``signoff run signoff/svct.toml -j 6 --release``,
+started at 01:00 and ended after 59 minutes with the following line.
+
+.. code-block:: text
+
+   SIGNOFF PASS svct: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its record check found all 18 recorded figures equal to those of the
+record run, each within its 2% bound. Its mutant check caught 28 of 30
+mutants over all modules and 20 of 20 in control logic, and left mutants
+15 and 16 alive, as the record run did.
+
+The release run of B0 started at 02:27 on the same build; its verdict is added here when it ends.
 
 Not run
 =======
@@ -209,5 +225,5 @@ Not run
   release 1.0, so its figures stand (verification notes, section Runs and
   figures), and the sign-off ran it at seed 1.
 * ``.ci/run`` was not run on a clean checkout of release 1.1.
-* The rule deck checked 349 of the 840 windows of each stepping over
+* The rule deck checked 350 of the 840 windows of A0 and 349 of B0 over
   three draws. The others were not checked.
