@@ -216,7 +216,16 @@ record run, each within its 2% bound. Its mutant check caught 28 of 30
 mutants over all modules and 20 of 20 in control logic, and left mutants
 15 and 16 alive, as the record run did.
 
-The release run of B0 started at 02:27 on the same build; its verdict is added here when it ends.
+The release run of B0, ``signoff run signoff/svct_b0.toml -j 6
+--release``, started at 02:27 on the same build and ended after 75
+minutes with the following line.
+
+.. code-block:: text
+
+   SIGNOFF PASS svct_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its record check passed all 20 items, every recorded figure within its
+bound, and its mutant check left the same two survivors.
 
 Not run
 =======
