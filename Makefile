@@ -22,6 +22,7 @@ include tools/logs.mk
 -include tb/tb.mk
 -include model/model.mk
 -include checks/checks.mk
+-include sim/stalls.mk
 -include tools/equiv.mk
 
 export FLOW_DIR    := $(CURDIR)/flow

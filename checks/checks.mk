@@ -166,9 +166,14 @@ define expect_failure
 	@grep -hE "$(2)" $(1) | head -2 | sed 's/^/selftest caught: /'
 endef
 
-.PHONY: check-selftest check-selftest-layout check-selftest-scan check-selftest-xprop
+.PHONY: check-selftest check-selftest-layout check-selftest-scan check-selftest-xprop check-selftest-stalls
 
-check-selftest: check-selftest-layout check-selftest-scan check-selftest-xprop
+check-selftest: check-selftest-layout check-selftest-scan check-selftest-xprop check-selftest-stalls
+
+# The stall monitor must count a forced stall, and its table must refuse
+# a log whose causes miss a low cycle.
+check-selftest-stalls: check-stalls
+	$(call expect_failure,$(SELFTEST_DIR)/stalls.log,monitor counts 23 low cycles,python3 sim/stalls.py tests/cases/stalls_miscount.log)
 
 BAD_DEF     := tests/cases/layout_wrong_side.def
 BAD_MIX_DEF := tests/cases/layout_mix_outline.def

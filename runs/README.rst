@@ -44,6 +44,7 @@ b0-2      d25fc65, 2026-12-22   ECO, GDS    +55.7 ps   0 ps        8.7 ps    n/a
 place-5   2dd3b12, 2026-12-22   placement   -134.6 ps  -1,663 ps   not run   0         n/a    39,383 um2
 route-13  2dd3b12, 2026-12-22   GDS         +50.7 ps   0 ps        7.4 ps    0         0      40,336 um2
 b0-3      2dd3b12, 2026-12-22   ECO, GDS    +48.2 ps   0 ps        5.3 ps    n/a       0      40,579 um2
+stalls-1  bcd5522, 2026-12-23   workload    n/a        n/a         n/a       n/a       n/a    n/a
 ========  ====================  ==========  =========  ==========  ========  ========  =====  ===========
 
 The commit ``a87dd46+`` is that commit with the RTL of its working tree,
@@ -104,6 +105,8 @@ Records
 * route-13 and b0-3 (one record, ``release-1.1.rst``): the A0 layout of
   release 1.1 at 46%, built by ``make`` from a clean checkout, and the B0
   ECO on it, each with its whole sign-off and its release run.
+* stalls-1: the lane stall causes of release 1.1 at seeds 1 to 5, before
+  any change of release 1.2.
 * b0-1: the B0 stepping, a hold and transition ECO on the routed database
   of route-10 under the 10 ps hold uncertainty and 75 ps data transition of
   B0, with the whole sign-off of B0 run on it (``SIGNOFF OPEN``, the
