@@ -6,7 +6,7 @@
 
 module scan_shift_tb;
 
-  localparam int CHAINS      = 36;
+  localparam int CHAINS      = 44;
   localparam int CHAIN_LIMIT = 1000;
   localparam int COMPARED    = 256;
   localparam int CYCLES      = CHAIN_LIMIT + COMPARED;

@@ -249,6 +249,53 @@ the RTL was written, in the same form.
        1,106 um2, and 46% gives a die of 79,838 um2. The RTL is unchanged.
      - layout target check (utilization), runs place-5 and route-13,
        equivalence proofs
+   * - C6
+     - Release 1.1 gives four headers a cycle at seed 1 only: 42 lane
+       cycles of ``hdrN_ready`` low at seeds 1 to 5, 30 of them completions
+       without a credit, although an idle credit of the bank was held in
+       some lane every time (run stalls-1).
+     - medium
+     - Each lane owns three completion entries of every bank, so each
+       bank's completion queue has 12 entries (run perf-1).
+     - ``make stalls`` (seeds 1 to 5), ``workload``, ``fanin``, bank
+       protocol model with three entries
+   * - C7
+     - With three credits, full slots still lower ``hdrN_ready`` at seed 4,
+       and with 13 slots at seeds 2 and 5.
+     - low
+     - Each lane has 14 completion slots, and a lane lends while it holds
+       two idle credits of the bank (run perf-2).
+     - ``make stalls``, ``routing`` (slot burst), ``fanin``
+   * - C8
+     - The third entry takes the netlist 1,936 um2 past the standard-cell
+       budget of the outline bound at 46% (run perf-1), and gates on the
+       named held fields still leave it 561 um2 over (run perf-2).
+     - medium
+     - Synthesis gates every write enable that four or more bits share,
+       2,629 gates beside the AXI gate (run perf-3).
+     - layout target check (utilization), equivalence proofs, ``resets``
+   * - C9
+     - The consume arithmetic after the request repeater drives up to 48
+       completion-entry D pins over the die, -54.8 ps placed in release 1.1.
+     - low
+     - The arithmetic works on the lane operations before the repeater and
+       is registered there (run perf-3).
+     - placed timing of perf-3, sign-off timing, ``workload``, ``stress``
+   * - C10
+     - The store adds the parity events of 16 banks straight from their
+       merge stages, -134.6 ps placed in release 1.1.
+     - low
+     - Each bank registers its parity events first. The count and the
+       interrupt follow a parity fault one cycle later (run perf-3).
+     - placed timing of perf-3, ``log`` (parity count and interrupt)
+   * - C11
+     - The 41,299 flops of the netlist need chains of 1,148 flops with 36
+       chains, over the limit of 1,000.
+     - medium
+     - 44 chains of at most 939 flops, with 44 more scan pin pairs on the
+       west edge. The scan stitch now stops with an error when a chain
+       would be over the limit, where it only printed the overflow.
+     - layout target check (scan chains), scan shift simulation
 
 Review of the completion-entry clock gates
 ==========================================
@@ -349,4 +396,114 @@ finding is given in the following table in the same form.
        the gates.
      - low
      - Rewritten. The synthesis setting lands in a commit of its own.
+     - reading
+
+Review of the release 1.2 flow control
+======================================
+
+The changes of rows C6 to C10 were reviewed before they landed, from the
+statement of work, the specification and the change alone, apart from
+their making. Every case was worked by hand. Each finding is given in the
+following table in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 14
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The change adds about 4,960 flops, and 36 chains of 1,000 flops no
+       longer hold them.
+     - high
+     - Row C11. The first layout of the change had already printed the
+       overflow and gone on, which the scan step now refuses.
+     - layout target check (scan chains), scan shift simulation
+   * - R2
+     - No figure showed the netlist within 150,000 cells, the standard-cell
+       budget of the outline or the clock.
+     - medium
+     - Shown by runs perf-1 to perf-3: 118,879 synthesized cells, 23,943
+       um2 of standard cells against 23,979, and -52.0 ps placed.
+     - runs perf-3 and route-14, sign-off size check
+   * - R3
+     - The specification's sections Clocks, Modes and Floorplan and the
+       synthesis script comment gave the sizes of release 1.1.
+     - low
+     - Rewritten for release 1.2. The flow-control history keeps its
+       earlier figures and is followed by the sizes of release 1.2.
+     - reading
+   * - R4
+     - The specification said that the lender keeps a credit for itself.
+       A lender with two idle credits that spends one between its flag and
+       the lend ends with none.
+     - low
+     - The sentence now says that the second credit is there for the lend.
+       The RTL asserts that no lend goes without a free credit and that no
+       returned credit passes the lane's count.
+     - RTL assertions in every testbench run
+   * - R5
+     - The specification and an RTL comment state the sure-offer rule in
+       different words, and under the specification's words a sure offer
+       could meet a completion of the lender's own.
+     - low
+     - No change. The RTL asserts that every sure offer is won at the next
+       edge, over every run of the testbench.
+     - RTL sure-offer assertion, ``fanin`` (lending bursts)
+   * - R6
+     - Logic that assumes two entries a lane (a one-bit toggle, a wrap at
+       four, an owner lane taken by a shift) would break with three.
+     - medium
+     - No change. The bank takes a lane's entries by division and loops
+       over ``LANE_COMPLETE_CREDITS``, the bank model checks credit
+       conservation with three entries, and the entry-pair audit runs on
+       every bank.
+     - bank protocol model, ``*_audit`` runs, RTL credit assertions
+   * - R7
+     - With 14 of the 16 slot codes used, a look-ahead sum of slots kept
+       in four bits would wrap.
+     - low
+     - No change. The count of free slots has five bits, and the RTL
+       asserts that no busy slot is taken again.
+     - ``routing`` (slot burst, 15 completions in flight a lane)
+   * - R8
+     - The gate enables lose the clock branch delay after the tree.
+     - medium
+     - No change. Every gate enable is a timed endpoint at both corners.
+     - clock-tree and routed timing of route-14, sign-off timing
+   * - R9
+     - Thousands of gated branches raise skew, hold buffers and the work
+       of the B0 ECO.
+     - medium
+     - No change. The B0 ECO holds every gate and clock net.
+     - route-14 and b0-4, layout target check (hold buffers), B0 targets
+   * - R10
+     - The scan step could miss the test enables of the new gates.
+     - medium
+     - No change. The scan step joins the test enable of every ICG cell
+       and stops unless all are on ``scan_en``.
+     - floorplan stage log, scan shift simulation
+   * - R11
+     - A register behind the AXI gate in another module could get a gate
+       of its own.
+     - low
+     - No change. The netlist has no gate whose clock is the AXI gate's
+       output.
+     - netlist count in run perf-3
+   * - R12
+     - Counters and configuration with a reset now sit behind gates, whose
+       enable must also open for the reset.
+     - medium
+     - No change. Synthesis takes the reset into the enable, and the
+       netlist is proved equal to the RTL.
+     - ``resets``, equivalence proofs, four-state simulation
+   * - R13
+     - The synthesis setting must land apart from the RTL, and the
+       testbench is locked.
+     - low
+     - The setting lands in a commit of its own, and the testbench is
+       unchanged.
      - reading

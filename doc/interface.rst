@@ -48,8 +48,8 @@ s_axi_rdata            out   32     axi_clk
 s_axi_rresp            out   2      axi_clk     always OKAY
 err_irq                out   1      axi_clk     error interrupt, active high
 scan_en                in    1      clk         scan shift enable
-scan_in                in    36     clk         scan chain inputs
-scan_out               out   36     clk         scan chain outputs
+scan_in                in    44     clk         scan chain inputs
+scan_out               out   44     clk         scan chain outputs
 =====================  ====  =====  ==========  =================================================
 
 A header transfers when ``hdrN_valid`` and ``hdrN_ready`` are high at a

@@ -308,6 +308,14 @@ queues. The reservations and the timeout operation above were found by
 them, and each of their counterexamples is a directed test of the
 testbench.
 
+The bank model gives its completion lane three entries and three credits,
+as the bank has in each lane, with the credit loop of the section Lane
+flow control. With three entries it explores 8,039,909 states and finds no
+error, and its proof that the store drains takes most of its 9 minutes, so
+its time limit is 50 minutes. It models one lane of completions and one of
+requests, so lending between lanes, the lane of a lent entry's result and
+the completion slots are left to the testbench.
+
 Results and verdicts
 ====================
 
@@ -369,7 +377,7 @@ high, and a non-posted request only when ``hdrN_np_ready`` is high as well.
 The ingress pipeline that finds ``hdrN_np_ready`` low may offer a posted
 header or a completion from behind the request, which PCIe ordering allows.
 Each lane holds credits for the queues of every bank: one request entry and
-two completion entries of each bank are its own. A lane sends an operation
+three completion entries of each bank are its own. A lane sends an operation
 only with a credit, and the bank returns the credit when it frees the entry.
 The operation passes a repeater register in the request crossbar on its way
 to the bank. A request entry is freed when the request joins the wait buffer
@@ -383,11 +391,13 @@ once its credit returns. It lowers ``hdrN_np_ready`` when the set-aside
 requests and the requests already accepted could fill the three places.
 Requests therefore never lower ``hdrN_ready``. It falls only when the lane's
 verdict queue could not take the verdicts of the headers in flight, when all
-12 completion slots of the lane are taken, or while a completion waits for a
+14 completion slots of the lane are taken, or while a completion waits for a
 credit of its bank that no other lane lends.
 
 A completion that finds no credit for its bank is offered to another lane
-that holds both of its own credits for that bank. The offer is a register in
+that holds at least two idle credits of that bank, so a credit is left for
+the lend even when the lender spends one itself in the cycle between its
+flag and the lend. The offer is a register in
 the borrowing lane, and the lender loads the completion from the borrower's
 decode register into its own operation register in the next cycle, unless a
 completion of its own waits in its decode register. The operation carries
@@ -409,12 +419,13 @@ whose offer is not taken waits in the decode register and is offered again
 every other cycle.
 
 The lend signals run between the lanes across the ingress band. Each leaves
-a register of its lane or a few gates after one, the spare flags (both
-credits of a bank idle) being registered from the next credit counts. Every
+a register of its lane or a few gates after one, the spare flags (two
+or more credits of a bank idle) being registered from the next credit
+counts. Every
 lane works out from the offer registers which lanes are asked, so no lend
 signal crosses two lanes in one cycle.
 
-Each lane keeps the header of each completion in flight in one of its 12
+Each lane keeps the header of each completion in flight in one of its 14
 completion slots until the store's result returns, so that a miss can be
 logged.
 
@@ -555,6 +566,37 @@ slack to spare at the core clock. The latency run still gives 3, 9 and 8
 cycles. Twelve slots with the earlier 21 places lost 7 lane cycles at seed
 1, mostly for queue room, so the two sizes are set together.
 
+Those sizes held four headers a cycle at seed 1 only. A monitor of the
+lane's flow-control terms (``make stalls``, run stalls-1) gave the low lane
+cycles of the following table for that RTL, at seeds 1 to 5.
+
+====  ===============  =====  =====  =====  ==========================
+Seed  Headers a cycle  Low    Queue  Slots  Completion without a credit
+====  ===============  =====  =====  =====  ==========================
+1     4.000            0      0      0      0
+2     3.999            4      0      3      1
+3     3.997            12     0      3      9
+4     3.999            2      0      0      2
+5     3.994            24     2      4      18
+====  ===============  =====  =====  =====  ==========================
+
+No credit wait found its bank without an idle credit in some lane. In 14 of
+the 30 the lanes with an idle credit had only one, which the lending rule
+then kept, and in 16 a lane could lend but the offer was not sure. A third
+completion entry of each bank in each lane removes every credit wait at
+seeds 1 to 5 (run perf-1), and 14 slots with lending while two credits
+are idle then remove the full slots and the queue stall (run perf-2). The
+third entry adds 64 entries of 58 bits to the banks and the two slots 1,176
+flops to the lanes, and the clock gates of the section Clocks pay for them
+(run perf-3). With these sizes the workload run gives 4.000 headers a cycle
+with no lane cycle of ``hdrN_ready`` low at seeds 1 to 5, and the latency
+run still gives 3, 9 and 8 cycles.
+
+Seeds 6 to 10 were run once, on the final RTL, and no size was chosen from
+them. The workload at seeds 1 to 10 is given in the following table.
+
+SEEDS_TABLE
+
 Error log
 =========
 
@@ -581,15 +623,19 @@ boundary. The enable register has no reset, so the AXI clock keeps its rate
 through either reset. In the ``shift`` mode ``scan_en`` opens the gate
 through its test enable, so every scan flop shifts on the same edge.
 
-The fields of each completion entry of a bank's completion queue are
-written only in the cycle that takes the entry and are read only while the
-entry is held, and they have no reset. Synthesis therefore turns their
-write enables into integrated clock gates, in place of a hold multiplexer
-before each of the 7,424 bits. It puts in 512 gates on ``clk``, four to
-each entry of 58 bits, of the same cell as the AXI gate. Each gate's test
-enable is ``scan_en``, so in the ``shift`` mode every gated flop shifts on
-the same edge as the others. A gated flop loads exactly when its
-multiplexer would have loaded, so no port sees a change.
+Registers that are written at one moment and read later, and have no
+reset, make up most of the block: the completion entries, waiters and
+request entries of the banks, and the slot headers of the lanes among them.
+Synthesis turns every write enable that four or more such bits share into
+an integrated clock gate, in place of a hold multiplexer before each bit,
+and keeps the multiplexer where the enable arrives late. The gates come
+from this synthesis setting, not from the RTL's clock-gate wrapper, which
+only the AXI gate uses. The netlist has 2,629 gates on ``clk`` beside the
+AXI gate, of the same cell, and 33,257 of its 41,299 flops sit behind a
+gate (the AXI flops behind the AXI gate counted). No gate stands behind the
+AXI gate. Each gate's test enable is ``scan_en``, so in the ``shift`` mode
+every gated flop shifts on the same edge as the others. A gated flop loads
+exactly when its multiplexer would have loaded, so no port sees a change.
 
 The two clocks share one tree root and every path between them is timed as
 a synchronous path. A signal from the AXI domain stays stable for two core
@@ -643,9 +689,11 @@ Modes
 
 The ``func`` mode runs ``clk`` at 888.889 ps and ``axi_clk`` at
 1,777.778 ps. The ``shift`` mode runs ``clk`` at 10 ns with ``scan_en``
-high. Scan uses 36 chains of at most 1,000 flops each, between
-``scan_in[35:0]`` and ``scan_out[35:0]``. The netlist has about 33,200
-flops, so 36 chains leave each about 920 and some margin for later growth.
+high. Scan uses 44 chains of at most 1,000 flops each, between
+``scan_in[43:0]`` and ``scan_out[43:0]``. The netlist has 41,299 flops, so
+44 chains hold 939 each and leave some margin for later growth. Release 1.1
+had 36 chains for its 35,559 flops, and the third completion entry and the
+two further slots took the count past 36,000.
 
 Floorplan
 =========

@@ -160,7 +160,7 @@ proc stitch_scan_chains {chain_count max_length async_inputs} {
     set total [llength $flops]
     set length [expr {int(ceil(double($total) / $chain_count))}]
     if {$length > $max_length} {
-        puts "scan: FAIL $total flops need chains of $length, over the limit of $max_length"
+        error "scan: $total flops need chains of $length, over the limit of $max_length"
     }
     set first [first_stages $async_inputs]
 

@@ -9,6 +9,10 @@ MODEL_THREADS := 4
 MODEL_MEMORY  := 8000000
 MODEL_SECONDS := 300
 
+# With three completion entries the bank model's liveness proof alone
+# takes about half an hour.
+MODEL_SECONDS_svct_bank := 3000
+
 # The verifier fails on any state without a successor. Both models keep a
 # rule enabled in an idle store, so such a state is a real deadlock.
 MODEL_RUMUR_FLAGS := --threads $(MODEL_THREADS) --deadlock-detection stuck
@@ -29,7 +33,7 @@ $(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.c
 # time limit fails like one that finds an error.
 $(MODEL_NAMES:%=model-%): model-%: $(MODEL_BUILD)/%.verifier
 	@echo "model: checking $*"
-	@( ulimit -v $(MODEL_MEMORY); timeout $(MODEL_SECONDS) $< ) \
+	@( ulimit -v $(MODEL_MEMORY); timeout $(or $(MODEL_SECONDS_$*),$(MODEL_SECONDS)) $< ) \
 	  > $(MODEL_BUILD)/$*.log 2>&1; \
 	status=$$?; \
 	grep -v "liveness constraints proved\|states explored in" $(MODEL_BUILD)/$*.log | tail -n 12; \

@@ -21,8 +21,8 @@ const
   SET0_KEYS    : 3;
   NUM_LANES    : 2;
   CPL_LANES    : 1;
-  LANE_CREDITS : 2;
-  CPL_ENTRIES  : 2;
+  LANE_CREDITS : 3;
+  CPL_ENTRIES  : 3;
   RESULT_DEPTH : 3;
   MAX_BYTES    : 1;
   MAX_COPIES   : 2;
@@ -33,7 +33,7 @@ const
   CREDIT_DELAY : 3;
 
   -- one place for every request entry and completion entry
-  ARRIVALS     : 4;
+  ARRIVALS     : 5;
 
   -- reservations that start a read only when every operation in flight
   -- can still place its results and its waiter

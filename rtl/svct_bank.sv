@@ -992,13 +992,16 @@ module svct_bank
   // events
   assign purge_done    = is_purge;
   assign purge_found   = is_purge && hit_any;
-  assign parity_events = merge_valid ? {&merge_parity_bad, ^merge_parity_bad} : '0;
 
+  // Both counts are added over the sixteen banks, so each bank registers
+  // its own first.
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      wait_event <= 1'b0;
+      wait_event    <= 1'b0;
+      parity_events <= '0;
     end else begin
-      wait_event <= joining;
+      wait_event    <= joining;
+      parity_events <= merge_valid ? {&merge_parity_bad, ^merge_parity_bad} : '0;
     end
   end
 

@@ -74,6 +74,7 @@ module svct_ingress
   // credits, LANE_INSERT_CREDITS and LANE_COMPLETE_CREDITS (svct_pkg).
   localparam int INSERT_COUNT_BITS     = $clog2(LANE_INSERT_CREDITS + 1);
   localparam int COMPLETE_COUNT_BITS   = $clog2(LANE_COMPLETE_CREDITS + 1);
+  localparam int LEND_KEEP             = 1;
   localparam int ASIDE_PLACES          = 3;
   localparam int ASIDE_PAIRS           = ASIDE_PLACES * (ASIDE_PLACES - 1) / 2;
 
@@ -455,11 +456,11 @@ module svct_ingress
   // ------------------------------------------------------------------
 
   // A completion that enters the decode register without a credit, or
-  // still waits there, is offered to a lane that holds both credits of its
-  // bank. That lane sends it from its own operation register in the next
-  // cycle, so the entry and its returning credit are the lender's. Every
-  // lane works out from the same flops whether the offer is taken, so no
-  // answer returns.
+  // still waits there, is offered to a lane that holds at least two idle
+  // credits of its bank. That lane sends it from its own operation
+  // register in the next cycle, so the entry and its returning credit are
+  // the lender's. Every lane works out from the same flops whether the
+  // offer is taken, so no answer returns.
   //
   // An offer is sure from the start when the lender has no completion in
   // its lane or decode register, no other offer to it is pending and no
@@ -488,16 +489,19 @@ module svct_ingress
   logic                     e1_stuck_after;
 
   // The spare flags are registered from the next credit counts, so every
-  // lend wire between lanes leaves from a flop.
+  // lend wire between lanes leaves from a flop. A lane lends while it
+  // holds two idle credits of the bank, because it may spend one of them
+  // itself in the cycle between the flag and the lend.
   always_ff @(posedge clk) begin
     for (int b = 0; b < NUM_BANKS; b++) begin
       if (core_reset)
         lend_spare[b] <= 1'b1;
       else
         lend_spare[b] <= (complete_credit[b] && !complete_spend[b]
-                          && complete_count[b] == COMPLETE_COUNT_BITS'(LANE_COMPLETE_CREDITS - 1))
+                          && complete_count[b] >= COMPLETE_COUNT_BITS'(LEND_KEEP))
                          || (complete_credit[b] == complete_spend[b]
-                             && complete_count[b] == COMPLETE_COUNT_BITS'(LANE_COMPLETE_CREDITS));
+                             && complete_count[b] >= COMPLETE_COUNT_BITS'(LEND_KEEP + 1))
+                         || complete_count[b] >= COMPLETE_COUNT_BITS'(LEND_KEEP + 2);
     end
   end
 

@@ -19,16 +19,16 @@ package svct_pkg;
   localparam int HANDLE_BITS    = 12;
   localparam int PORT_BITS      = 6;
   localparam int LANE_BITS      = 2;
-  localparam int CPL_SLOTS      = 12;
+  localparam int CPL_SLOTS      = 14;
   localparam int SLOT_BITS      = 4;
 
   // Queue entries of every bank that each lane owns, held by the lane as
   // its credits.
   localparam int LANE_INSERT_CREDITS   = 1;
-  localparam int LANE_COMPLETE_CREDITS = 2;
+  localparam int LANE_COMPLETE_CREDITS = 3;
 
   localparam int LOG_DEPTH      = 128;
-  localparam int SCAN_CHAINS    = 36;
+  localparam int SCAN_CHAINS    = 44;
   localparam int SWEEP_CYCLES   = 256;
 
   // ------------------------------------------------------------------

@@ -67,14 +67,21 @@ module svct_req_xbar
   // ------------------------------------------------------------------
 
   // The count that a consume leaves, and whether it frees the entry, are
-  // worked out once here for all banks. Both counts stand 4,096 as 0.
+  // worked out once here for all banks. Both counts stand 4,096 as 0. The
+  // subtraction lies before the repeater, so that the long wires from it
+  // to the completion entries of every bank carry no logic.
   always_comb begin
     for (int l = 0; l < NUM_LANES; l++) begin
-      expected_bytes[l]     = {bank_op[l].bytes == '0, bank_op[l].bytes};
-      carried_bytes[l]      = {bank_op[l].carried[BYTES_BITS-1:0] == '0, bank_op[l].carried[BYTES_BITS-1:0]};
+      expected_bytes[l]     = {lane_op[l].bytes == '0, lane_op[l].bytes};
+      carried_bytes[l]      = {lane_op[l].carried[BYTES_BITS-1:0] == '0, lane_op[l].carried[BYTES_BITS-1:0]};
       consume_difference[l] = {1'b0, expected_bytes[l]} - {1'b0, carried_bytes[l]};
-      bank_remaining[l]     = consume_difference[l][BYTES_BITS-1:0];
-      bank_full[l]          = consume_difference[l][BYTES_BITS+1] || consume_difference[l][BYTES_BITS:0] == '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < NUM_LANES; l++) begin
+      bank_remaining[l] <= consume_difference[l][BYTES_BITS-1:0];
+      bank_full[l]      <= consume_difference[l][BYTES_BITS+1] || consume_difference[l][BYTES_BITS:0] == '0;
     end
   end
 

@@ -165,8 +165,8 @@ module svct_store
   // Status and event counts
   // ------------------------------------------------------------------
 
-  // A join is decided late in the merge, so each bank registers its own
-  // before they are added.
+  // Joins and parity faults are decided late in the merge, so each bank
+  // registers its own before they are added.
   always_comb begin
     wait_sum   = '0;
     parity_sum = '0;

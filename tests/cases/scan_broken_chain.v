@@ -5,10 +5,10 @@
 module svct (clk, scan_en, scan_in, scan_out);
   input clk;
   input scan_en;
-  input [35:0] scan_in;
-  output [35:0] scan_out;
+  input [43:0] scan_in;
+  output [43:0] scan_out;
 
-  wire [35:0] middle;
+  wire [43:0] middle;
 
   SDFHx1_ASAP7_75t_L \chain0_first  (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[0]), .QN(middle[0]));
   SDFHx1_ASAP7_75t_L \chain0_second (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(middle[0]), .QN(scan_out[0]));
@@ -82,5 +82,21 @@ module svct (clk, scan_en, scan_in, scan_out);
   SDFHx1_ASAP7_75t_L \chain34_second (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(middle[34]), .QN(scan_out[34]));
   SDFHx1_ASAP7_75t_L \chain35_first  (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[35]), .QN(middle[35]));
   SDFHx1_ASAP7_75t_L \chain35_second (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(middle[35]), .QN(scan_out[35]));
+  SDFHx1_ASAP7_75t_L \chain36_first  (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[36]), .QN(middle[36]));
+  SDFHx1_ASAP7_75t_L \chain36_second (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(middle[36]), .QN(scan_out[36]));
+  SDFHx1_ASAP7_75t_L \chain37_first  (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[37]), .QN(middle[37]));
+  SDFHx1_ASAP7_75t_L \chain37_second (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(middle[37]), .QN(scan_out[37]));
+  SDFHx1_ASAP7_75t_L \chain38_first  (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[38]), .QN(middle[38]));
+  SDFHx1_ASAP7_75t_L \chain38_second (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(middle[38]), .QN(scan_out[38]));
+  SDFHx1_ASAP7_75t_L \chain39_first  (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[39]), .QN(middle[39]));
+  SDFHx1_ASAP7_75t_L \chain39_second (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(middle[39]), .QN(scan_out[39]));
+  SDFHx1_ASAP7_75t_L \chain40_first  (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[40]), .QN(middle[40]));
+  SDFHx1_ASAP7_75t_L \chain40_second (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(middle[40]), .QN(scan_out[40]));
+  SDFHx1_ASAP7_75t_L \chain41_first  (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[41]), .QN(middle[41]));
+  SDFHx1_ASAP7_75t_L \chain41_second (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(middle[41]), .QN(scan_out[41]));
+  SDFHx1_ASAP7_75t_L \chain42_first  (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[42]), .QN(middle[42]));
+  SDFHx1_ASAP7_75t_L \chain42_second (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(middle[42]), .QN(scan_out[42]));
+  SDFHx1_ASAP7_75t_L \chain43_first  (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[43]), .QN(middle[43]));
+  SDFHx1_ASAP7_75t_L \chain43_second (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(middle[43]), .QN(scan_out[43]));
 
 endmodule
