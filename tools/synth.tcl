@@ -62,12 +62,14 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 # Clock gates
 # ----------------------------------------------------------------------
 
-# The fields of a completion entry are written only when the entry is
-# taken and read only while it is held, so their write enable goes to
-# clock gates in place of a hold multiplexer before every bit. Synthesis
-# ties the test enable of these gates low, and the scan step of the layout
-# joins it to scan_en.
-set_clock_gating -cells ICGx2_ASAP7_75t_L {u_store.g_bank*.u_bank.complete_entry*}
+# Registers that share a write enable over at least four bits get a clock
+# gate in place of a hold multiplexer before every bit: the completion
+# entries, waiters and request entries of the banks, the slot headers of
+# the lanes and the other fields written once and read later. Synthesis
+# keeps the multiplexer where the enable is late. Synthesis ties the test
+# enable of these gates low, and the scan step of the layout joins it to
+# scan_en. No gate goes behind the AXI clock gate in the same module.
+set_clock_gating -cells ICGx2_ASAP7_75t_L -min_bits 4 -not_behind_gates
 
 # ----------------------------------------------------------------------
 # Build and reports
