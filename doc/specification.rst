@@ -595,7 +595,23 @@ run still gives 3, 9 and 8 cycles.
 Seeds 6 to 10 were run once, on the final RTL, and no size was chosen from
 them. The workload at seeds 1 to 10 is given in the following table.
 
-SEEDS_TABLE
+====  ===============  =====  =====  =====  ==========================
+Seed  Headers a cycle  Low    Queue  Slots  Completion without a credit
+====  ===============  =====  =====  =====  ==========================
+1     4.000            0      0      0      0
+2     4.000            0      0      0      0
+3     4.000            0      0      0      0
+4     4.000            0      0      0      0
+5     4.000            0      0      0      0
+6     4.000            0      0      0      0
+7     4.000            0      0      0      0
+8     4.000            0      0      0      0
+9     3.999            3      2      1      0
+10    4.000            0      0      0      0
+====  ===============  =====  =====  =====  ==========================
+
+At seed 9 the verdict queue lacked room in 2 lane cycles and every slot
+was taken in one, so four headers a cycle is not met at every seed.
 
 Error log
 =========

@@ -45,6 +45,10 @@ place-5   2dd3b12, 2026-12-22   placement   -134.6 ps  -1,663 ps   not run   0  
 route-13  2dd3b12, 2026-12-22   GDS         +50.7 ps   0 ps        7.4 ps    0         0      40,336 um2
 b0-3      2dd3b12, 2026-12-22   ECO, GDS    +48.2 ps   0 ps        5.3 ps    n/a       0      40,579 um2
 stalls-1  bcd5522, 2026-12-23   workload    n/a        n/a         n/a       n/a       n/a    n/a
+perf-1    f0f9823+, 2026-12-23  placement   -112.9 ps  -4,415 ps   not run   n/a       n/a    n/a
+perf-2    f0f9823+, 2026-12-23  placement   -63.2 ps   -2,262 ps   not run   n/a       n/a    n/a
+perf-3    f0f9823+, 2026-12-23  placement   -52.0 ps   -108 ps     not run   n/a       n/a    n/a
+stalls-2  6d2a528, 2026-12-23   workload    n/a        n/a         n/a       n/a       n/a    n/a
 ========  ====================  ==========  =========  ==========  ========  ========  =====  ===========
 
 The commit ``a87dd46+`` is that commit with the RTL of its working tree,
@@ -60,6 +64,11 @@ layout, and their workload figures are in their record. Run b0-2 is the B0
 ECO on route-12, and run b0-3 that on route-13. Runs place-5 and route-13
 are one build, a clean clone of commit 2dd3b12 made by ``make -j2 all``,
 and place-5 gives its placement.
+Runs perf-1 to perf-3 were built in separate folders from commit f0f9823
+with the RTL and synthesis setting that their records give. The RTL of
+perf-3 differs from that of commit 6d2a528 only in its 36 scan chains,
+which row C11 of the design review then raised to 44. Their workload
+figures are in their records.
 
 Records
 =======
@@ -107,6 +116,12 @@ Records
   ECO on it, each with its whole sign-off and its release run.
 * stalls-1: the lane stall causes of release 1.1 at seeds 1 to 5, before
   any change of release 1.2.
+* perf-1 to perf-3: three attempts at four headers a cycle at every seed
+  from 1 to 5, judged at synthesis and placement: a third completion
+  entry (over the outline), then 14 slots with gates on the held fields
+  (goal met, still over), then gates on every shared enable with the two
+  placed-timing fixes (goal met within the outline).
+* stalls-2: the workload at seeds 1 to 10 on the RTL of release 1.2.
 * b0-1: the B0 stepping, a hold and transition ECO on the routed database
   of route-10 under the 10 ps hold uncertainty and 75 ps data transition of
   B0, with the whole sign-off of B0 run on it (``SIGNOFF OPEN``, the
