@@ -738,26 +738,30 @@ and twice that to its width, at most 0.55% of its area, which moves the
 share below 46% by at most 0.25 points.
 The layout target check accepts 46% within half a point, twice that step.
 
-The area figures of the netlist are given in the following table (run
-place-5 of the run table).
+The area figures of the netlist of release 1.2 are given in the following
+table (run route-14 of the run table).
 
 ============================  ============
 Item                          Area (um2)
 ============================  ============
 16 tag banks (16.72 x 42)     11,236
 2 log macros (16.72 x 21.6)   722
-standard cells, after scan    23,533
-core, rounded up, at 45.9%    77,272
+standard cells, after scan    23,935
+core, rounded up, at 45.9%    78,134
 ============================  ============
 
-The core is then 393.1 by 196.6 um, with a 2.16 um margin to a die of
-397.44 by 200.88 um (79,838 um2), within the outline bound of 81,000 um2.
-The standard cells come to 446 um2 under the budget above. The clock
-gates of the completion entries (Clocks) make the difference: the netlist
-of place-5 has 1,106 um2 less standard-cell area than that of route-12,
-the gates' 142 um2 counted. The plan's estimate of 295 by 147 um assumed
-50,000 cells of about 0.16 um2, against 137,126 cells of the synthesized
-netlist.
+The core is then 395.3 by 197.6 um, the tallest of the rule above, with a
+2.16 um margin to a die of 399.65 by 201.96 um (80,714 um2), within the
+outline bound of 81,000 um2. The standard cells come to 44 um2 under the
+budget above. The flops grow from 35,559 in release 1.1 to 41,299, 4,888
+of them for the third completion entry and the two further slots (section
+Lane flow control) and most of the rest for the order of 12 completion
+entries in each bank. The clock gates of the section Clocks pay for them:
+the netlist of route-14 has 402 um2
+more standard-cell area than that of release 1.1 (23,533 um2, run place-5),
+whose die was 397.44 by 200.88 um. The plan's estimate of 295 by 147 um
+assumed 50,000 cells of about 0.16 um2, against 117,897 cells of the
+synthesized netlist.
 
 Placement of units
 ------------------

@@ -541,32 +541,43 @@ Runs and figures
 ----------------
 
 The results of the twelve runs of ``make bench``, with seed 1, at commit
-d388ca0 are given in the following table. The testbench is built with the
-RTL's assertions enabled, and none of them fired. That RTL has two
-completion credits of every bank for each lane, lent between lanes, 12
-completion slots, a verdict queue of 24 places in each lane, and the core
-reset at the fifth core edge. All twelve runs pass.
+6d2a528 (release 1.2) are given in the following table. The testbench is
+that of release 1.0, locked, and is built with the RTL's assertions
+enabled, none of which fired. That RTL has three completion credits of
+every bank for each lane, lent between lanes while two are idle, 14
+completion slots, a verdict queue of 24 places in each lane, 44 scan
+chains and the core reset at the fifth core edge. All twelve runs pass.
 
 =========  ======  ======  ===============================================
 Run        Result  Cycles  Figures and counts
 =========  ======  ======  ===============================================
-workload   pass    9,420   4.000 headers a cycle against a goal of 4.0
+workload   pass    9,034   4.000 headers a cycle against a goal of 4.0,
+                           no lane cycle of ``hdrN_ready`` low
 latency    pass    2,792   posted 3, request 9, completion 8 (bounds 5, 9, 9)
 setfull    pass    3,930   at the wait limit, 13 releases and 19 timeouts
-stress     pass    12,362  peak of 4,400 outstanding, 1,130 waits,
-                           1,096 set-full timeouts
+stress     pass    12,394  peak of 4,400 outstanding, 1,108 waits,
+                           1,075 set-full timeouts
 types      pass    2,102
-routing    pass    5,086   at most 13 completions in flight on each lane
+routing    pass    5,086   at most 15 completions in flight on each lane
 log        pass    6,094   a miss at the full log stored with a pop one
                            edge before and in its cycle, lost with one after
 duplicate  pass    2,768   A forwarded and C unexpected at gaps of 2 to 6
 axi        pass    4,816
 fanin      pass    8,332   lane 0 took 23 posted headers with its link held,
                            every lent part forwarded
-resets     pass    8,388   every access taken at the edge of the core reset
+resets     pass    8,444   every access taken at the edge of the core reset
                            tables, on both AXI phases
-npready    pass    2,754
+npready    pass    2,758
 =========  ======  ======  ===============================================
+
+The workload run still prints the slot count of release 1.1 (12) in its
+line on full slots, because the testbench is locked. With 14 slots the
+line counts low cycles with 12 or more completions in flight.
+
+Release 1.0 and 1.1 (commit d388ca0 for these runs) had two credits of
+every bank for each lane and 12 slots. Their workload run took 9,420
+cycles, their routing run found at most 13 completions in flight on each
+lane, and their stress run 1,130 waits and 1,096 set-full timeouts.
 
 The resets run was written for a core that entered reset at edge 3, and
 failed on the delayed core reset with lines such as the following.
@@ -615,41 +626,54 @@ and the lane takes 23.
 Throughput
 ----------
 
-The workload run printed the following lines.
+The workload run of release 1.2 printed the following lines.
 
 .. code-block:: text
 
-   workload: 16000 headers in 4000 cycles, 66.5% for the tag store, 1146 requests outstanding
+   workload: 16000 headers in 4000 cycles, 65.1% for the tag store, 1129 requests outstanding
    workload: hdr_ready low in 0 of 16000 lane cycles (0.00%)
    workload: 0 of them with enough completions in flight to take all 12 completion slots
-   workload: np_ready low in 2255 of 16000 lane cycles (14.1%)
+   workload: np_ready low in 3160 of 16000 lane cycles (19.8%)
    FIGURE headers_per_cycle 4.000
 
 The rate of 4.000 headers a cycle meets the goal of 4.0 at seed 1.
-``hdrN_np_ready`` was low in 14.1% of the lane cycles and cost no header,
+``hdrN_np_ready`` was low in 19.8% of the lane cycles and cost no header,
 because each lane then offered a posted header or a completion. It is low
 so often because a lane holds one request entry of each bank, whose credit
 returns only when the bank frees the entry, and because every request
 already accepted counts against the three set-aside places.
 
-Other seeds still lose lane cycles. The workload run at commit a8f0a0c,
-with the RTL's assertions enabled, gives the figures of the following
-table.
+``make stalls`` runs the workload at seeds 1 to 10 in a wrapper that
+names the cause of every lane cycle with ``hdrN_ready`` low, one edge
+before the ready flop loads, and matches each with the testbench's own
+count (``sim/stall_harness.sv``). Its own check forces one queue stall on
+lane 0 and must count it (``make check-stalls``, part of ``make
+check-selftest``). The figures of release 1.1 (run stalls-1, RTL of commit
+bcd5522) and release 1.2 (run stalls-2, RTL of commit 6d2a528) are given in
+the following table as headers a cycle and low lane cycles.
 
-====  ===============  ==============  =======================
-Seed  Headers a cycle  hdrN_ready low  Low with slots all busy
-====  ===============  ==============  =======================
-1     4.000            0               0
-2     3.999            4               4
-3     3.997            12              5
-4     3.999            2               0
-5     3.994            24              8
-====  ===============  ==============  =======================
+====  ===============  ===============
+Seed  Release 1.1      Release 1.2
+====  ===============  ===============
+1     4.000, 0         4.000, 0
+2     3.999, 4         4.000, 0
+3     3.997, 12        4.000, 0
+4     3.999, 2         4.000, 0
+5     3.994, 24        4.000, 0
+6     4.000, 0         4.000, 0
+7     3.997, 11        4.000, 0
+8     4.000, 0         4.000, 0
+9     3.997, 12        3.999, 3
+10    4.000, 1         4.000, 0
+====  ===============  ===============
 
-At seed 5 most of the 24 low lane
-cycles are completions that wait for a credit, 10 of them while no lane
-had an idle credit of the bank. The Autoharp-SVCT Specification, section
-Lane flow control, gives these figures and the sizes that they set.
+Seeds 1 to 5 are the measurement set from which the sizes of release 1.2
+were chosen. Seeds 6 to 10 were run once on the RTL of release 1.2, and no
+size was chosen from them. Their figures for release 1.1 were printed too
+by the first run of the target, before any change. At seed 9 release 1.2
+loses 2 lane cycles for verdict-queue room and 1 for full slots. The
+Autoharp-SVCT Specification, section Lane flow control, gives the causes
+and the sizes that they set.
 
 Coverage and mutants
 --------------------
