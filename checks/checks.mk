@@ -184,6 +184,7 @@ check-selftest-layout:
 	$(call expect_failure,$(SELFTEST_DIR)/macros.log,^macros +FAIL,python3 checks/layout_targets.py $(BAD_DEF) $(LEF_ARGS) --checks macros)
 	$(call expect_failure,$(SELFTEST_DIR)/utilization.log,^utilization +FAIL,python3 checks/layout_targets.py $(BAD_DEF) $(LEF_ARGS) --checks utilization)
 	$(call expect_failure,$(SELFTEST_DIR)/utilization_47.log,^utilization +FAIL,python3 checks/layout_targets.py $(BAD_UTIL_DEF) $(LEF_ARGS) --checks utilization)
+	$(call expect_failure,$(SELFTEST_DIR)/keepout.log,^keep-outs +FAIL.*u_keepout_near,python3 checks/layout_targets.py tests/cases/layout_keepout.def $(LEF_ARGS) --checks macros)
 	$(call expect_failure,$(SELFTEST_DIR)/m7.log,^M7 reserve +FAIL,python3 checks/layout_targets.py $(BAD_DEF) $(LEF_ARGS) --checks m7)
 	$(call expect_failure,$(SELFTEST_DIR)/chains.log,^scan chains +FAIL,python3 checks/layout_targets.py $(BAD_DEF) $(LEF_ARGS) --checks scan)
 	$(call expect_failure,$(SELFTEST_DIR)/outline.log,^outline +FAIL,python3 checks/layout_targets.py $(BAD_MIX_DEF) $(LEF_ARGS) --checks outline)
