@@ -67,10 +67,13 @@ response is pending, taking address and data in the same cycle. It accepts a
 read when ``s_axi_arvalid`` is high and no read data is pending. Every ready
 is driven from a flop. A write and a read accepted at the same edge are both
 taken, and the write acts first, so the read data reflect it. Byte strobes
-are honoured byte by byte on read-write registers. A write to a command
-register or a counter acts when any strobe bit is set. Reads of unmapped
-addresses return 0, and writes to them and to read-only registers are
-ignored. Every response is OKAY.
+are honoured byte by byte on read-write and RW1C registers. A write to a
+command register or a counter acts when any strobe bit is set. ``PURGE``
+takes its key from all of ``s_axi_wdata``, so it is written with all four
+strobes. Reads of unmapped addresses return 0, and writes to them and to
+read-only registers are ignored. Write-only registers and bits outside a
+register's fields read as 0, and writes to those bits are ignored. Every
+response is OKAY.
 
 Core reset
 ----------
@@ -125,12 +128,14 @@ Offset          Name              Access  Reset       Content
 0x004           UPSTREAM          RW      0x00000000  [5:0] upstream port; 48 to 63 name none
 0x008           WAIT_LIMIT        RW      0x00001000  [15:0] wait limit in core cycles
 0x00C           STATUS            RO      0x00000001  [0] sweep running, [1] purge busy, [2] purge
-                                                      found, [3] log not empty
+                                                      found, 0 while a purge is busy, [3] log not
+                                                      empty
 0x010           IRQ_STATUS        RW1C    0x00000000  [0] parity, [1] overlap, [2] log_overflow,
                                                       [3] unexpected
 0x014           IRQ_ENABLE        RW      0x00000000  same bits as IRQ_STATUS
 0x018           PURGE             WO      0x00000000  [29:0] key {requester ID, tag}, starts a purge
-0x040           LOG_DATA0         RO      0x00000000  oldest logged header, bits [31:0]
+0x040           LOG_DATA0         RO      0x00000000  oldest logged header, bits [31:0], 0 while
+                                                      the log is empty
 0x044           LOG_DATA1         RO      0x00000000  bits [63:32]
 0x048           LOG_DATA2         RO      0x00000000  bits [95:64]
 0x04C           LOG_DATA3         RO      0x00000000  bits [127:96]
@@ -148,10 +153,10 @@ Offset          Name              Access  Reset       Content
 
 RC marks a counter that any write clears. ``CNT_DROP[c]`` counts verdicts
 with cause *c* as they transfer on the verdict links, at 0x08C for cause 1
-up to 0x0A4 for cause 7. ``err_irq`` is high while any bit of
-``IRQ_STATUS & IRQ_ENABLE`` is set. The reset value of ``RANGE[p]`` gives an
-empty range. Every register but ``ID`` is cleared by a core reset and left
-as it is by an AXI reset.
+up to 0x0A4 for cause 7. ``err_irq`` is registered on ``axi_clk`` and
+follows the OR of ``IRQ_STATUS & IRQ_ENABLE`` at the next AXI edge. The
+reset value of ``RANGE[p]`` gives an empty range. Every register but ``ID``
+is cleared by a core reset and left as it is by an AXI reset.
 
 A purge removes the entry of one key, for a request whose completion will
 never come. Its operation runs in the bank like a retire without a verdict,
@@ -216,7 +221,10 @@ Log write against an AXI read or pop
 Counter read while it counts
   A read returns the counter's value at the core edge at which the read data
   is taken, and an event in that cycle shows in the next read. A clear takes
-  effect at one core edge, and events of that cycle count after it.
+  effect at one core edge, and events of that cycle count after it. An
+  event counts at the core edge after its transfer, so a header or verdict
+  that transfers at the AXI edge that takes the clear is counted after it,
+  and one that transfers at an earlier edge is cleared.
 
 Interrupt status write against a new event
   A new event in the same core cycle as the write that clears its bit leaves

@@ -119,7 +119,9 @@ A completion goes to the lowest-numbered downstream port whose range holds
 its requester bus. When two or more downstream ranges hold it, the
 ``overlap`` bit of ``IRQ_STATUS`` is set. A completion whose bus lies in no
 downstream range goes to the upstream port if the bus lies outside the
-upstream port's range, and is otherwise dropped with cause no route.
+upstream port's range, and is otherwise dropped with cause no route. When
+``UPSTREAM`` names no port, a completion whose bus lies in no downstream
+range is dropped with cause no route.
 Completions are looked up in the tag store whatever their route, so a
 completion with no route still retires its entry. The store's outcome takes
 precedence: an unexpected completion is reported as unexpected even when it
@@ -664,10 +666,13 @@ Resets
 
 Each domain has its own active-low reset input, ``core_rst_n`` for ``clk``
 and ``axi_rst_n`` for ``axi_clk``. Each passes through a two-flop
-synchronizer in its own domain, for assertion as well as release. The AXI
-reset then passes one further register, so the AXI domain enters and leaves
-reset at the third AXI edge that samples the changed pin. The core reset
-passes three further registers, so the core enters and leaves reset at the
+synchronizer in its own domain, for assertion as well as release.
+``core_rst_n`` must stay low for at least 1 ns and ``axi_rst_n`` for at
+least 2 ns, one cycle of each synchronizer's clock with its setup and hold.
+A shorter pulse may be missed. The AXI reset then passes one further
+register, so the AXI domain enters and leaves reset at the third AXI edge
+that samples the changed pin. The core reset passes three further
+registers, so the core enters and leaves reset at the
 fifth core edge that samples the changed pin. From the third edge the
 synchronizer output closes the port handshake flops (``hdrN_ready``,
 ``hdrN_np_ready``, ``vrdN_valid`` and the AXI readies), and it holds them
@@ -689,10 +694,13 @@ pointers, interrupt status and the configuration (ranges, upstream port,
 wait limit, interrupt enables), and then sweeps every tag-store word to zero
 in 256 cycles. ``hdrN_ready`` and ``hdrN_np_ready`` stay low and
 ``vrdN_valid`` stays low from the third core edge that samples
-``core_rst_n`` low until the sweep ends. The first header offered when
-``hdrN_ready`` rises is accepted. The register port closes before the core
-enters reset and opens again during the sweep, at the AXI edges given in
-the Register port section of the Autoharp-SVCT Interface.
+``core_rst_n`` low until the sweep ends. Counting from 1', the first core
+edge that samples ``core_rst_n`` high, ``hdrN_ready`` and ``hdrN_np_ready``
+rise at edge 262', the 257th core edge after the core leaves reset at edge
+5'. The first header offered when ``hdrN_ready`` rises is accepted. The
+register port closes before the core enters reset and opens again during
+the sweep, at the AXI edges given in the Register port section of the
+Autoharp-SVCT Interface.
 
 An AXI reset alone returns the AXI4-Lite slave to idle and abandons the
 transfer in progress, whose response is never given. Traffic, configuration,
