@@ -61,9 +61,12 @@ header may change or withdraw an offer that has not transferred.
 Register port
 =============
 
-The slave handles one write and one read at a time. It accepts a write
-when ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high and no write
-response is pending, taking address and data in the same cycle. It accepts a
+The slave handles one write and one read at a time. The address and the
+data of a write transfer at one edge or at different edges, in either
+order. ``s_axi_awready`` is high while no write address is held and no
+write response is pending, and ``s_axi_wready`` likewise for the data. The
+half that transfers first is held until the other half transfers, and the
+write is accepted at that edge. It accepts a
 read when ``s_axi_arvalid`` is high and no read data is pending. Every ready
 is driven from a flop. A write and a read accepted at the same edge are both
 taken, and the write acts first, so the read data reflect it. Byte strobes
@@ -96,8 +99,11 @@ last write acts on the core             4                   5
 core enters reset                       5                   5
 ======================================  ==================  ==================
 
-A read taken at the last AXI edge returns the register values from before
-the reset. Responses to transfers taken before the port closed are given as
+A half of a write that has transferred when the port closes is held
+through the core reset, and the write is accepted when its other half
+transfers after the port opens again, so it acts on the core after the
+reset. An AXI reset discards a held half. A read taken at the last AXI
+edge returns the register values from before the reset. Responses to transfers taken before the port closed are given as
 usual while the core is in reset. The core leaves reset at edge 5', and the
 port opens again during the sweep, as the following table gives.
 
@@ -203,7 +209,9 @@ AXI write to a range while headers use it
 
 Log write against an AXI read or pop
   The log writes at most one header in each core cycle, and the lanes take
-  turns. A pop takes effect in the core cycle after the AXI edge that takes
+  turns. Within a lane, the completion slots whose headers wait for the log
+  take turns in slot order, from the slot after the one last logged, so a
+  header waits at most one round of the lane's waiting slots. A pop takes effect in the core cycle after the AXI edge that takes
   the write to ``LOG_POP``. A header whose write falls in that cycle is
   held and written in the next cycle, after the pop, and the log takes no
   other header in the cycle of the pop. The pop has then freed a place, so

@@ -323,12 +323,18 @@ Results and verdicts
 
 Each bank puts its results into a result FIFO of its own. The response
 crossbar moves at most one result a cycle into each lane's verdict queue,
-which holds 24 verdicts. One place is kept for a result that may arrive at
-the edge at which the lane takes a header, so the queue takes the verdicts
-of 23 headers in flight. A
-bank whose result FIFO cannot take the results of another operation stops
-starting reads, and never holds back a write-back. A waiter reserves no
-verdict-queue slot until it is released.
+which holds 24 verdicts. Each lane counts every header that it has taken
+until the header's verdict is queued, wherever the header is, in the lane,
+in a bank or on the way back, except a request that waits in a bank. Such
+a waiter reserves no verdict-queue place until it is released or expires.
+One place is kept for a waiter's result that may arrive at the edge at
+which the lane takes a header, so the lane holds the verdicts of 23
+headers in flight, the presented one included. A place that the link
+empties at an edge counts as free at that edge. Every other result has its
+place, so the crossbar takes it at once, and only a waiter's result waits
+in its bank's FIFO for room. A bank whose result FIFO cannot take the
+results of another operation stops starting reads, and never holds back a
+write-back.
 
 The verdict causes and their codes are listed in the following table.
 

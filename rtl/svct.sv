@@ -222,7 +222,8 @@ module svct
   logic [NUM_BANKS-1:0]               complete_credit [NUM_LANES];
   logic [NUM_LANES-1:0]               result_valid;
   store_result_t                      result [NUM_LANES];
-  logic [NUM_LANES-1:0]               result_ready;
+  logic [NUM_LANES-1:0]               waiter_ready;
+  logic [4:0]                         lane_joins [NUM_LANES];
   logic                               sweep_busy;
 
   logic [NUM_LANES-1:0]               lend_offer;
@@ -247,7 +248,6 @@ module svct
     logic                               lane_verdict_valid;
     logic [HANDLE_BITS-1:0]             lane_verdict_handle;
     cause_t                             lane_verdict_cause;
-    logic [1:0]                         in_flight;
     logic                               verdict_room;
     logic [CPL_SLOTS-1:0][127:0]        slot_header;
     logic [CPL_SLOTS-1:0][HANDLE_BITS-1:0] slot_handle;
@@ -294,7 +294,6 @@ module svct
       .lane_verdict_valid  (lane_verdict_valid),
       .lane_verdict_handle (lane_verdict_handle),
       .lane_verdict_cause  (lane_verdict_cause),
-      .in_flight           (in_flight),
       .verdict_room        (verdict_room),
       .slot_header         (slot_header),
       .slot_handle         (slot_handle),
@@ -312,11 +311,13 @@ module svct
       .lane_valid       (lane_verdict_valid),
       .lane_handle      (lane_verdict_handle),
       .lane_cause       (lane_verdict_cause),
-      .in_flight        (in_flight),
+      .header_accepted  (accepted[lane]),
+      .lane_ready       (hdr_ready[lane]),
       .verdict_room     (verdict_room),
       .result_valid     (result_valid[lane]),
       .result           (result[lane]),
-      .result_ready     (result_ready[lane]),
+      .waiter_ready     (waiter_ready[lane]),
+      .joins            (lane_joins[lane]),
       .slot_header      (slot_header),
       .slot_handle      (slot_handle),
       .slot_egress      (slot_egress),
@@ -368,7 +369,8 @@ module svct
     .complete_credit (complete_credit),
     .result_valid    (result_valid),
     .result          (result),
-    .result_ready    (result_ready),
+    .waiter_ready    (waiter_ready),
+    .lane_joins      (lane_joins),
     .sweep_busy      (sweep_busy),
     .wait_limit      (wait_limit),
     .purge_done      (purge_done),

@@ -36,6 +36,7 @@ module svct_bank
 
   // events
   output logic                     wait_event,
+  output logic [LANE_BITS-1:0]     wait_lane,
   output logic [1:0]               parity_events
 );
 
@@ -1005,6 +1006,10 @@ module svct_bank
     end
   end
 
+  always_ff @(posedge clk) begin
+    wait_lane <= op_lane;
+  end
+
   // ------------------------------------------------------------------
   // Wait buffer
   // ------------------------------------------------------------------
@@ -1212,7 +1217,8 @@ module svct_bank
       result.completion = 1'b0;
       result.cause      = leave_head.timeout ? CAUSE_TIMEOUT : CAUSE_NONE;
     end
-    result.slot = result.handle[SLOT_BITS-1:0];
+    result.slot   = result.handle[SLOT_BITS-1:0];
+    result.waiter = !(|primary_held);
   end
 
   // ------------------------------------------------------------------
@@ -1220,8 +1226,9 @@ module svct_bank
   // ------------------------------------------------------------------
 
   // The merged word is registered before it is written, so the macro's
-  // data pins are driven straight from flops. Without an operation in the
-  // merge stage the merged word is zero, which is what the sweep writes.
+  // data pins are driven straight from flops. The word is cleared at the
+  // reset edge and through the sweep, because an operation caught in the
+  // merge stage by a reset of one cycle would otherwise be swept into set 0.
   always_ff @(posedge clk) begin
     if (core_reset) begin
       write_valid <= 1'b0;
@@ -1231,8 +1238,11 @@ module svct_bank
   end
 
   always_ff @(posedge clk) begin
-    write_word <= merged_word;
-    write_set  <= op_set;
+    if (core_reset || sweep_busy)
+      write_word <= '0;
+    else
+      write_word <= merged_word;
+    write_set <= op_set;
   end
 
   assign sram_enable  = sweep_busy || write_valid || pick_valid;

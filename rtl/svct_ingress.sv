@@ -53,7 +53,6 @@ module svct_ingress
   output logic                               lane_verdict_valid,
   output logic [HANDLE_BITS-1:0]             lane_verdict_handle,
   output cause_t                             lane_verdict_cause,
-  output logic [1:0]                         in_flight,
   input  logic                               verdict_room,
   output logic [CPL_SLOTS-1:0][127:0]        slot_header,
   output logic [CPL_SLOTS-1:0][HANDLE_BITS-1:0] slot_handle,
@@ -906,12 +905,6 @@ module svct_ingress
   assign slot_ok_open = slots_left > (SLOT_BITS+1)'(e0_valid && e0_completion) || !(pin_taken && pin_class == CLASS_COMPLETION);
   assign slot_ok_held = slots_left != '0 || !e0_completion;
   assign slot_ok      = e0_open ? slot_ok_open : slot_ok_held;
-
-  // Headers that may still need a place in the verdict queue, counted from
-  // flops: those in the decode and lane registers but completions, whose
-  // verdicts come from the store, and one more whenever the lane is ready.
-  // This keeps the issue choice off the queue's room path.
-  assign in_flight = 2'(e1_valid && e1_class != CLASS_COMPLETION) + 2'(e0_valid && !e0_completion) + 2'(ready_q);
 
   // Every request in the lane may yet be set aside, so one more is taken
   // only while a place is left for it. The request in the decode register

@@ -99,6 +99,7 @@ package svct_pkg;
     logic [HANDLE_BITS-1:0]   handle;
     logic [SLOT_BITS-1:0]     slot;
     logic                     completion; // slot is valid, verdict takes the slot's egress
+    logic                     waiter;     // a released or expired waiter, with no place reserved
     cause_t                   cause;
   } store_result_t;
 

@@ -116,7 +116,12 @@ module svct_regs
   // AXI4-Lite slave
   // ------------------------------------------------------------------
 
-  logic        write_ready;
+  logic        address_ready;
+  logic        data_ready;
+  logic        address_take;
+  logic        data_take;
+  logic        address_held;
+  logic        data_held;
   logic        read_ready;
   logic        bvalid_q;
   logic        rvalid_q;
@@ -134,7 +139,12 @@ module svct_regs
   logic [9:0]  read_word;
   logic [31:0] read_value;
 
-  assign write_accept = s_axi_awvalid && s_axi_wvalid && write_ready;
+  // Address and data may transfer at different edges, in either order.
+  // The half that transfers first is held, with its ready low, until the
+  // other has transferred.
+  assign address_take = s_axi_awvalid && address_ready;
+  assign data_take    = s_axi_wvalid && data_ready;
+  assign write_accept = (address_take || address_held) && (data_take || data_held);
   assign read_accept  = s_axi_arvalid && read_ready;
   assign bvalid_next  = write_accept || (bvalid_q && !s_axi_bready);
   assign rvalid_next  = read_wait || (rvalid_q && !s_axi_rready);
@@ -150,14 +160,20 @@ module svct_regs
   // and a read offered together are both taken at one edge.
   always_ff @(posedge axi_clk) begin
     if (axi_reset) begin
-      write_ready   <= 1'b0;
+      address_ready <= 1'b0;
+      data_ready    <= 1'b0;
+      address_held  <= 1'b0;
+      data_held     <= 1'b0;
       read_ready    <= 1'b0;
       bvalid_q      <= 1'b0;
       rvalid_q      <= 1'b0;
       read_wait     <= 1'b0;
       write_pending <= 1'b0;
     end else begin
-      write_ready   <= port_open && !bvalid_next;
+      address_held  <= (address_held || address_take) && !write_accept;
+      data_held     <= (data_held || data_take) && !write_accept;
+      address_ready <= port_open && !bvalid_next && !((address_held || address_take) && !write_accept);
+      data_ready    <= port_open && !bvalid_next && !((data_held || data_take) && !write_accept);
       read_ready    <= port_open && !read_accept && !rvalid_next;
       bvalid_q      <= bvalid_next && !axi_reset_early;
       rvalid_q      <= rvalid_next && !axi_reset_early;
@@ -167,8 +183,9 @@ module svct_regs
   end
 
   always_ff @(posedge axi_clk) begin
-    if (write_accept) begin
-      write_word   <= s_axi_awaddr[11:2];
+    if (address_take)
+      write_word <= s_axi_awaddr[11:2];
+    if (data_take) begin
       write_data   <= s_axi_wdata[29:0];
       write_strobe <= s_axi_wstrb;
     end
@@ -185,8 +202,8 @@ module svct_regs
       s_axi_rdata <= read_value;
   end
 
-  assign s_axi_awready = write_ready;
-  assign s_axi_wready  = write_ready;
+  assign s_axi_awready = address_ready;
+  assign s_axi_wready  = data_ready;
   assign s_axi_arready = read_ready;
   assign s_axi_bvalid  = bvalid_q;
   assign s_axi_rvalid  = rvalid_q;

@@ -16,7 +16,7 @@ module svct_rsp_xbar
   // lanes
   output logic [NUM_LANES-1:0] result_valid,
   output store_result_t        result [NUM_LANES],
-  input  logic [NUM_LANES-1:0] result_ready
+  input  logic [NUM_LANES-1:0] waiter_ready
 );
 
   logic [NUM_BANKS-1:0]   request [NUM_LANES];
@@ -24,6 +24,7 @@ module svct_rsp_xbar
   logic [NUM_BANKS-1:0]   masked [NUM_LANES];
   logic [NUM_BANKS-1:0]   grant [NUM_LANES];
   logic [NUM_LANES-1:0]   transfer;
+  logic                   waiter_held [NUM_BANKS];
 
   // Each bit is set when a bit below it is set. The ORs form a tree,
   // where an increment would ripple through all sixteen banks.
@@ -40,11 +41,16 @@ module svct_rsp_xbar
   // Round-robin choice per lane
   // ------------------------------------------------------------------
 
-  // above[l] holds the banks after the one last served on lane l
+  // Every result but a waiter's has its place reserved in the lane's
+  // verdict queue, so only a waiter's result waits for the lane.
+  // above[l] holds the banks after the one last served on lane l.
   always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      waiter_held[b] = bank_result[b].waiter && !waiter_ready[bank_result[b].lane];
+    end
     for (int l = 0; l < NUM_LANES; l++) begin
       for (int b = 0; b < NUM_BANKS; b++) begin
-        request[l][b] = bank_result_valid[b] && bank_result[b].lane == LANE_BITS'(l);
+        request[l][b] = bank_result_valid[b] && bank_result[b].lane == LANE_BITS'(l) && !waiter_held[b];
       end
       masked[l] = request[l] & above[l];
       if (|masked[l]) begin
@@ -53,7 +59,7 @@ module svct_rsp_xbar
         grant[l] = request[l] & ~lower_set(request[l]);
       end
       result_valid[l] = |request[l];
-      transfer[l]     = result_valid[l] && result_ready[l];
+      transfer[l]     = result_valid[l];
     end
   end
 
@@ -67,6 +73,7 @@ module svct_rsp_xbar
         if (grant[l][b]) begin
           result[l].handle     = result[l].handle | bank_result[b].handle;
           result[l].completion = result[l].completion | bank_result[b].completion;
+          result[l].waiter     = result[l].waiter | bank_result[b].waiter;
           result[l].cause      = cause_t'(result[l].cause | bank_result[b].cause);
         end
       end

@@ -22,7 +22,8 @@ module svct_store
   // results
   output logic [NUM_LANES-1:0] result_valid,
   output store_result_t        result [NUM_LANES],
-  input  logic [NUM_LANES-1:0] result_ready,
+  input  logic [NUM_LANES-1:0] waiter_ready,
+  output logic [4:0]           lane_joins [NUM_LANES],
 
   // status and events
   output logic                 sweep_busy,
@@ -49,6 +50,8 @@ module svct_store
   store_result_t            bank_result [NUM_BANKS];
   logic [NUM_BANKS-1:0]     bank_result_pop;
   logic [NUM_BANKS-1:0]     bank_wait_event;
+  logic [LANE_BITS-1:0]     bank_wait_lane [NUM_BANKS];
+  logic [4:0]               join_sum [NUM_LANES];
   logic [1:0]               bank_parity_events [NUM_BANKS];
   logic [SET_BITS-1:0]      sweep_address;
   logic [15:0]              limit_copy;
@@ -132,6 +135,7 @@ module svct_store
       .sweep_busy      (sweep_busy),
       .sweep_address   (sweep_address),
       .wait_event      (bank_wait_event[b]),
+      .wait_lane       (bank_wait_lane[b]),
       .parity_events   (bank_parity_events[b])
     );
   end
@@ -158,7 +162,7 @@ module svct_store
     .bank_result_pop   (bank_result_pop),
     .result_valid      (result_valid),
     .result            (result),
-    .result_ready      (result_ready)
+    .waiter_ready      (waiter_ready)
   );
 
   // ------------------------------------------------------------------
@@ -173,6 +177,25 @@ module svct_store
     for (int b = 0; b < NUM_BANKS; b++) begin
       wait_sum   = wait_sum + 6'(bank_wait_event[b]);
       parity_sum = parity_sum + 6'(bank_parity_events[b]);
+    end
+  end
+
+  // A request that joins a wait buffer owes its lane no verdict until it
+  // leaves, so each lane learns how many of its requests joined.
+  always_comb begin
+    for (int l = 0; l < NUM_LANES; l++) begin
+      join_sum[l] = '0;
+      for (int b = 0; b < NUM_BANKS; b++)
+        join_sum[l] = join_sum[l] + 5'(bank_wait_event[b] && bank_wait_lane[b] == LANE_BITS'(l));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < NUM_LANES; l++) begin
+      if (core_reset)
+        lane_joins[l] <= '0;
+      else
+        lane_joins[l] <= join_sum[l];
     end
   end
 

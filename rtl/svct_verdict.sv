@@ -13,7 +13,8 @@ module svct_verdict
   input  logic                               lane_valid,
   input  logic [HANDLE_BITS-1:0]             lane_handle,
   input  cause_t                             lane_cause,
-  input  logic [1:0]                         in_flight,
+  input  logic                               header_accepted,
+  input  logic                               lane_ready,
   output logic                               verdict_room,
 
   // tag-store results
@@ -22,7 +23,8 @@ module svct_verdict
   // the lane field of a result names this lane
   input  store_result_t                      result,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic                               result_ready,
+  output logic                               waiter_ready,
+  input  logic [4:0]                         joins,
 
   // completion slots
   input  logic [CPL_SLOTS-1:0][127:0]        slot_header,
@@ -71,10 +73,11 @@ module svct_verdict
     logic [HANDLE_BITS-1:0] handle;
     logic [SLOT_BITS-1:0]   slot;
     logic                   completion;
+    logic                   waiter;
     cause_t                 cause;
   } taken_t;
 
-  logic          result_ready_q;
+  logic          waiter_ready_q;
   logic          taken_valid;
   taken_t        taken;
 
@@ -82,16 +85,15 @@ module svct_verdict
     if (core_reset)
       taken_valid <= 1'b0;
     else
-      taken_valid <= result_valid && result_ready_q;
+      taken_valid <= result_valid;
   end
 
   always_ff @(posedge clk) begin
-    if (result_ready_q) begin
-      taken.handle     <= result.handle;
-      taken.slot       <= result.slot;
-      taken.completion <= result.completion;
-      taken.cause      <= result.cause;
-    end
+    taken.handle     <= result.handle;
+    taken.slot       <= result.slot;
+    taken.completion <= result.completion;
+    taken.waiter     <= result.waiter;
+    taken.cause      <= result.cause;
   end
 
   // ------------------------------------------------------------------
@@ -125,16 +127,34 @@ module svct_verdict
 
   logic                 unexpected;
   logic [CPL_SLOTS-1:0] log_pending;
+  logic [CPL_SLOTS-1:0] log_after;
+  logic [CPL_SLOTS-1:0] log_later;
+  logic [CPL_SLOTS-1:0] log_choice;
   logic [SLOT_BITS-1:0] log_slot;
 
   assign unexpected       = taken_valid && taken.completion && taken.cause == CAUSE_UNEXPECTED;
   assign unexpected_event = unexpected;
 
+  // Pending slots are offered in turn, from the one after the slot last
+  // logged, so a slot that new completions keep passing still comes up
+  // within one round.
+  assign log_later  = log_pending & log_after;
+  assign log_choice = |log_later ? log_later : log_pending;
+
   always_comb begin
     log_slot = '0;
     for (int s = CPL_SLOTS - 1; s >= 0; s--)
-      if (log_pending[s])
+      if (log_choice[s])
         log_slot = SLOT_BITS'(s);
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      log_after <= '1;
+    end else if (log_valid && log_taken) begin
+      for (int s = 0; s < CPL_SLOTS; s++)
+        log_after[s] <= SLOT_BITS'(s) > log_slot;
+    end
   end
 
   assign log_valid  = |log_pending;
@@ -216,21 +236,61 @@ module svct_verdict
       queue[step(write_pointer, 1)] <= result_entry;
   end
 
-  // Headers in the lane may each need an entry, so they are counted as
-  // taken. The bound leaves out this cycle's pop and counts a result
-  // whenever one may arrive, which keeps the link and the crossbar off the
-  // path to the ready flops.
-  assign claimed      = CLAIM_BITS'(count) + CLAIM_BITS'(taken_valid) + CLAIM_BITS'(result_ready_q) + CLAIM_BITS'(in_flight);
-  assign verdict_room = claimed <= CLAIM_BITS'(DEPTH - 2);
+  // Every header that the lane has taken holds a place until its verdict
+  // is queued, wherever it is, except a request that waits in a bank.
+  // Headers are counted from the edge after they are taken, and a verdict
+  // of the lane's own leaves the count an edge after it is queued, which
+  // the claim below corrects. A join is counted late, so the count is
+  // never low. The places of all other results are therefore always free,
+  // and only a waiter's result waits for room.
+  logic [COUNT_BITS-1:0] owed;
+  logic                  lane_given;
+  logic                  taken_owed;
+  logic                  taken_waiter;
+
+  assign taken_owed   = taken_valid && !taken.waiter;
+  assign taken_waiter = taken_valid && taken.waiter;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      lane_given <= 1'b0;
+      owed       <= '0;
+    end else begin
+      lane_given <= lane_valid;
+      owed       <= owed + COUNT_BITS'(header_accepted) - COUNT_BITS'(lane_given) - COUNT_BITS'(taken_owed)
+                    - COUNT_BITS'(joins);
+    end
+  end
+
+  // A header taken in the last cycle and one that may be taken now count
+  // too, which keeps the link and the crossbar off the path to the ready
+  // flops. One place is kept for a waiter's result, which it takes while
+  // it passes the result register. With the link register, the lane then
+  // holds the verdicts of 23 headers. A waiter's result is let in only while the queue has room for
+  // it besides every header counted.
+  logic [CLAIM_BITS-1:0] claimed_waiter;
+  logic                  link_open;
+
+  assign claimed        = CLAIM_BITS'(count) + CLAIM_BITS'(owed) + CLAIM_BITS'(header_accepted) + CLAIM_BITS'(lane_ready)
+                          - CLAIM_BITS'(lane_given);
+  assign claimed_waiter = claimed + CLAIM_BITS'(taken_waiter) + CLAIM_BITS'(waiter_ready_q);
+  // A verdict that leaves the queue at this edge frees its place. The
+  // link ready arrives late, so it only selects between the two bounds.
+  logic room_held;
+  logic room_popped;
+
+  assign room_held    = claimed <= CLAIM_BITS'(DEPTH - 3);
+  assign room_popped  = claimed <= CLAIM_BITS'(DEPTH - 2);
+  assign verdict_room = link_open && !queue_empty ? room_popped : room_held;
 
   always_ff @(posedge clk) begin
     if (core_reset)
-      result_ready_q <= 1'b0;
+      waiter_ready_q <= 1'b0;
     else
-      result_ready_q <= claimed <= CLAIM_BITS'(DEPTH - 1);
+      waiter_ready_q <= claimed_waiter <= CLAIM_BITS'(DEPTH - 1);
   end
 
-  assign result_ready = result_ready_q;
+  assign waiter_ready = waiter_ready_q;
 
   // ------------------------------------------------------------------
   // Next state with the link open and with it held
@@ -239,7 +299,6 @@ module svct_verdict
   // vrd_ready and lane_valid arrive late, so every register that they
   // steer has its next values ready and they only select one. The link is
   // open when its register is empty or its verdict transfers.
-  logic                    link_open;
   logic [POINTER_BITS-1:0] write_open;
   logic [POINTER_BITS-1:0] write_held;
   logic [COUNT_BITS-1:0]   count_open;
