@@ -177,8 +177,8 @@ taken at the same AXI edge, and the read must return the written value.
 Runs
 ====
 
-The twelve runs are listed in the following table. Together they take
-about 5 s on the full-size RTL.
+The twelve runs are listed in the following table. At the default seed
+they take 91,436 core cycles together, about 8 s on the full-size RTL.
 
 =========  ===================================================================  ===================  ======================
 Run        Content                                                              Answers              Figures
@@ -213,33 +213,40 @@ routing    upstream port 5 over buses 1 to 100, overlapping downstream          
            each port one bit away, then 30 completions without a route on
            every lane at once, for five banks, which take every completion
            slot
-log        misses and wrong byte counts through ``LOG_DATA0`` to
+log        misses and wrong byte counts through ``LOG_DATA0`` to                log order
            ``LOG_DATA3``, pops, overflow at 128, a miss at the full log with
            a pop one cycle before, in and one cycle after the cycle in which
            it reaches the log, parity errors from a flipped bit in the tag
-           SRAM model, pops at 16 offsets from a log write
+           SRAM model, pops at 16 offsets from a log write, then a stream of
+           misses on every lane for 5,500 cycles, logged close to the order
+           of their verdicts
 duplicate  duplicates against a way and against a waiter, a completion and a    re-sent request,
            purge of a waiting key, a purge that releases a waiter, two lanes    stale entry,
            meeting on one set and on one key, two and three operations on one   same-set forward,
            set in one group, a completion without an entry two to six cycles    refilled entry,
            behind a retire on one lane, then the credit audit                   credit audit
-axi        reset values of every register, unmapped and read-only addresses,    R5, AXI clock phase
-           byte strobes, RW1C, exact counts and clears, one pop per write,
-           a write and a read taken at one edge, a read beside a held write
-           response with a second write held back
+axi        reset values of every register, unmapped and read-only addresses,    R5, AXI clock
+           byte strobes, RW1C, exact counts and clears, one pop per write,      phase, split
+           a write and a read taken at one edge, a read beside a held write     register writes
+           response with a second write held back, then writes with address
+           and data one or two AXI cycles apart in either order
 fanin      bursts of split completions for one bank on one and two lanes,       R3, result FIFO
            which borrow credits, then two retires in one cycle with the links   reservation,
-           held, one releasing a waiter, 32 waiters of lane 0 released in       credit lending
-           eight cycles from 16 banks, posted headers on lane 0 with its link
-           held until the verdict queue closes it, random ``vrdN_ready``, a     credit audit
-           lane whose link is held off, then a lent part and the lender's own
-           completion in every bank from every lane, and the credit audit
-resets     a one-cycle core reset while every lane holds requests set aside,    R9
-           two longer core resets and an AXI reset, each alone in
+           held, one releasing a waiter, 32 waiters of lane 0 released in       credit lending,
+           eight cycles from 16 banks, posted headers on lane 0 with its link   credit audit,
+           held until the verdict queue closes it, random ``vrdN_ready``, a     verdict queue
+           lane whose link is held off, then a lent part and the lender's own   places
+           completion in every bank from every lane, and the credit audit,
+           then reads, completions and posted headers on lane 0 with its link
+           held, 23 of each taken, while lanes 1 to 3 flow
+resets     a one-cycle core reset while every lane holds requests set aside,    R9, one-edge core
+           two longer core resets and an AXI reset, each alone in               reset
            mid-traffic with an access offered from inside it, the longer
            core resets in both phases of the AXI clock, then six core
            resets in both phases with a write and a read offered at each
-           AXI edge around the reset's start and after its end
+           AXI edge around the reset's start and after its end, then two
+           core resets in traffic sampled low at one edge, each followed by
+           two requests in every set
 npready    a full wait buffer in bank 9 blocking requests on every lane while   blocked lane,
            posted headers and completions flow, one request on its credit and   lane credits,
            three set aside on every lane, a lowered wait limit that expires     index fold

@@ -469,7 +469,7 @@
       model.fault_on       = 1'b1;
       model.fault_residual = fault_residual;
     end
-    start_run(30000);
+    start_run(40000);
     configure_switch();
 
     // misses and a wrong byte count
@@ -540,6 +540,155 @@
     while (model.log_entry.size() > 0)
       pop_log(1'b1, "log_pop_beside_write");
     audit("log");
+
+    log_order_case();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Log order under a stream of unexpected completions
+  // ------------------------------------------------------------------
+
+  // A miss is offered to the log when its result returns, next to its
+  // verdict. The lanes take turns at the log, one header a cycle, and each
+  // lane holds at most 14 misses in its slots, so a fair choice writes a
+  // header within one round of 4 x 14 = 56 turns. Pops hold the log for
+  // one cycle each and come at most once in four cycles, which adds 14.
+  // A verdict can trail its result by up to the 24 places of the verdict
+  // queue. A stored header must therefore not follow a stored header whose
+  // verdict came more than 56 + 14 + 24 = 94 cycles after its own, and the
+  // check allows 100.
+  localparam int LOG_ORDER_BOUND = 100;
+
+  int           log_order_stop = 0;
+  int           log_order_pops = 0;
+  logic [127:0] log_order_read [$];
+
+  task automatic log_order_read_entry();
+    logic [127:0] tlp;
+    logic [31:0]  data;
+    for (int word = 0; word < 4; word++) begin
+      read_register(12'(REG_LOG_DATA0 + 4 * word), data);
+      tlp[32*word +: 32] = data;
+    end
+    write_register(REG_LOG_POP, 32'd1);
+    log_order_read.push_back(tlp);
+    log_order_pops++;
+  endtask
+
+  // Software reads and pops the oldest entry, about once every 46 cycles.
+  task automatic log_order_software();
+    logic [31:0] count;
+    while (cycle < log_order_stop - 40) begin
+      read_register(REG_LOG_COUNT, count);
+      if (count != 0)
+        log_order_read_entry();
+    end
+  endtask
+
+  // Every lane is offered a miss in every cycle until the stop.
+  task automatic log_order_stream(ref svct_header misses[key_t]);
+    svct_header header;
+    key_t       key;
+    int         number;
+    number = 0;
+    while (cycle < log_order_stop) begin
+      for (int lane = 0; lane < LANES; lane++)
+        while (other_queue[lane].size() < 2) begin
+          key = make_key(8'(4 + number % 188), 8'hA5, 14'(number / 188));
+          header = send(lane, make_data_completion(key, 64, 64, 0), $urandom() % 48);
+          misses[key] = header;
+          number++;
+        end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic log_order_case();
+    svct_header  misses [key_t];
+    svct_header  header;
+    svct_header  latest;
+    logic [31:0] count;
+    logic [31:0] lost;
+    logic [31:0] lost_before;
+    key_t        key;
+    int          latest_verdict;
+    int          late;
+    int          worst;
+    int          stream_end;
+    bit          seen [key_t];
+
+    read_register(REG_LOG_COUNT, count);
+    read_register(REG_CNT_LOG_OVERFLOW, lost_before);
+    check(count == 0, "log_order_setup", $sformatf("LOG_COUNT reads %0d before the stream", count));
+
+    // stream of about 5,500 cycles with software popping beside it
+    log_order_stop = cycle + 5500;
+    fork
+      log_order_stream(misses);
+      log_order_software();
+    join
+    stream_end = cycle;
+
+    // As the stream ends, the lanes write out their slots to a full log.
+    // Twenty pops in a row free places, so that some of those headers are
+    // stored and their order can be seen.
+    for (int pop = 0; pop < 20; pop++) begin
+      write_register(REG_LOG_POP, 32'd1);
+      log_order_pops++;
+    end
+    wait_idle(2000, "log_order_drain");
+    while (cycle < stream_end + 400)
+      @(posedge clk);
+
+    // every miss stored or counted once
+    read_register(REG_LOG_COUNT, count);
+    read_register(REG_CNT_LOG_OVERFLOW, lost);
+    lost = lost - lost_before;
+    $display("log_order: %0d misses, %0d popped, %0d in the log, %0d lost", misses.num(), log_order_pops, count,
+             lost);
+    check(count > 0 && log_order_pops + int'(count) + int'(lost) == misses.num(), "log_order_count",
+          $sformatf("%0d popped, %0d in the log and %0d lost for %0d misses", log_order_pops, count, lost,
+                    misses.num()));
+    for (int entry = 0; entry < int'(count); entry++)
+      log_order_read_entry();
+    read_register(REG_LOG_COUNT, count);
+    check(count == 0, "log_order_count", $sformatf("LOG_COUNT reads %0d after the log was read out", count));
+
+    // stored entries against the order of their verdicts
+    latest         = null;
+    latest_verdict = -1;
+    late           = 0;
+    worst          = 0;
+    foreach (log_order_read[position]) begin
+      key = completion_key(log_order_read[position]);
+      if (!misses.exists(key) || seen.exists(key) || misses[key].tlp != log_order_read[position]) begin
+        check(1'b0, "log_order_entry", $sformatf("log entry %0d, header %032h, is no miss or is stored twice",
+                                                 position, log_order_read[position]));
+        continue;
+      end
+      seen[key] = 1'b1;
+      header    = misses[key];
+      if (latest != null && latest_verdict - header.presented_edge > LOG_ORDER_BOUND) begin
+        late++;
+        if (latest_verdict - header.presented_edge > worst)
+          $display("log_order: entry %0d, taken on lane %0d at edge %0d with its verdict at edge %0d, is stored after one taken on lane %0d at edge %0d with its verdict at edge %0d",
+                   position, header.lane, header.accept_edge, header.presented_edge, latest.lane,
+                   latest.accept_edge, latest_verdict);
+      end
+      if (latest_verdict - header.presented_edge > worst)
+        worst = latest_verdict - header.presented_edge;
+      if (header.presented_edge > latest_verdict) begin
+        latest         = header;
+        latest_verdict = header.presented_edge;
+      end
+    end
+    $display("log_order: %0d entries read, %0d stored more than %0d cycles behind a later verdict, the most by %0d cycles",
+             log_order_read.size(), late, LOG_ORDER_BOUND, worst);
+    check(late == 0, "log_order_bound",
+          $sformatf("%0d of %0d stored headers follow one whose verdict came more than %0d cycles later, by up to %0d",
+                    late, log_order_read.size(), LOG_ORDER_BOUND, worst));
+    check(log_order_read.size() > 200, "log_order_setup", $sformatf("only %0d entries read",
+                                                                      log_order_read.size()));
   endtask
 
   // ------------------------------------------------------------------
@@ -979,6 +1128,136 @@
     write_and_read(REG_WAIT_LIMIT, 32'h0000_3333, 1'b1, "axi_read_beside_write");
 
     audit("axi");
+
+    axi_split_case();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Register writes with address and data in different cycles
+  // ------------------------------------------------------------------
+
+  // Address and data are first offered gap AXI edges apart, in either
+  // order, or together when gap is 0. Each valid stays high until its own
+  // transfer, as the master must keep it, so a slave may take a half at
+  // once or hold its ready low until both are seen. The write must be
+  // taken whole and answered exactly once, after both halves, with OKAY.
+  task automatic split_write(logic [11:0] address, logic [31:0] data, bit data_first, int gap, string name);
+    int    address_edge;
+    int    data_edge;
+    int    response_edge;
+    int    responses;
+    int    last_half;
+    string order;
+
+    if (gap == 0)
+      order = "together";
+    else
+      order = $sformatf("%0s %0d AXI cycles ahead", data_first ? "data" : "address", gap);
+    address_edge  = -1;
+    data_edge     = -1;
+    response_edge = -1;
+    responses     = 0;
+
+    axi_edge();
+    s_axi_awaddr  <= address;
+    s_axi_wdata   <= data;
+    s_axi_wstrb   <= 4'hF;
+    s_axi_bready  <= 1'b1;
+    s_axi_awvalid <= (gap == 0 || !data_first);
+    s_axi_wvalid  <= (gap == 0 || data_first);
+
+    // 200 AXI edges are 400 core cycles. Once answered, eight more AXI
+    // edges are watched for a second response.
+    for (int step = 0; step < 200; step++) begin
+      axi_edge();
+      if (s_axi_awvalid && s_axi_awready) begin
+        address_edge = cycle;
+        s_axi_awvalid <= 1'b0;
+      end
+      if (s_axi_wvalid && s_axi_wready) begin
+        data_edge = cycle;
+        s_axi_wvalid <= 1'b0;
+      end
+      if (s_axi_bvalid && s_axi_bready) begin
+        responses++;
+        if (response_edge < 0)
+          response_edge = cycle;
+        check(s_axi_bresp == 2'b00, name, $sformatf("write %03h %s: response %0d", address, order, s_axi_bresp));
+      end
+      if (gap > 0 && step == gap - 1) begin
+        if (data_first)
+          s_axi_awvalid <= 1'b1;
+        else
+          s_axi_wvalid  <= 1'b1;
+      end
+      if (response_edge >= 0 && cycle >= response_edge + 16)
+        break;
+    end
+    s_axi_awvalid <= 1'b0;
+    s_axi_wvalid  <= 1'b0;
+    s_axi_bready  <= 1'b0;
+
+    last_half = (address_edge > data_edge) ? address_edge : data_edge;
+    $display("axi_split: write %08h to %03h, %s: address taken at edge %0d, data at edge %0d, %0d responses, the first at edge %0d",
+             data, address, order, address_edge, data_edge, responses, response_edge);
+    check(address_edge >= 0 && data_edge >= 0, name,
+          $sformatf("write %03h %s: address taken at edge %0d, data at edge %0d", address, order, address_edge,
+                    data_edge));
+    if (gap == 0)
+      check(address_edge == data_edge, name,
+            $sformatf("write %03h offered together: address taken at edge %0d, data at edge %0d", address,
+                      address_edge, data_edge));
+    check(responses == 1 && response_edge > last_half, name,
+          $sformatf("write %03h %s: %0d responses within 400 cycles, the first at edge %0d, halves taken by edge %0d",
+                    address, order, responses, response_edge, last_half));
+    // The model takes the write only once it is answered, so that a lost
+    // write fails the checks below and not every later verdict.
+    if (address_edge >= 0 && data_edge >= 0 && responses > 0) begin
+      model.register_write(address, data, 4'hF, last_half);
+      model.register_write_done(address, cycle);
+    end
+  endtask
+
+  // UPSTREAM and RANGE[9] are written in every order and gap, each time
+  // with a new value. A read returns the value, and a posted header then
+  // shows that the core uses it: port u as the upstream port passes bus 0,
+  // which lies outside its own range, and port 9 passes a bus that only
+  // the new range holds.
+  task automatic axi_split_case();
+    int          upstream;
+    int          bus;
+    int          step;
+    logic [11:0] range_address;
+    logic [31:0] range_data;
+
+    configure_switch();
+    range_address = 12'(REG_RANGE0 + 4 * 9);
+
+    step = 0;
+    for (int gap = 0; gap <= 2; gap++)
+      for (int data_first = 0; data_first < 2; data_first++) begin
+        if (gap == 0 && data_first == 1)
+          continue;
+
+        upstream = 20 + step;
+        split_write(REG_UPSTREAM, 32'(upstream), data_first[0], gap, "axi_split_upstream");
+        expect_register(REG_UPSTREAM, 32'(upstream), "axi_split_upstream_value");
+        one_header(step % LANES, make_write(8'd0, 8'(step), 64), upstream, 1'b1, 0, 0, "axi_split_upstream_used");
+
+        bus        = 200 + step;
+        range_data = {16'b0, 8'(bus), 8'(bus)};
+        split_write(range_address, range_data, data_first[0], gap, "axi_split_range");
+        expect_register(range_address, range_data, "axi_split_range_value");
+        one_header(step % LANES, make_write(8'(bus), 8'(step), 64), 9, 1'b1, 0, 0, "axi_split_range_used");
+        step++;
+      end
+
+    // a write offered together still works after the split ones
+    split_write(REG_UPSTREAM, 32'd0, 1'b0, 0, "axi_split_together_after");
+    expect_register(REG_UPSTREAM, 32'd0, "axi_split_together_after");
+    split_write(range_address, 32'h0000_2724, 1'b0, 0, "axi_split_together_after");
+    expect_register(range_address, 32'h0000_2724, "axi_split_together_after");
+    audit("axi_split");
   endtask
 
   // ------------------------------------------------------------------
@@ -1376,4 +1655,115 @@
     wait_cycles(300);
     finish_traffic(3000, "resets_drain");
     audit("resets");
+
+    short_reset_case();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Core reset sampled low at one edge, with the banks busy
+  // ------------------------------------------------------------------
+
+  // Traffic runs for traffic_cycles, and core_rst_n is then low for one
+  // core cycle, so that the synchronizer samples it low at one edge. After
+  // the sweep every one of the 4,096 sets gets two requests with fresh
+  // keys, which must all be forwarded. A stale way would make one of them
+  // wait, which WAIT_LIMIT at 0xFFFF keeps from timing out.
+  task automatic short_reset_probe(int probe, int traffic_cycles);
+    svct_header  fills[$];
+    key_t        key;
+    int          set_count [BANKS];
+    int          pin_edge;
+    int          store_recent;
+    int          accepted_start;
+    int          last_accept;
+    int          stuck;
+    int          bank;
+    int          lane;
+    string       name;
+    logic [31:0] waits;
+
+    name = $sformatf("short_reset_%0d", probe);
+    generator_on    = 1'b1;
+    requests_on     = 1'b1;
+    request_percent = 40;
+    delay_base      = 400;
+    delay_spread    = 200;
+    outstanding_cap = 1500;
+    wait_cycles(traffic_cycles - 8);
+    store_recent = int'(store_total);
+    wait_cycles(8);
+    store_recent = int'(store_total) - store_recent;
+
+    core_rst_n <= 1'b0;
+    pin_edge = cycle;
+    @(posedge clk);
+    core_rst_n   <= 1'b1;
+    generator_on = 1'b0;
+    wait_cycles(8);
+    for (int index = 0; index < LANES; index++) begin
+      request_queue[index].delete();
+      other_queue[index].delete();
+    end
+    $display("short_reset: probe %0d, core_rst_n low for one cycle after %0d cycles of traffic, %0d headers for the store taken in the last 8 cycles, core in reset after edge %0d",
+             probe, traffic_cycles, store_recent, core_enter_edge);
+    check(store_recent >= 8 && core_enter_edge == pin_edge + 5, {name, "_setup"},
+          $sformatf("%0d headers for the store taken in the 8 cycles before the pin fell after edge %0d, core in reset after edge %0d",
+                    store_recent, pin_edge, core_enter_edge));
+    configure_switch();
+    set_wait_limit(32'h0000_FFFF);
+    while (!(cycle > core_leave_edge + SWEEP_CYCLES && hdr_ready[0] && hdr_ready[1] && hdr_ready[2] && hdr_ready[3]))
+      @(posedge clk);
+
+    // The first pass takes one way of every set and the second the other.
+    // Each lane turns through all 16 banks, four banks from the next lane.
+    foreach (set_count[index])
+      set_count[index] = 0;
+    for (int number = 0; number < BANKS * SETS * WAYS; number++) begin
+      lane = number % LANES;
+      bank = (number / LANES + 4 * lane) % BANKS;
+      key  = key_in(bank, set_count[bank] % SETS, 100 + 2 * probe + set_count[bank] / SETS);
+      set_count[bank]++;
+      fills.push_back(read_request(lane, key));
+    end
+    accepted_start = int'(accepted_total);
+    for (int waited = 0; waited < 6000 && int'(accepted_total) - accepted_start < fills.size(); waited++)
+      @(posedge clk);
+    last_accept = cycle;
+    wait_cycles(200);
+
+    stuck = 0;
+    foreach (fills[position])
+      if (!fills[position].done || !fills[position].fwd) begin
+        if (stuck < 8)
+          $display("short_reset: probe %0d, bank %0d set %0d: %s for %s", probe, index_of(fills[position].key) % BANKS,
+                   index_of(fills[position].key) / BANKS, fills[position].done ? "dropped" : "no verdict",
+                   fills[position].describe());
+        stuck++;
+      end
+    read_register(REG_CNT_WAITS, waits);
+    $display("short_reset: probe %0d, %0d of %0d requests taken, %0d without a forward 200 cycles after the last was taken, CNT_WAITS %0d",
+             probe, int'(accepted_total) - accepted_start, fills.size(), stuck, waits);
+    check(int'(accepted_total) - accepted_start == fills.size(), {name, "_taken"},
+          $sformatf("%0d of %0d requests taken", int'(accepted_total) - accepted_start, fills.size()));
+    check(stuck == 0 && waits == 0, {name, "_store_empty"},
+          $sformatf("%0d of %0d requests for two ways of every set not forwarded 200 cycles after the last was taken at edge %0d, CNT_WAITS %0d",
+                    stuck, fills.size(), last_accept, waits));
+  endtask
+
+  // A longer reset between the probes empties the store again.
+  task automatic short_reset_case();
+    set_wait_limit(32'h0000_FFFF);
+    for (int probe = 0; probe < 2; probe++) begin
+      if (probe > 0) begin
+        core_rst_n <= 1'b0;
+        wait_cycles(6);
+        core_rst_n <= 1'b1;
+        wait_cycles(8);
+        configure_switch();
+        set_wait_limit(32'h0000_FFFF);
+        while (!(cycle > core_leave_edge + SWEEP_CYCLES && hdr_ready[0] && hdr_ready[1] && hdr_ready[2] && hdr_ready[3]))
+          @(posedge clk);
+      end
+      short_reset_probe(probe, 1500 + 501 * probe);
+    end
   endtask

@@ -954,6 +954,138 @@
         lend_entries(bank, lender, "lend_entries");
     credit_audit("fanin_audit");
     audit("fanin");
+
+    queue_hold_case();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Verdict queue with its link held, for every class of header
+  // ------------------------------------------------------------------
+
+  // Lanes 1 to 3 take one header a cycle each, so their 200 headers need
+  // 67 cycles. Credits, slots and the store may hold a lane back under
+  // this load, so the last header must be taken within 60 cycles more,
+  // and every verdict presented within 60 cycles of its header being
+  // taken, against a latency of 9 without contention.
+  localparam int QUEUE_HOLD_BOUND = 60;
+
+  // Lane 0 is offered 40 headers of one class, one a cycle, with its link
+  // held. Requests that wait in a bank are the only ones without a place,
+  // and these find their sets free, so the lane must take exactly 23 and
+  // keep hdr0_ready low. After 300 cycles lanes 1 to 3 are offered 100
+  // reads with fresh keys and 100 completions of stored entries, which
+  // must pass as if lane 0 were idle.
+  task automatic queue_hold_round(header_class_t kind, int round, string name);
+    svct_header held[$];
+    svct_header entries[$];
+    svct_header others[$];
+    svct_header requests[$];
+    svct_header header;
+    key_t       key;
+    int         base;
+    int         taken;
+    int         first_offer;
+    int         last_accept;
+    int         high_cycles;
+    int         missing;
+    int         late;
+    int         worst;
+
+    base = 5000 + 400 * round;
+
+    // entries for the completions of both phases
+    for (int number = 0; number < ((kind == HDR_COMPLETION) ? 140 : 100); number++)
+      entries.push_back(read_request(1 + number % 3, key_in(number % BANKS, 20 + number / BANKS + 20 * round,
+                                                            base + number)));
+    wait_all(entries, 500, {name, "_setup"});
+    expect_forwarded(entries, {name, "_setup"});
+
+    ready_percent[0] = 0;
+    wait_cycles(2);
+    for (int number = 0; number < 40; number++) begin
+      case (kind)
+        HDR_REQUEST: begin
+          header = read_request(0, key_in(number % BANKS, 90 + number / BANKS + 20 * round, base + 200 + number));
+          requests.push_back(header);
+        end
+        HDR_COMPLETION: header = read_completion(0, entries[100 + number].key);
+        default:        header = send(0, make_write(8'(4 * 5 + number % 4), 8'(number), 64), 5);
+      endcase
+      held.push_back(header);
+    end
+    wait_cycles(300);
+    taken = count_accepted(held);
+    $display("%s: lane 0 took %0d of 40 headers with its link held", name, taken);
+    check(taken == VERDICT_HEADERS, {name, "_lane0_taken"},
+          $sformatf("lane 0 took %0d headers with its link held, expected %0d", taken, VERDICT_HEADERS));
+
+    // lanes 1 to 3, one read and one completion in turn
+    for (int number = 0; number < 200; number++) begin
+      if (number % 2 == 0) begin
+        key    = key_in(number % BANKS, 150 + number / (2 * BANKS) + 20 * round, base + 300 + number);
+        header = read_request(1 + number % 3, key);
+        requests.push_back(header);
+      end
+      else begin
+        header = read_completion(1 + number % 3, entries[number / 2].key);
+        entries[number / 2].completion_sent = 1'b1;
+      end
+      others.push_back(header);
+    end
+    first_offer = cycle;
+    high_cycles = 0;
+    for (int waited = 0; waited < 400; waited++) begin
+      @(posedge clk);
+      if (hdr_ready[0])
+        high_cycles++;
+    end
+    check(high_cycles == 0 && count_accepted(held) == taken, {name, "_lane0_closed"},
+          $sformatf("hdr0_ready high in %0d of 400 cycles, lane 0 took %0d headers more", high_cycles,
+                    count_accepted(held) - taken));
+
+    missing     = 0;
+    late        = 0;
+    worst       = 0;
+    last_accept = first_offer;
+    foreach (others[position]) begin
+      if (others[position].accepted && others[position].accept_edge > last_accept)
+        last_accept = others[position].accept_edge;
+      if (!others[position].accepted || !others[position].presented) begin
+        missing++;
+        continue;
+      end
+      if (others[position].presented_edge - others[position].accept_edge > worst)
+        worst = others[position].presented_edge - others[position].accept_edge;
+      if (others[position].presented_edge - others[position].accept_edge > QUEUE_HOLD_BOUND)
+        late++;
+    end
+    $display("%s: lanes 1 to 3 took %0d of 200 headers, the last %0d cycles after the first offer, %0d without a verdict, %0d answered more than %0d cycles after being taken, the latest after %0d",
+             name, count_accepted(others), last_accept - first_offer, missing, late, QUEUE_HOLD_BOUND, worst);
+    check(count_accepted(others) == 200 && last_accept - first_offer <= 67 + QUEUE_HOLD_BOUND, {name, "_others_taken"},
+          $sformatf("the other lanes took %0d of 200 headers, the last %0d cycles after the first offer",
+                    count_accepted(others), last_accept - first_offer));
+    check(missing == 0 && late == 0, {name, "_others_answered"},
+          $sformatf("of the other lanes' 200 headers %0d not taken or without a verdict, %0d answered more than %0d cycles after being taken",
+                    missing, late, QUEUE_HOLD_BOUND));
+
+    // the link opens, and every header of lane 0 is answered
+    ready_percent[0] = 100;
+    wait_all(held, 500, {name, "_release"});
+    wait_all(others, 500, {name, "_release"});
+    expect_forwarded(held, {name, "_release"});
+    expect_forwarded(others, {name, "_release"});
+    if (kind == HDR_COMPLETION)
+      for (int number = 100; number < 140; number++)
+        entries[number].completion_sent = 1'b1;
+    complete_all({entries, requests}, 2000, {name, "_drain"});
+  endtask
+
+  task automatic queue_hold_case();
+    set_wait_limit(200);
+    queue_hold_round(HDR_REQUEST, 0, "queue_hold_reads");
+    queue_hold_round(HDR_COMPLETION, 1, "queue_hold_completions");
+    queue_hold_round(HDR_POSTED, 2, "queue_hold_posted");
+    audit("queue_hold");
   endtask
 
   // ------------------------------------------------------------------
