@@ -210,8 +210,9 @@ AXI write to a range while headers use it
 Log write against an AXI read or pop
   The log writes at most one header in each core cycle, and the lanes take
   turns. Within a lane, the completion slots whose headers wait for the log
-  take turns in slot order, from the slot after the one last logged, so a
-  header waits at most one round of the lane's waiting slots. A pop takes effect in the core cycle after the AXI edge that takes
+  take turns in slot order, upwards from the slot after the one last
+  logged, and a round ends with a cycle in which the lane offers none. A
+  header therefore waits at most one round of the lane's waiting slots. A pop takes effect in the core cycle after the AXI edge that takes
   the write to ``LOG_POP``. A header whose write falls in that cycle is
   held and written in the next cycle, after the pop, and the log takes no
   other header in the cycle of the pop. The pop has then freed a place, so

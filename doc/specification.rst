@@ -697,8 +697,10 @@ core period less the 710 ps output delay, and synthesis did not meet that.
 
 A core reset alone clears the pipelines, queues, wait buffers, counters, log
 pointers, interrupt status and the configuration (ranges, upstream port,
-wait limit, interrupt enables), and then sweeps every tag-store word to zero
-in 256 cycles. ``hdrN_ready`` and ``hdrN_np_ready`` stay low and
+wait limit, interrupt enables), and then sweeps every tag-store word in 256
+cycles, which leaves every entry invalid. The sweep writes zero words, except
+that set 0 keeps the fields of an operation that a reset sampled low at one
+edge caught in the merge stage, with its valid bits cleared. ``hdrN_ready`` and ``hdrN_np_ready`` stay low and
 ``vrdN_valid`` stays low from the third core edge that samples
 ``core_rst_n`` low until the sweep ends. Counting from 1', the first core
 edge that samples ``core_rst_n`` high, ``hdrN_ready`` and ``hdrN_np_ready``

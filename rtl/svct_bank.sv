@@ -1226,9 +1226,11 @@ module svct_bank
   // ------------------------------------------------------------------
 
   // The merged word is registered before it is written, so the macro's
-  // data pins are driven straight from flops. The word is cleared at the
-  // reset edge and through the sweep, because an operation caught in the
-  // merge stage by a reset of one cycle would otherwise be swept into set 0.
+  // data pins are driven straight from flops. Without an operation in the
+  // merge stage the merged word is zero, which is what the sweep writes.
+  // The valid bits are cleared at the reset edge and through the sweep as
+  // well, because an operation caught in the merge stage by a reset of one
+  // cycle would otherwise be swept into set 0.
   always_ff @(posedge clk) begin
     if (core_reset) begin
       write_valid <= 1'b0;
@@ -1238,10 +1240,11 @@ module svct_bank
   end
 
   always_ff @(posedge clk) begin
-    if (core_reset || sweep_busy)
-      write_word <= '0;
-    else
-      write_word <= merged_word;
+    write_word <= merged_word;
+    if (core_reset || sweep_busy) begin
+      write_word[31] <= 1'b0;
+      write_word[63] <= 1'b0;
+    end
     write_set <= op_set;
   end
 

@@ -129,35 +129,33 @@ module svct_verdict
   logic [CPL_SLOTS-1:0] log_pending;
   logic [CPL_SLOTS-1:0] log_after;
   logic [CPL_SLOTS-1:0] log_later;
-  logic [CPL_SLOTS-1:0] log_choice;
   logic [SLOT_BITS-1:0] log_slot;
 
   assign unexpected       = taken_valid && taken.completion && taken.cause == CAUSE_UNEXPECTED;
   assign unexpected_event = unexpected;
 
-  // Pending slots are offered in turn, from the one after the slot last
-  // logged, so a slot that new completions keep passing still comes up
-  // within one round.
-  assign log_later  = log_pending & log_after;
-  assign log_choice = |log_later ? log_later : log_pending;
+  // Pending slots are offered in turn, upwards from the one after the slot
+  // last logged, so a slot that new completions keep passing still comes
+  // up within one round. A round ends with a cycle without an offer.
+  assign log_later = log_pending & log_after;
 
   always_comb begin
     log_slot = '0;
     for (int s = CPL_SLOTS - 1; s >= 0; s--)
-      if (log_choice[s])
+      if (log_later[s])
         log_slot = SLOT_BITS'(s);
   end
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (core_reset || !log_valid) begin
       log_after <= '1;
-    end else if (log_valid && log_taken) begin
+    end else if (log_taken) begin
       for (int s = 0; s < CPL_SLOTS; s++)
         log_after[s] <= SLOT_BITS'(s) > log_slot;
     end
   end
 
-  assign log_valid  = |log_pending;
+  assign log_valid = |log_later;
   assign log_header = slot_header[log_slot];
 
   always_ff @(posedge clk) begin
@@ -236,52 +234,45 @@ module svct_verdict
       queue[step(write_pointer, 1)] <= result_entry;
   end
 
-  // Every header that the lane has taken holds a place until its verdict
-  // is queued, wherever it is, except a request that waits in a bank.
-  // Headers are counted from the edge after they are taken, and a verdict
-  // of the lane's own leaves the count an edge after it is queued, which
-  // the claim below corrects. A join is counted late, so the count is
-  // never low. The places of all other results are therefore always free,
-  // and only a waiter's result waits for room.
-  logic [COUNT_BITS-1:0] owed;
-  logic                  lane_given;
-  logic                  taken_owed;
+  // Every header that the lane has taken holds a place from the edge after
+  // it is taken until its verdict leaves for the link, wherever it is,
+  // except a request that waits in a bank. A verdict that is queued keeps
+  // the place of its header, and a waiter's result takes one as it is
+  // queued. Joins are counted late, so the count is never low. The places
+  // of all results but a waiter's are therefore always free.
+  logic [COUNT_BITS-1:0] places;
+  logic [COUNT_BITS-1:0] places_kept;
   logic                  taken_waiter;
+  logic                  link_open;
+  logic                  load_open;
 
-  assign taken_owed   = taken_valid && !taken.waiter;
   assign taken_waiter = taken_valid && taken.waiter;
+  assign places_kept  = places + COUNT_BITS'(header_accepted) + COUNT_BITS'(taken_waiter) - COUNT_BITS'(joins);
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
-      lane_given <= 1'b0;
-      owed       <= '0;
-    end else begin
-      lane_given <= lane_valid;
-      owed       <= owed + COUNT_BITS'(header_accepted) - COUNT_BITS'(lane_given) - COUNT_BITS'(taken_owed)
-                    - COUNT_BITS'(joins);
-    end
+    if (core_reset)
+      places <= '0;
+    else
+      places <= link_open && load_open ? places_kept - COUNT_BITS'(1) : places_kept;
   end
 
   // A header taken in the last cycle and one that may be taken now count
-  // too, which keeps the link and the crossbar off the path to the ready
-  // flops. One place is kept for a waiter's result, which it takes while
-  // it passes the result register. With the link register, the lane then
-  // holds the verdicts of 23 headers. A waiter's result is let in only while the queue has room for
-  // it besides every header counted.
+  // too, which keeps the issue choice off the path to the ready flops. One
+  // place is kept for a waiter's result, which it takes while it passes the
+  // result register. With the link register, the lane then holds the
+  // verdicts of 23 headers. A verdict that leaves at this edge frees its
+  // place, and the late link ready only selects between the two bounds. A
+  // waiter's result is let in only while the queue has room for it besides
+  // every header counted.
   logic [CLAIM_BITS-1:0] claimed_waiter;
-  logic                  link_open;
+  logic                  room_held;
+  logic                  room_left;
 
-  assign claimed        = CLAIM_BITS'(count) + CLAIM_BITS'(owed) + CLAIM_BITS'(header_accepted) + CLAIM_BITS'(lane_ready)
-                          - CLAIM_BITS'(lane_given);
+  assign claimed        = CLAIM_BITS'(places) + CLAIM_BITS'(header_accepted) + CLAIM_BITS'(lane_ready);
   assign claimed_waiter = claimed + CLAIM_BITS'(taken_waiter) + CLAIM_BITS'(waiter_ready_q);
-  // A verdict that leaves the queue at this edge frees its place. The
-  // link ready arrives late, so it only selects between the two bounds.
-  logic room_held;
-  logic room_popped;
-
-  assign room_held    = claimed <= CLAIM_BITS'(DEPTH - 3);
-  assign room_popped  = claimed <= CLAIM_BITS'(DEPTH - 2);
-  assign verdict_room = link_open && !queue_empty ? room_popped : room_held;
+  assign room_held      = claimed <= CLAIM_BITS'(DEPTH - 3);
+  assign room_left      = claimed <= CLAIM_BITS'(DEPTH - 2);
+  assign verdict_room   = link_open && load_open ? room_left : room_held;
 
   always_ff @(posedge clk) begin
     if (core_reset)
@@ -305,7 +296,6 @@ module svct_verdict
   logic [COUNT_BITS-1:0]   count_held;
   logic [POINTER_BITS-1:0] write_pointer_next;
   logic [COUNT_BITS-1:0]   count_next;
-  logic                    load_open;
   verdict_t                next_verdict;
 
   assign link_open  = !vrd_valid_q || vrd_ready;
