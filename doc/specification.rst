@@ -597,29 +597,34 @@ are idle then remove the full slots and the queue stall (run perf-2). The
 third entry adds 64 entries of 58 bits to the banks and the two slots 1,176
 flops to the lanes, and the clock gates of the section Clocks pay for them
 (run perf-3). With these sizes the workload run gives 4.000 headers a cycle
-with no lane cycle of ``hdrN_ready`` low at seeds 1 to 5, and the latency
-run still gives 3, 9 and 8 cycles.
+at seeds 1 to 5, and the latency run still gives 3, 9 and 8 cycles.
 
-Seeds 6 to 10 were run once, on the final RTL, and no size was chosen from
-them. The workload at seeds 1 to 10 is given in the following table.
+Each lane counts every header that owes a verdict, in the store too
+(section Results and verdicts). Every link takes one verdict a cycle and
+the workload offers one header a cycle on every lane, so the fill of each
+verdict queue wanders, and at seeds 2 and 7 it reaches the 23 headers once
+in the window. The workload at seeds 1 to 10 is given in the following
+table (run stalls-3).
 
 ====  ===============  =====  =====  =====  ==========================
 Seed  Headers a cycle  Low    Queue  Slots  Completion without a credit
 ====  ===============  =====  =====  =====  ==========================
 1     4.000            0      0      0      0
-2     4.000            0      0      0      0
+2     4.000            1      1      0      0
 3     4.000            0      0      0      0
 4     4.000            0      0      0      0
 5     4.000            0      0      0      0
 6     4.000            0      0      0      0
-7     4.000            0      0      0      0
+7     4.000            1      1      0      0
 8     4.000            0      0      0      0
 9     3.999            3      2      1      0
 10    4.000            0      0      0      0
 ====  ===============  =====  =====  =====  ==========================
 
-At seed 9 the verdict queue lacked room in 2 lane cycles and every slot
-was taken in one, so four headers a cycle is not met at every seed.
+At seeds 2 and 7 one lane cycle of 16,000 is lost, which prints as 4.000
+(3.99975). At seed 9 the verdict queue lacked room in 2 lane cycles and
+every slot was taken in one, so four headers a cycle is not met at every
+seed.
 
 Error log
 =========

@@ -548,12 +548,19 @@ Runs and figures
 ----------------
 
 The results of the twelve runs of ``make bench``, with seed 1, at commit
-6d2a528 (release 1.2) are given in the following table. The testbench is
-that of release 1.0, locked, and is built with the RTL's assertions
-enabled, none of which fired. That RTL has three completion credits of
-every bank for each lane, lent between lanes while two are idle, 14
-completion slots, a verdict queue of 24 places in each lane, 44 scan
-chains and the core reset at the fifth core edge. All twelve runs pass.
+8aa20b4 (release 1.3) are given in the following table. The testbench is
+that of release 1.0 with checks added at the end of the axi, log, fanin and
+resets runs (section Runs). It is built with the RTL's assertions enabled,
+and none of them fired. The RTL keeps the sizes of release 1.2, which are
+three completion credits of every bank for each lane, lent between lanes
+while two are idle, 14 completion slots, a verdict queue of 24 places in
+each lane, 44 scan chains and the core reset at the fifth core edge. In
+release 1.3 each lane counts every header that owes a verdict, in the store
+as well as in its own stages, except a request that waits in a bank. The
+register port takes the address and the data of a write separately, the
+completion slots of a lane take turns at the log, and the sweep clears the
+valid bits whatever the merge stage holds. All twelve runs pass, in 91,436
+core cycles together.
 
 =========  ======  ======  ===============================================
 Run        Result  Cycles  Figures and counts
@@ -562,24 +569,40 @@ workload   pass    9,034   4.000 headers a cycle against a goal of 4.0,
                            no lane cycle of ``hdrN_ready`` low
 latency    pass    2,792   posted 3, request 9, completion 8 (bounds 5, 9, 9)
 setfull    pass    3,930   at the wait limit, 13 releases and 19 timeouts
-stress     pass    12,394  peak of 4,400 outstanding, 1,108 waits,
-                           1,075 set-full timeouts
+stress     pass    12,400  peak of 4,400 outstanding, 1,148 waits,
+                           1,104 set-full timeouts
 types      pass    2,102
 routing    pass    5,086   at most 15 completions in flight on each lane
-log        pass    6,094   a miss at the full log stored with a pop one
-                           edge before and in its cycle, lost with one after
+log        pass    16,632  a miss at the full log stored with a pop one
+                           edge before and in its cycle, lost with one after,
+                           then 240 entries read from a stream of 5,436
+                           misses, none more than 5 cycles behind a later
+                           verdict (bound 100)
 duplicate  pass    2,768   A forwarded and C unexpected at gaps of 2 to 6
-axi        pass    4,816
-fanin      pass    8,332   lane 0 took 23 posted headers with its link held,
-                           every lent part forwarded
-resets     pass    8,444   every access taken at the edge of the core reset
-                           tables, on both AXI phases
+axi        pass    5,708   every write taken once with its address and data
+                           up to two AXI cycles apart, and answered 2 edges
+                           after its later half
+fanin      pass    10,826  lane 0 took 23 posted headers with its link held,
+                           every lent part forwarded, then 23 of 40 reads,
+                           completions and posted headers with its link
+                           held, while lanes 1 to 3 took all 200 and had
+                           every verdict within 15 cycles (bound 60)
+resets     pass    17,400  every access taken at the edge of the core reset
+                           tables, on both AXI phases, and all 8,192 fresh
+                           requests forwarded after each core reset sampled
+                           low at one edge
 npready    pass    2,758
 =========  ======  ======  ===============================================
 
 The workload run still prints the slot count of release 1.1 (12) in its
-line on full slots, because the testbench is locked. With 14 slots the
-line counts low cycles with 12 or more completions in flight.
+line on full slots, because the testbench's reference package holds
+``COMPLETION_SLOTS`` at 12. With 14 slots the line counts low cycles with
+12 or more completions in flight.
+
+On the RTL and testbench of release 1.2 (commit 6d2a528) the stress run
+took 12,394 cycles, with 1,108 waits and 1,075 set-full timeouts. The
+other seven runs without added checks gave the same cycles and figures then
+as now.
 
 Release 1.0 and 1.1 (commit d388ca0 for these runs) had two credits of
 every bank for each lane and 12 slots. Their workload run took 9,420
@@ -597,7 +620,7 @@ failed on the delayed core reset with lines such as the following.
 
 The testbench now holds the core in reset at edges 6 to 5' and takes the
 closed span of the AXI readies from the interface tables. The register port
-of the RTL then takes every access at the edge that the tables give. The
+of release 1.3 takes every access at the edge that the tables give. The
 following table gives the edges at which the trial pairs were taken, as the
 interface numbers them, with edge 1 the first edge after the pin's fall.
 
@@ -633,7 +656,8 @@ and the lane takes 23.
 Throughput
 ----------
 
-The workload run of release 1.2 printed the following lines.
+The workload run of release 1.3 printed the following lines, which are
+those of release 1.2 as well.
 
 .. code-block:: text
 
@@ -656,31 +680,37 @@ before the ready flop loads, and matches each with the testbench's own
 count (``sim/stall_harness.sv``). Its own check forces one queue stall on
 lane 0 and must count it (``make check-stalls``, part of ``make
 check-selftest``). The figures of release 1.1 (run stalls-1, RTL of commit
-bcd5522) and release 1.2 (run stalls-2, RTL of commit 6d2a528) are given in
-the following table as headers a cycle and low lane cycles.
+bcd5522), release 1.2 (run stalls-2, RTL of commit 6d2a528) and release 1.3
+(run stalls-3, RTL of commit 8aa20b4) are given in the following table as
+headers a cycle and low lane cycles.
 
-====  ===============  ===============
-Seed  Release 1.1      Release 1.2
-====  ===============  ===============
-1     4.000, 0         4.000, 0
-2     3.999, 4         4.000, 0
-3     3.997, 12        4.000, 0
-4     3.999, 2         4.000, 0
-5     3.994, 24        4.000, 0
-6     4.000, 0         4.000, 0
-7     3.997, 11        4.000, 0
-8     4.000, 0         4.000, 0
-9     3.997, 12        3.999, 3
-10    4.000, 1         4.000, 0
-====  ===============  ===============
+====  ===============  ===============  ===============
+Seed  Release 1.1      Release 1.2      Release 1.3
+====  ===============  ===============  ===============
+1     4.000, 0         4.000, 0         4.000, 0
+2     3.999, 4         4.000, 0         4.000, 1
+3     3.997, 12        4.000, 0         4.000, 0
+4     3.999, 2         4.000, 0         4.000, 0
+5     3.994, 24        4.000, 0         4.000, 0
+6     4.000, 0         4.000, 0         4.000, 0
+7     3.997, 11        4.000, 0         4.000, 1
+8     4.000, 0         4.000, 0         4.000, 0
+9     3.997, 12        3.999, 3         3.999, 3
+10    4.000, 1         4.000, 0         4.000, 0
+====  ===============  ===============  ===============
 
 Seeds 1 to 5 are the measurement set from which the sizes of release 1.2
 were chosen. Seeds 6 to 10 were run once on the RTL of release 1.2, and no
 size was chosen from them. Their figures for release 1.1 were printed too
-by the first run of the target, before any change. At seed 9 release 1.2
-loses 2 lane cycles for verdict-queue room and 1 for full slots. The
-Autoharp-SVCT Specification, section Lane flow control, gives the causes
-and the sizes that they set.
+by the first run of the target, before any change. At seed 9 releases 1.2
+and 1.3 lose 2 lane cycles for verdict-queue room and 1 for full slots. At
+seeds 2 and 7 release 1.3 loses one lane cycle for verdict-queue room
+(4.000 after rounding), because its lanes now count the headers in the
+store too and close the queue at the 23 headers that the Autoharp-SVCT
+Specification, section Results and verdicts, gives, while every link is
+loaded at its full rate of one verdict a cycle. The Autoharp-SVCT
+Specification, section Lane flow control, gives the causes and the sizes
+that they set.
 
 Coverage and mutants
 --------------------
@@ -874,7 +904,9 @@ RTL only, not on a netlist. Mutants 16 and 97 were checked only on copies
 of the RTL that emulate them, and the sign-off's form of mutant 16 still
 survives. Log
 entries of unexpected completions in flight together are not checked for
-order.
+exact order. The stream of misses in the log run fails only an entry that
+is stored after one whose verdict came more than 100 cycles later
+(``log_order_bound``).
 
 Running
 =======
