@@ -274,8 +274,8 @@ In the fanin run lane 0 is offered 40 posted headers, one a cycle, while
 its link is held. Posted headers take no completion slot and no credit, so
 only the verdict queue may lower ``hdrN_ready``. The Autoharp-SVCT
 Specification, section Results and verdicts, gives the queue 24 places, one
-of them kept for a result that arrives at the edge at which the lane takes a
-header, so the queue takes the verdicts of 23 headers. The testbench holds
+of them kept for a waiter's result that arrives at the edge at which the
+lane takes a header, so the lane holds the verdicts of 23 headers. The testbench holds
 the 24 places as ``VERDICT_PLACES`` and derives the 23 headers from it. The
 lane must take exactly 23, in consecutive cycles, and no further header while the link
 stays held, 100 cycles from the first offer (check
@@ -296,8 +296,10 @@ the bank pipelines, which have given back their credits, take the rest, each
 a completion without a route. A slot that records the route wrongly then
 shows in a verdict. The run also checks that every lane had at least 12
 completions without a verdict at once (``slot_burst``). The 12 are the
-slot count of the Autoharp-SVCT Specification, section Lane flow control,
-and the burst length only has to exceed what the banks and the lent credits
+slot count of release 1.1. The Autoharp-SVCT Specification, section Lane
+flow control, gives 14 slots from release 1.2 on, and the testbench
+constant was not raised, so this floor lies two below the slot count. The
+burst length only has to exceed what the banks and the lent credits
 drain. With 20 completions a lane, lane 0, which is served first by the
 lenders, never held more than 11, and the check failed. With 30 every lane
 reaches 13. The check is a floor. The testbench sees a completion until its
