@@ -263,7 +263,8 @@ module svct_verdict
   // verdicts of 23 headers. A verdict that leaves at this edge frees its
   // place, and the late link ready only selects between the two bounds. A
   // waiter's result is let in only while the queue has room for it besides
-  // every header counted.
+  // every header counted and the one that the ready flop may still admit,
+  // because the header bound does not count the waiters' results in flight.
   logic [CLAIM_BITS-1:0] claimed_waiter;
   logic                  room_held;
   logic                  room_left;
@@ -278,7 +279,7 @@ module svct_verdict
     if (core_reset)
       waiter_ready_q <= 1'b0;
     else
-      waiter_ready_q <= claimed_waiter <= CLAIM_BITS'(DEPTH - 1);
+      waiter_ready_q <= claimed_waiter <= CLAIM_BITS'(DEPTH - 2);
   end
 
   assign waiter_ready = waiter_ready_q;
