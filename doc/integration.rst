@@ -209,7 +209,10 @@ Resets
 synchronized inside the block, for assertion as well as release, and may be
 driven by any chip reset. ``core_rst_n`` must stay low for at least 1 ns and
 ``axi_rst_n`` for at least 2 ns, one cycle of each synchronizer's clock with
-its setup and hold. A shorter pulse may be missed. Both clocks must run
+its setup and hold. A shorter pulse may be missed. ``axi_rst_n`` must
+also reset the AXI master or interconnect port that drives the block,
+because the block drops a write of which only one half has transferred.
+Both clocks must run
 during and after a reset, and ``axi_clk_en`` must keep toggling, because
 the synchronizers and the sweep of the tag store after a core reset run on
 them. After a core reset the header lanes open after the sweep, 256 cycles

@@ -102,7 +102,9 @@ core enters reset                       5                   5
 A half of a write that has transferred when the port closes is held
 through the core reset, and the write is accepted when its other half
 transfers after the port opens again, so it acts on the core after the
-reset. An AXI reset discards a held half. A read taken at the last AXI
+reset. An AXI reset discards a held half, so ``axi_rst_n`` must reset
+the AXI master with the slave: a master that kept the other half would
+have it paired with the next write. A read taken at the last AXI
 edge returns the register values from before the reset. Responses to transfers taken before the port closed are given as
 usual while the core is in reset. The core leaves reset at edge 5', and the
 port opens again during the sweep, as the following table gives.

@@ -175,7 +175,8 @@ Bits        Field   Meaning
 ==========  ======  ===================================================
 
 A word of all zeros holds two free ways with correct parity, which is what
-the sweep after a core reset writes.
+the sweep after a core reset writes (section Resets gives the one
+exception, an invalid entry left in set 0).
 
 Operations
 ----------
@@ -324,17 +325,21 @@ Results and verdicts
 Each bank puts its results into a result FIFO of its own. The response
 crossbar moves at most one result a cycle into each lane's verdict queue,
 which holds 24 verdicts. Each lane counts every header that it has taken
-until the header's verdict is queued, wherever the header is, in the lane,
-in a bank or on the way back, except a request that waits in a bank. Such
-a waiter reserves no verdict-queue place until it is released or expires.
-One place is kept for a waiter's result that may arrive at the edge at
-which the lane takes a header, so the lane holds the verdicts of 23
-headers in flight, the presented one included. A place that the link
-empties at an edge counts as free at that edge. Every other result has its
-place, so the crossbar takes it at once, and only a waiter's result waits
-in its bank's FIFO for room. A bank whose result FIFO cannot take the
-results of another operation stops starting reads, and never holds back a
-write-back.
+until the header's verdict leaves the queue for the link register,
+wherever the header is, in the lane, in a bank or on the way back, except
+a request that waits in a bank. Such a waiter reserves no verdict-queue
+place until it is released or expires. One place is kept for a waiter's
+result that may arrive at the edge at which the lane takes a header, so
+the lane holds the verdicts of 23 headers in flight, the presented one
+included. A place that the link empties at an edge counts as free at that
+edge. Every other result has its place, so the crossbar takes it at once,
+and only a waiter's result waits in its bank's FIFO for room, until the
+queue has room for it besides the headers counted and one more header. A
+bank whose result FIFO cannot take the results of another operation stops
+starting reads, and never holds back a write-back. While a lane's link is
+held, the results of its released or expired waiters can therefore fill a
+bank's FIFO and stop that bank for every lane until the link takes
+verdicts again.
 
 The verdict causes and their codes are listed in the following table.
 
