@@ -8,7 +8,9 @@ Setup
 =====
 
 ``make stalls`` ran the workload at seeds 1 to 10 on the RTL of commit
-8aa20b4, with the stall monitor of run stalls-1. Each lane now counts
+8aa20b4, with the stall monitor of run stalls-1, and again on the RTL of
+commit c9bb3d3 (the waiter bound of the verdict queue lowered by one),
+which printed the same table. Each lane now counts
 every header it has taken until its verdict is queued, in the store as
 well as in its own stages, so the verdict queue closes the lane for the
 23 headers that the specification gives (section Results and verdicts).
