@@ -507,3 +507,176 @@ following table in the same form.
      - The setting lands in a commit of its own, and the testbench is
        unchanged.
      - reading
+
+Review of the release 1.3 port mends
+====================================
+
+The four mends of commit 8aa20b4 against d4451ac (write halves held apart
+in the AXI4-Lite slave, slot turns for the log, verdict-queue places with
+join reports and waiter readiness, and valid bits of the macro write
+register cleared at reset and through the sweep) were reviewed from the
+statement of work, the specification, the interface and the change alone.
+Cases were worked cycle by cycle on the RTL and then run in Verilator 5.046
+on a copy of 8aa20b4. The runs named ``rv_*`` were added to a copy of the
+testbench for this review and are not part of it. A random testbench was
+also built around one ``svct_verdict``, with a model of the lane, the
+banks and the crossbar. The twelve testbench runs pass on that copy. Each
+finding is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 14
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Lane 0 is offered, in 70% of cycles, posted writes and reads into
+       sets that are full in all 16 banks, with ``WAIT_LIMIT`` at 20, so
+       every read waits and times out. ``vrd0_ready`` is high in 40% of
+       cycles. With the link held and 21 places counted, a header is taken
+       at edge 858 while a timed-out waiter's result passes the crossbar
+       and a join is reported. The count drops to 20, ``hdr0_ready`` rises
+       again, and two more waiter results pass at edges 859 and 860 while a
+       second header is taken at 860. The count reaches 25 for 24 entries,
+       and the posted verdict written at edge 862 finds the queue full (RTL
+       assertion). Lane 0 then presents verdicts for handles 0 and 90,
+       which have no header in flight, and handles 91 and 114 never get
+       one. The header bound (21 held, 22 open) leaves out the waiter
+       results in the result register and in the crossbar, and the waiter
+       bound (23) leaves out the header that the ready flop admits at the
+       same edge. The kept place covers one waiter where three arrive.
+     - high
+     - A waiter's result is let in only while ``claimed_waiter`` is at most
+       ``DEPTH - 2`` (commit c9bb3d3), so the claim, which counts every
+       header, waiter result and admission in flight, never exceeds the 24
+       places. The random testbench then passed 120 seeds and ``rv_stream``
+       seeds 1 to 8. Autoharp-SVCT Specification, section Results and
+       verdicts, gives the bound.
+     - the held-link stream at the end of the ``setfull`` run, which fails
+       on the RTL of 8aa20b4 at seeds 1 to 4 (RTL assertion on the queue
+       count) and passes at seed 5; random testbench of the review
+   * - P2
+     - Lane 0 holds 23 posted headers with its link held. Its two waiters
+       in bank 4 expire and take the lane's last two places, then its four
+       waiters in bank 3 expire, and three of their results fill that
+       bank's leave FIFO, so bank 3 starts no reads. Lanes 1 to 3, whose
+       links are ready, are offered 48 reads with fresh keys and 48
+       completions of stored entries. The 4 completions for bank 3 get no
+       verdict in 2,000 cycles and are answered only after ``vrd0_ready``
+       rises. By reading, a waiter of another lane behind a lane 0 result
+       in that FIFO waits the same way, and leaving waiters keep their
+       wait-buffer places, which stops the bank's inserts from every lane.
+       Neither document gives this outcome of a held link.
+     - medium
+     - Stated in Autoharp-SVCT Specification, section Results and verdicts.
+       No change of the RTL: a leave FIFO per lane, or one of four entries
+       without a read reservation, would remove the read stall but not the
+       held wait-buffer places.
+     - ``rv_block`` (fails at seeds 1 to 3)
+   * - P3
+     - The address of a ``WAIT_LIMIT`` write transfers, and ``axi_rst_n``
+       is low for 12 core cycles while the master is not reset. The master
+       then sends that write's data, which is taken and held without a
+       response. Its next write (0x4567, address and data together) is
+       answered with the held data, so ``WAIT_LIMIT`` reads 0x3456, and its
+       own data waits to pair with the next address. Before the change the
+       lone data was never taken. Autoharp-SVCT Integration Notes, section
+       Resets, let any chip reset drive ``axi_rst_n``.
+     - medium
+     - Stated in Autoharp-SVCT Interface, section Core reset, and
+       Autoharp-SVCT Integration Notes, section Resets: ``axi_rst_n`` must
+       also reset the master's side of the port.
+     - ``rv_axi`` in its first form (whole write after the lone data)
+   * - P4
+     - A half of a ``WAIT_LIMIT`` write transfers, address first in one
+       case and data first in another, and ``core_rst_n`` is then low for
+       12 cycles while the other half is offered. In a third case the
+       address transfers before an AXI reset.
+     - none
+     - No change. After the core reset the other half is taken once the
+       port opens, 20 core edges after the first, with one OKAY response, and
+       ``WAIT_LIMIT`` reads the new value. After the AXI reset, data
+       offered alone is held with no response, so the held address was
+       discarded, and a later address pairs with the data.
+     - ``rv_axi`` cases 0 to 2, ``axi`` (split writes)
+   * - P5
+     - All four lanes are offered a miss every cycle for 6,000 cycles with
+       no pop, so the log stays full and each lane's round ends with an
+       idle cycle.
+     - none
+     - No change. Of 6,055 misses 128 are stored and 5,927 counted in
+       ``CNT_LOG_OVERFLOW``, and no header waits more than 47 cycles from
+       its result to the log's take (59 cycles in the ``log`` run, with
+       pops). A waiting slot is passed by at most the 13 other slots of its
+       lane and one idle cycle, and each take waits for at most three other
+       lanes. The interface states the bound as a round, and the 100-cycle
+       limit of the log order check stands only in the testbench.
+     - ``rv_logfull``, ``log`` with a monitor of the wait
+   * - P6
+     - A one-edge core reset catches operations in the read, merge and
+       write stages of the banks.
+     - none
+     - No change. An operation in the read stage is dropped with
+       ``merge_valid``, so its merged word is zero, and one in the write
+       stage writes at the reset edge and is swept over. In 24 one-edge
+       resets at different traffic phases, 76 merge stages were caught, and
+       after every sweep all 8,192 ways read invalid. Set 0 of one to four
+       banks keeps non-zero fields with both valid bits clear.
+     - ``rv_short``, ``resets``
+   * - P7
+     - Autoharp-SVCT Specification, section Entry and word, still says that
+       the sweep writes a word of all zeros, which section Resets now
+       contradicts for set 0.
+     - low
+     - Section Entry and word now refers to section Resets for the
+       exception.
+     - reading
+   * - P8
+     - Autoharp-SVCT Specification, section Results and verdicts, counts a
+       header "until the header's verdict is queued". The RTL keeps the
+       place while the verdict is queued and frees it as the verdict enters
+       the link register, which the 23 headers need.
+     - low
+     - Reworded: the place is counted until the verdict leaves the queue
+       for the link register.
+     - reading
+   * - P9
+     - The place count could go low or negative through join reports from
+       many banks in one cycle, or through a lent completion counted in one
+       lane and answered in another.
+     - none
+     - No change. A join reaches the count two edges after its bank's
+       decision edge, and the header's own place counts from the second
+       edge after it is taken, long before. Sixteen joins in a cycle fit the
+       five-bit report. A lent completion's result carries the borrower's
+       lane, which counted it. Over the twelve testbench runs and
+       ``rv_block``, ``rv_logfull``, ``rv_axi`` and ``rv_short`` at seeds 1
+       to 3, every lane's count is 0 at the end and never above 24,
+       ``fanin`` lending bursts included.
+     - monitor of the count over those 48 runs
+   * - P10
+     - A result passes an empty queue into the link register at the edge at
+       which a header is taken, a lane verdict and a result arrive in one
+       cycle, or a lane offered a header every cycle with its link ready
+       keeps a waiter's result out.
+     - none
+     - No change. The random testbench drives these edges and finds no fault
+       beyond P1. With the bound of P1 both bounds are 22, a waiter's result
+       still gets in once the lane's ready falls for a cycle.
+     - random testbench, ``workload``
+
+Not settled
+-----------
+
+* Timing of the changed paths (the waiter gate in the crossbar request, the
+  place arithmetic, the valid-bit clear on the macro write register) was
+  only read. No synthesis, layout, equivalence proof or sign-off was run.
+* The stall of whole lanes in P2 through spent credits, and of inserts
+  through held wait-buffer places, was reasoned and not run.
+* The four-state simulation after reset was not run for the macro write
+  register, whose other bits still have no reset.
+* The lend choice, lowest borrowing lane first, was read for starvation and
+  not worked.

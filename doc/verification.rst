@@ -178,7 +178,7 @@ Runs
 ====
 
 The twelve runs are listed in the following table. At the default seed
-they take 91,436 core cycles together, about 8 s on the full-size RTL.
+they take 97,235 core cycles together, about 9 s on the full-size RTL.
 
 =========  ===================================================================  ===================  ======================
 Run        Content                                                              Answers              Figures
@@ -194,11 +194,13 @@ latency    one header at a time on an idle block: posted, dropped before the    
            sequential tags on four lanes at once                                                     ``latency_completion``
 setfull    two requests meeting a wait buffer with one free place, 64           R4, R7, R8,
            waiters of lane 0 behind 16 full sets, requests blocked on every     wait buffer
-           lane, posted headers and completions passing, release of the         reservation
-           oldest waiter, 32 trials of a release landing from 12 cycles before
-           to 19 cycles after the wait limit, then in every bank: waiters
-           joining the places of timed-out ones, three inserts meeting two
-           free places, and a join beside a release in another set
+           lane, posted headers and completions passing, release of the         reservation,
+           oldest waiter, 32 trials of a release landing from 12 cycles before  verdict queue
+           to 19 cycles after the wait limit, then in every bank: waiters       overflow by waiter
+           joining the places of timed-out ones, three inserts meeting two      results
+           free places, and a join beside a release in another set, then a
+           stream of reads into full sets and posted writes on lane 0 with its
+           link held 60% of cycles
 stress     random keys at about 4,096 outstanding with a wait limit of 100      R7, credit audit
            cycles, showing waits, timeouts and a low ``hdrN_np_ready``, then
            the credit audit

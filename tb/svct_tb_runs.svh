@@ -609,6 +609,7 @@
     setfull_three_inserts();
     setfull_join_beside_release();
     audit("setfull");
+    setfull_held_stream();
   endtask
 
   // Two entries in one set of every bank
@@ -728,6 +729,30 @@
             $sformatf("%0d waiters left a full set for a way freed in another set", count_done(waiters)));
     end
     complete_all({entries, waiters}, 3000, "setfull_beside");
+  endtask
+
+  // Lane 0 offers a header every cycle with its link ready in 40% of
+  // them: groups of eight reads into full sets, which wait and time out
+  // at a limit of 40, then four posted writes. Results of expiring
+  // waiters and headers then enter the held lane's verdict queue together.
+  task automatic setfull_held_stream();
+    svct_header entries[$];
+    svct_header stream[$];
+
+    fill_sets(60, 5000, entries, "setfull_stream");
+    set_wait_limit(40);
+    ready_percent[0] = 40;
+    for (int number = 0; number < 2200; number++) begin
+      if (number % 12 < 8)
+        stream.push_back(read_request(0, key_in(number % BANKS, 60, 5100 + number)));
+      else
+        stream.push_back(send(0, make_write(8'(4 * 5 + number % 4), 8'(number), 64), 5));
+    end
+    wait_all(stream, 44000, "setfull_stream");
+
+    ready_percent[0] = 100;
+    set_wait_limit(60000);
+    complete_all(entries, 1000, "setfull_stream");
   endtask
 
   // ------------------------------------------------------------------
