@@ -51,6 +51,11 @@ perf-3    f0f9823+, 2026-12-23  placement   -52.0 ps   -108 ps     not run   n/a
 stalls-2  6d2a528, 2026-12-23   workload    n/a        n/a         n/a       n/a       n/a    n/a
 route-14  e1b19fa, 2026-12-23   GDS         +35.7 ps   0 ps        5.0 ps    3         0      41,406 um2
 b0-4      e1b19fa, 2026-12-23   ECO, GDS    +34.0 ps   0 ps        5.2 ps    n/a       0      41,659 um2
+stalls-3  8aa20b4, 2026-12-23   workload    n/a        n/a         n/a       n/a       n/a    n/a
+route-15  dec4887, 2026-12-23   GDS         +25.2 ps   0 ps        7.7 ps    8         0      n/a
+route-16  8aa20b4, 2026-12-23   GDS         +41.3 ps   0 ps        6.6 ps    7         0      41,676 um2
+route-17  c9bb3d3, 2026-12-24   GDS         +21.9 ps   0 ps        10.6 ps   8         0      41,625 um2
+b0-5      c9bb3d3, 2026-12-24   ECO, GDS    +21.9 ps   0 ps        6.5 ps    n/a       0      41,875 um2
 ========  ====================  ==========  =========  ==========  ========  ========  =====  ===========
 
 The commit ``a87dd46+`` is that commit with the RTL of its working tree,
@@ -128,6 +133,14 @@ Records
   release 1.2, built by ``make`` from a clean checkout, and the B0 ECO on
   it, each with its whole sign-off (``SIGNOFF PASS``); release runs not
   yet run.
+* stalls-3: the workload at seeds 1 to 10 on the RTL of release 1.3,
+  with the verdict-queue count that takes in the headers in the store.
+* route-15, route-16, route-17 and b0-5 (one record,
+  ``release-1.3.rst``): the layouts of the four port mends. Route-15 put
+  the die over the outline bound, route-16 fitted it and was stopped in
+  sign-off when the review found the verdict-queue overflow, and route-17
+  with the B0 ECO b0-5 is release 1.3, each built by ``make`` from a clean
+  checkout, with its whole sign-off.
 * b0-1: the B0 stepping, a hold and transition ECO on the routed database
   of route-10 under the 10 ps hold uncertainty and 75 ps data transition of
   B0, with the whole sign-off of B0 run on it (``SIGNOFF OPEN``, the
