@@ -552,9 +552,9 @@ Runs and figures
 ----------------
 
 The results of the twelve runs of ``make bench``, with seed 1, at commit
-8aa20b4 (release 1.3) are given in the following table. The testbench is
-that of release 1.0 with checks added at the end of the axi, log, fanin and
-resets runs (section Runs). It is built with the RTL's assertions enabled,
+4ada6ee (release 1.3, RTL of commit c9bb3d3) are given in the following
+table. The testbench is that of release 1.0 with checks added at the end
+of the setfull, axi, log, fanin and resets runs (section Runs). It is built with the RTL's assertions enabled,
 and none of them fired. The RTL keeps the sizes of release 1.2, which are
 three completion credits of every bank for each lane, lent between lanes
 while two are idle, 14 completion slots, a verdict queue of 24 places in
@@ -563,7 +563,7 @@ release 1.3 each lane counts every header that owes a verdict, in the store
 as well as in its own stages, except a request that waits in a bank. The
 register port takes the address and the data of a write separately, the
 completion slots of a lane take turns at the log, and the sweep clears the
-valid bits whatever the merge stage holds. All twelve runs pass, in 91,436
+valid bits whatever the merge stage holds. All twelve runs pass, in 97,235
 core cycles together.
 
 =========  ======  ======  ===============================================
@@ -572,9 +572,11 @@ Run        Result  Cycles  Figures and counts
 workload   pass    9,034   4.000 headers a cycle against a goal of 4.0,
                            no lane cycle of ``hdrN_ready`` low
 latency    pass    2,792   posted 3, request 9, completion 8 (bounds 5, 9, 9)
-setfull    pass    3,930   at the wait limit, 13 releases and 19 timeouts
-stress     pass    12,400  peak of 4,400 outstanding, 1,148 waits,
-                           1,104 set-full timeouts
+setfull    pass    9,743   at the wait limit, 13 releases and 19 timeouts,
+                           then the held-lane stream of waiting reads with
+                           no verdict lost or added
+stress     pass    12,390  peak of 4,400 outstanding, 1,125 waits,
+                           1,095 set-full timeouts
 types      pass    2,102
 routing    pass    5,086   at most 15 completions in flight on each lane
 log        pass    16,632  a miss at the full log stored with a pop one
@@ -586,7 +588,7 @@ duplicate  pass    2,768   A forwarded and C unexpected at gaps of 2 to 6
 axi        pass    5,708   every write taken once with its address and data
                            up to two AXI cycles apart, and answered 2 edges
                            after its later half
-fanin      pass    10,826  lane 0 took 23 posted headers with its link held,
+fanin      pass    10,822  lane 0 took 23 posted headers with its link held,
                            every lent part forwarded, then 23 of 40 reads,
                            completions and posted headers with its link
                            held, while lanes 1 to 3 took all 200 and had
@@ -605,7 +607,7 @@ line on full slots, because the testbench's reference package holds
 
 On the RTL and testbench of release 1.2 (commit 6d2a528) the stress run
 took 12,394 cycles, with 1,108 waits and 1,075 set-full timeouts. The
-other seven runs without added checks gave the same cycles and figures then
+other six runs without added checks gave the same cycles and figures then
 as now.
 
 Release 1.0 and 1.1 (commit d388ca0 for these runs) had two credits of
@@ -685,7 +687,7 @@ count (``sim/stall_harness.sv``). Its own check forces one queue stall on
 lane 0 and must count it (``make check-stalls``, part of ``make
 check-selftest``). The figures of release 1.1 (run stalls-1, RTL of commit
 bcd5522), release 1.2 (run stalls-2, RTL of commit 6d2a528) and release 1.3
-(run stalls-3, RTL of commit 8aa20b4) are given in the following table as
+(run stalls-3, RTL of commits 8aa20b4 and c9bb3d3, one table) are given in the following table as
 headers a cycle and low lane cycles.
 
 ====  ===============  ===============  ===============
