@@ -178,7 +178,7 @@ Runs
 ====
 
 The twelve runs are listed in the following table. At the default seed
-they take 97,235 core cycles together, about 9 s on the full-size RTL.
+they take 97,717 core cycles together, about 9 s on the full-size RTL.
 
 =========  ===================================================================  ===================  ======================
 Run        Content                                                              Answers              Figures
@@ -235,12 +235,13 @@ axi        reset values of every register, unmapped and read-only addresses,    
 fanin      bursts of split completions for one bank on one and two lanes,       R3, result FIFO
            which borrow credits, then two retires in one cycle with the links   reservation,
            held, one releasing a waiter, 32 waiters of lane 0 released in       credit lending,
-           eight cycles from 16 banks, posted headers on lane 0 with its link   credit audit,
-           held until the verdict queue closes it, random ``vrdN_ready``, a     verdict queue
-           lane whose link is held off, then a lent part and the lender's own   places
-           completion in every bank from every lane, and the credit audit,
-           then reads, completions and posted headers on lane 0 with its link
-           held, 23 of each taken, while lanes 1 to 3 flow
+           eight cycles from 16 banks, posted headers on every lane in turn     credit audit,
+           with its link held until the verdict queue closes it and then with   verdict queue
+           a verdict taken every cycle, random ``vrdN_ready``, a lane whose     places
+           link is held off, then a lent part and the lender's own completion
+           in every bank from every lane, and the credit audit, then reads,
+           completions and posted headers on lane 0 with its link held, 23 of
+           each taken, while lanes 1 to 3 flow
 resets     a one-cycle core reset while every lane holds requests set aside,    R9, one-edge core
            two longer core resets and an AXI reset, each alone in               reset
            mid-traffic with an access offered from inside it, the longer
@@ -272,18 +273,29 @@ the blocked bank, one on its credit and three set aside, and then lowers
 ``hdrN_np_ready``. For the next 100 cycles, with requests set aside and only
 posted headers offered, ``hdrN_ready`` must not fall.
 
-In the fanin run lane 0 is offered 40 posted headers, one a cycle, while
-its link is held. Posted headers take no completion slot and no credit, so
-only the verdict queue may lower ``hdrN_ready``. The Autoharp-SVCT
-Specification, section Results and verdicts, gives the queue 24 places, one
-of them kept for a waiter's result that arrives at the edge at which the
-lane takes a header, so the lane holds the verdicts of 23 headers. The testbench holds
-the 24 places as ``VERDICT_PLACES`` and derives the 23 headers from it. The
-lane must take exactly 23, in consecutive cycles, and no further header while the link
-stays held, 100 cycles from the first offer (check
-``verdict_queue_places``). The check was seen to fail once with the
-expected count raised to 21 in a copy of the testbench that was not kept,
-when the queue had 21 places.
+In the fanin run every lane in turn is offered 46 posted headers, one a
+cycle, while its link is held. Posted headers take no completion slot and
+no credit, so only the verdict queue may lower ``hdrN_ready``. The
+Autoharp-SVCT Specification, section Results and verdicts, gives the queue
+24 places, one of them kept for a waiter's result that arrives at the edge
+at which the lane takes a header, so the lane holds the verdicts of 23
+headers. The testbench holds the 24 places as ``VERDICT_PLACES`` and
+derives the 23 headers from it. The lane must take exactly 23, in
+consecutive cycles, and no further header while the link stays held, 115
+cycles from the first offer (check ``verdict_queue_places``). The check was
+seen to fail once with the expected count raised to 21 in a copy of the
+testbench that was not kept, when the queue had 21 places.
+
+The link then takes a verdict every cycle while the other 23 headers are
+offered. A place that the link empties at an edge counts as free at that
+edge, so the lane takes a header at every edge of the stream. At each of
+its first 16 edges the lane must hold 23 headers, counting those taken at
+or before the edge whose verdicts had not transferred before it (check
+``verdict_queue_stream``). A lane that freed the place one edge late would
+hold 22. Holding lanes 1 to 3 as well adds 482 cycles to the run. The
+checks failed on two copies of the RTL that were not kept, one counting a
+header taken by lane 2 as not taken and one that always counted the
+emptied place as held in lane 0.
 
 At the end of the routing run every lane is sent 30 completions whose
 entries are in the store but whose buses no range holds. Their requests came
@@ -552,7 +564,7 @@ Runs and figures
 ----------------
 
 The results of the twelve runs of ``make bench``, with seed 1, at commit
-4ada6ee (release 1.3, RTL of commit c9bb3d3) are given in the following
+the release (release 1.3, RTL of commit c9bb3d3) are given in the following
 table. The testbench is that of release 1.0 with checks added at the end
 of the setfull, axi, log, fanin and resets runs (section Runs). It is built with the RTL's assertions enabled,
 and none of them fired. The RTL keeps the sizes of release 1.2, which are
@@ -563,7 +575,7 @@ release 1.3 each lane counts every header that owes a verdict, in the store
 as well as in its own stages, except a request that waits in a bank. The
 register port takes the address and the data of a write separately, the
 completion slots of a lane take turns at the log, and the sweep clears the
-valid bits whatever the merge stage holds. All twelve runs pass, in 97,235
+valid bits whatever the merge stage holds. All twelve runs pass, in 97,717
 core cycles together.
 
 =========  ======  ======  ===============================================
@@ -588,7 +600,7 @@ duplicate  pass    2,768   A forwarded and C unexpected at gaps of 2 to 6
 axi        pass    5,708   every write taken once with its address and data
                            up to two AXI cycles apart, and answered 2 edges
                            after its later half
-fanin      pass    10,822  lane 0 took 23 posted headers with its link held,
+fanin      pass    11,304  every lane took 23 posted headers with its link held,
                            every lent part forwarded, then 23 of 40 reads,
                            completions and posted headers with its link
                            held, while lanes 1 to 3 took all 200 and had

@@ -857,14 +857,72 @@
              low_cycles[1], low_cycles[2], low_cycles[3]);
   endtask
 
+  // Posted headers take no completion slot and no credit, so with the
+  // link held only the verdict queue may close the lane. It takes one
+  // header a cycle until the verdicts of VERDICT_HEADERS headers are in
+  // flight, and no more while the link stays held.
+  //
+  // The link then takes a verdict at every edge while the other 23 headers
+  // are offered, one a cycle. The place that the link empties at an edge
+  // is free at that edge, so the lane takes a header at the same edge and
+  // holds 23 at every edge of the stream, counting each header taken at or
+  // before the edge whose verdict had not transferred before it. A lane
+  // that frees the place one edge late holds 22.
+  task automatic verdict_queue_places(int lane);
+    svct_header held[$];
+    int         taken;
+    int         first_verdict;
+    int         in_flight;
+    int         fewest;
+    int         most;
+
+    ready_percent[lane] = 0;
+    wait_cycles(2);
+    for (int number = 0; number < 2 * VERDICT_HEADERS; number++)
+      held.push_back(send(lane, make_write(8'd20, 8'(number), 64), 5));
+    wait_cycles(5 * VERDICT_HEADERS);
+    taken = count_accepted(held);
+    $display("fanin: lane %0d took %0d posted headers with its link held", lane, taken);
+    check(taken == VERDICT_HEADERS, "verdict_queue_places",
+          $sformatf("lane %0d took %0d posted headers with its link held, expected %0d", lane, taken,
+                    VERDICT_HEADERS));
+    if (taken >= VERDICT_HEADERS)
+      check(held[VERDICT_HEADERS - 1].accept_edge - held[0].accept_edge == VERDICT_HEADERS - 1,
+            "verdict_queue_places",
+            $sformatf("hdr%0d_ready fell before the first %0d posted headers were taken", lane, VERDICT_HEADERS));
+    ready_percent[lane] = 100;
+    wait_all(held, 300, "verdict_queue_places");
+    expect_forwarded(held, "verdict_queue_places");
+
+    // headers in flight at the first 16 edges of the stream
+    first_verdict = held[0].verdict_edge;
+    foreach (held[position])
+      if (held[position].verdict_edge < first_verdict)
+        first_verdict = held[position].verdict_edge;
+    fewest = 2 * VERDICT_HEADERS;
+    most   = 0;
+    for (int edge_number = first_verdict; edge_number < first_verdict + 16; edge_number++) begin
+      in_flight = 0;
+      foreach (held[position]) begin
+        if (held[position].accept_edge <= edge_number)
+          in_flight++;
+        if (held[position].verdict_edge < edge_number)
+          in_flight--;
+      end
+      fewest = (in_flight < fewest) ? in_flight : fewest;
+      most   = (in_flight > most) ? in_flight : most;
+    end
+    check(fewest == VERDICT_HEADERS && most == VERDICT_HEADERS, "verdict_queue_stream",
+          $sformatf("lane %0d held %0d to %0d headers in flight with its link taking every verdict, expected %0d",
+                    lane, fewest, most, VERDICT_HEADERS));
+  endtask
+
   task automatic run_fanin();
     svct_header waiter;
     svct_header entries[$];
     svct_header waiters[$];
     svct_header everything[$];
-    svct_header held[$];
     int         start_low;
-    int         taken;
 
     start_run(40000);
     configure_switch();
@@ -934,26 +992,9 @@
     wait_idle(500, "fanin_release");
     complete_all(waiters, 2000, "fanin_release");
 
-    // Posted headers take no completion slot and no credit, so with the
-    // link held only the verdict queue may close the lane. It takes one
-    // header a cycle until the verdicts of VERDICT_HEADERS headers are in
-    // flight, and no more while the link stays held.
-    ready_percent[0] = 0;
-    wait_cycles(2);
-    for (int number = 0; number < 2 * VERDICT_HEADERS; number++)
-      held.push_back(send(0, make_write(8'd20, 8'(number), 64), 5));
-    wait_cycles(5 * VERDICT_HEADERS);
-    taken = count_accepted(held);
-    $display("fanin: lane 0 took %0d posted headers with its link held", taken);
-    check(taken == VERDICT_HEADERS, "verdict_queue_places",
-          $sformatf("lane 0 took %0d posted headers with its link held, expected %0d", taken, VERDICT_HEADERS));
-    if (taken >= VERDICT_HEADERS)
-      check(held[VERDICT_HEADERS - 1].accept_edge - held[0].accept_edge == VERDICT_HEADERS - 1,
-            "verdict_queue_places",
-            $sformatf("hdr0_ready fell before the first %0d posted headers were taken", VERDICT_HEADERS));
-    ready_percent[0] = 100;
-    wait_all(held, 300, "verdict_queue_places");
-    expect_forwarded(held, "verdict_queue_places");
+    // posted headers on every lane in turn with its link held
+    for (int lane = 0; lane < LANES; lane++)
+      verdict_queue_places(lane);
 
     // random link back-pressure on every lane under generated traffic
     foreach (ready_percent[lane])
