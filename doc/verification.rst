@@ -564,10 +564,10 @@ Runs and figures
 ----------------
 
 The results of the twelve runs of ``make bench``, with seed 1, at commit
-the release (release 1.3, RTL of commit c9bb3d3) are given in the following
+c97a5e9 (release 1.3, RTL of commit c9bb3d3) are given in the following
 table. The testbench is that of release 1.0 with checks added at the end
-of the setfull, axi, log, fanin and resets runs (section Runs). It is built with the RTL's assertions enabled,
-and none of them fired. The RTL keeps the sizes of release 1.2, which are
+of the setfull, axi, log, fanin and resets runs (section Runs). It is
+built with the RTL's assertions enabled, and none of them fired. The RTL keeps the sizes of release 1.2, which are
 three completion credits of every bank for each lane, lent between lanes
 while two are idle, 14 completion slots, a verdict queue of 24 places in
 each lane, 44 scan chains and the core reset at the fifth core edge. In
