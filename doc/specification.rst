@@ -664,9 +664,9 @@ Synthesis turns every write enable that four or more such bits share into
 an integrated clock gate, in place of a hold multiplexer before each bit,
 and keeps the multiplexer where the enable arrives late. The gates come
 from this synthesis setting, not from the RTL's clock-gate wrapper, which
-only the AXI gate uses. The netlist has 2,629 gates on ``clk`` beside the
-AXI gate, of the same cell, and 33,257 of its 41,299 flops sit behind a
-gate (the AXI flops behind the AXI gate counted). No gate stands behind the
+only the AXI gate uses. The netlist of release 1.3 has 2,525 gates on
+``clk`` beside the AXI gate, of the same cell, for 32,057 of its 41,438
+flops, and the AXI gate clocks the 99 flops of the register port. No gate stands behind the
 AXI gate. Each gate's test enable is ``scan_en``, so in the ``shift`` mode
 every gated flop shifts on the same edge as the others. A gated flop loads
 exactly when its multiplexer would have loaded, so no port sees a change.
@@ -732,8 +732,9 @@ Modes
 The ``func`` mode runs ``clk`` at 888.889 ps and ``axi_clk`` at
 1,777.778 ps. The ``shift`` mode runs ``clk`` at 10 ns with ``scan_en``
 high. Scan uses 44 chains of at most 1,000 flops each, between
-``scan_in[43:0]`` and ``scan_out[43:0]``. The netlist has 41,299 flops, so
-44 chains hold 939 each and leave some margin for later growth. Release 1.1
+``scan_in[43:0]`` and ``scan_out[43:0]``. The netlist of release 1.3 has
+41,438 flops, so 44 chains hold at most 942 each and leave some margin for
+later growth. Release 1.1
 had 36 chains for its 35,559 flops, and the third completion entry and the
 two further slots took the count past 36,000.
 
@@ -764,30 +765,30 @@ and twice that to its width, at most 0.55% of its area, which moves the
 share below 46% by at most 0.25 points.
 The layout target check accepts 46% within half a point, twice that step.
 
-The area figures of the netlist of release 1.2 are given in the following
-table (run route-14 of the run table).
+The area figures of the netlist of release 1.3 are given in the following
+table (run route-17 of the run table).
 
 ============================  ============
 Item                          Area (um2)
 ============================  ============
 16 tag banks (16.72 x 42)     11,236
 2 log macros (16.72 x 21.6)   722
-standard cells, after scan    23,935
+standard cells, after scan    23,919
 core, rounded up, at 45.9%    78,134
 ============================  ============
 
 The core is then 395.3 by 197.6 um, the tallest of the rule above, with a
 2.16 um margin to a die of 399.65 by 201.96 um (80,714 um2), within the
-outline bound of 81,000 um2. The standard cells come to 44 um2 under the
-budget above. The flops grow from 35,559 in release 1.1 to 41,299, 4,888
+outline bound of 81,000 um2. The standard cells come to 60 um2 under the
+budget above. The flops grow from 35,559 in release 1.1 to 41,438, 4,888
 of them for the third completion entry and the two further slots (section
-Lane flow control) and most of the rest for the order of 12 completion
-entries in each bank. The clock gates of the section Clocks pay for them:
-the netlist of route-14 has 402 um2
-more standard-cell area than that of release 1.1 (23,533 um2, run place-5),
-whose die was 397.44 by 200.88 um. The plan's estimate of 295 by 147 um
-assumed 50,000 cells of about 0.16 um2, against 117,897 cells of the
-synthesized netlist.
+Lane flow control), most of the rest for the order of 12 completion
+entries in each bank, and 139 for the port mends of release 1.3. The
+clock gates of the section Clocks pay for them: the netlist of route-17
+has 386 um2 more standard-cell area than that of release 1.1 (23,533 um2,
+run place-5), whose die was 397.44 by 200.88 um. The plan's estimate of
+295 by 147 um assumed 50,000 cells of about 0.16 um2, against 116,903
+cells of the synthesized netlist.
 
 Placement of units
 ------------------
