@@ -753,6 +753,24 @@ One more mutant of the draw over all modules was proved equivalent by the
 sign-off command in both runs. The branch that is not reached holds a
 waiter's age at its top value, which takes 65,535 cycles of waiting.
 
+The whole sign-off of A0 in release 1.3 (route-17, testbench of commit
+c97a5e9) covered 100% of 1,297 lines and 469 of 470 branches (99.79%),
+caught 27 of the 30 mutants drawn over all modules (one more proved
+equivalent) and 17 of 20 in the control logic. Its first run, with the
+testbench of commit 4ada6ee, caught only 25 over all modules: mutant 2
+(the place of a verdict that the link takes freed an edge late in lane 0)
+and mutant 19 (a header just taken left out of lane 2's claim) survived,
+because only lane 0 was ever held and no run watched the count while the
+link took a verdict every cycle. The check ``verdict_queue_stream`` and the
+held link of every lane in the fanin run kill both, in copies of the RTL
+with each fault. The survivors of the release 1.3 draw are 15, 17 and 24
+over all modules and 93, 94 and 97 in the control logic. Mutant 15 is the
+reset value bit of ``request_ahead`` discussed below, mutants 17 and 24
+change a constant of the completion order and an address bit of the
+``consume`` read in one bank, and mutants 93, 94 and 97 sit in lane 1's
+credit-wait paths, which the third completion credit makes rare. No test
+kills these six yet.
+
 Surviving mutants
 -----------------
 
