@@ -914,6 +914,13 @@ chains of the B0 netlist, and the equivalence proof (``make b0-equiv``)
 found the B0 netlist equivalent to the RTL. The four-state simulation runs
 on the RTL and was not run on either netlist.
 
+In release 1.3 the whole sign-off of B0 (run b0-5, commit c97a5e9) ran all
+twelve runs on the synthesized netlist and on the B0 netlist, from three
+random start states and from all ones, and all passed. The scan shift
+simulation pushed a pattern through all 44 chains of the A0 and B0
+netlists, 41,438 flops each, and ``make b0-equiv`` found the B0 netlist
+equivalent to the RTL.
+
 From release 1.1 the netlists hold 512 clock gates that synthesis puts on
 the completion entries, which the RTL writes as enables. The whole
 sign-off of route-13 ran all twelve runs on the synthesized and the routed
@@ -921,6 +928,11 @@ netlist with these gates, from three random start states and from all
 ones, and all 24 passed. The scan shift simulation pushed a pattern
 through all 36 chains of the placed netlist, 35,559 flops with the gated
 ones among them.
+
+Release 1.3 holds 2,525 such gates on shared write enables (section
+Clocks of the specification). The whole sign-off of route-17 ran all
+twelve runs on its synthesized and routed netlists in the same way, and
+all passed.
 
 Not checked
 -----------
