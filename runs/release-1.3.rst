@@ -168,5 +168,7 @@ The release runs (``signoff run --release``) of A0 and B0 and further DRC
 draws were not run, because after the second record run of A0 and the
 record run of B0 they would have ended past the time available. The rule
 deck therefore checked only the default draw of 168 of the 840 windows in
-each stepping. {{CINOTE}}
+each stepping. A clean clone of commit 2446f0f passed
+``.ci/run`` with an empty ``HOME`` (7 steps passed, 0 failed, 21
+minutes).
 
